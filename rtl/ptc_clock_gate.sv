@@ -1,0 +1,19 @@
+// ======================================================================
+// ptc_clock_gate.sv : clock gate wrapper around the kit ICG
+// ======================================================================
+
+module ptc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
