@@ -1,0 +1,105 @@
+.. ======================================================================
+.. design_review.rst : Anticline-PTC design review record
+.. ======================================================================
+
+==============================
+Anticline-PTC design review
+==============================
+
+1. Review of the architecture plan
+==================================
+
+The architecture plan was reviewed against the requirements before any
+design work. The review worked concrete cases through the plan (area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock, reset and power plans, and the design's own hazards)
+and kept only faults that it could show with a failing case. Every
+finding has been fixed in the documents of the specification set, and
+later work that changes the architecture is reviewed the same way.
+
+The findings are listed below with the failing case, the severity, the
+fix as adopted and the test or run that covers it. References name the
+section of the block specification (Specification), of *Anticline-PTC
+interface* (Interface), of *Anticline-PTC floorplan and clocking*
+(Floorplan) and of *Anticline-PTC integration notes* (Integration). A
+cover stays planned until its run has passed.
+
+======  =======  ====================================  ====================================  ================================  =======
+ID      Sev.     Failing case                          Fix                                   Test or run                       Status
+======  =======  ====================================  ====================================  ================================  =======
+DR-1    high     With the keep-out as a 0.2 W by       The keep-out is the northeast corner  Floorplan check of the            planned
+                 0.5 H corner, only 19.5 um of a       rectangle with its south edge on the  keep-out's area and edges. Top
+                 40 um spine opened into the east      spine's north edge, 152.118 um wide   global route with no overflow at
+                 block, about 335 tracks for more      (WH/(10h)), so the whole spine opens  the spine's east end.
+                 than 725 signals.                     into the east block (Floorplan 4).
+
+DR-2    high     A 40 um spine gives about 686 tracks  The spine is sized from the signal    Per-cut count table from the RTL  planned
+                 at half use against about 850         count at each cut between tile        ports (Floorplan 3). Top global
+                 signals at the busiest cut, and the   columns at 17 tracks per um,          route.
+                 outline sum was 1 um off.             69.12 um for 1,172 signals
+                                                       (Floorplan 3).
+
+DR-3    high     The fractional delay was the          ``tau`` is the loop's phase error     Model cases with sinusoidal       planned
+                 difference of two oscillators, a      ``pd`` scaled by ``TAU_GAIN``         jitter and with a frequency
+                 band-pass copy of the loop error. Of  (Specification 2.6).                  offset (model/loop_gains.py).
+                 10 MHz jitter 116% remained, and a                                          Testbench run with jitter,
+                 tone 100 ppm off left a standing                                            bit-exact.
+                 0.82 samples.
+
+DR-4    high     A gradient sum returns about 10       ``S`` is rotated by the conjugate of  Model and testbench runs at       planned
+                 cycles after its phasor. Rotating it  the phasor that regenerated its       several tone frequencies,
+                 by the current phasor turns each      vector, with L = 10. All eight        including 30 and 50 MHz, with
+                 update by 102 degrees at 30 MHz and   gradients enter on one edge, and the  the weight converging.
+                 169 degrees at 50 MHz, and the        tone phase is carried with the
+                 weight diverges.                      delayed samples (Specification 2.7,
+                                                       3.1).
+
+DR-5    high     From a random start, with D = 127     Valid travels with the data. Tiles    Testbench run with ``din_valid``  planned
+                 and ``din_valid`` high right after    send zero data when not valid, the    gaps and D = 127 right after
+                 reset, power-up and pre-reset         LMS and the loop integral take only   reset. Gate simulation from
+                 contents reached the weight and the   valid terms, history from an invalid  random starts. Four-state run
+                 integral. A ``din_valid`` gap added   vector is zero, and ``rst_n`` clears  later.
+                 a held gradient every cycle.          the valid line (Specification 2.3,
+                                                       2.5 to 2.7, 4).
+
+DR-6    high     Either reset alone left the register  After either reset the register file  Testbench runs of each reset      planned
+                 file and the tiles' configuration     resends entries 0 to 32 and the       alone in mid-traffic with
+                 copies apart, so readback differed    apply strobe with its ready signals   readback. An access in the first
+                 from what ran, and a table write      low, and the first access edge is     cycle after each reset.
+                 during ``rst_n`` was lost.            stated (Interface 5.1 to 5.3).
+
+DR-7    high     With 0.470 ns of input delay on       Both resets are registered at the     Minimum-length reset runs.        planned
+                 ``rst_n`` and a 0.60 ns tile input    top and reach the tiles through a     Reset-path timing at placement.
+                 budget, 0.102 ns remained for a 215   spine register. The minimum lengths
+                 to 255 um tree that needs 155 to      of 4 ``clk`` and 2 ``aclk`` cycles
+                 180 ps.                               include those stages (Interface 5.1,
+                                                       5.4).
+
+DR-8    medium   A retune takes a frequency write and  Writes land in shadow copies, and     Testbench retune run, bit-exact.  planned
+                 32 rotation writes over at least      one ``COMMIT`` applies every field
+                 66 ``clk`` cycles, during which the   in the top and in all tiles at edge
+                 oscillator and the tiles run a mix    e+4 (Specification 5.1).
+                 of old and new constants.
+
+DR-9    medium   With ``scan_en`` at 1 in the flow's   The flow's constraints leave          Sign-off shift-mode hold at FF.   planned
+                 constraints, OpenSTA passes no edge   ``scan_en`` free, and only
+                 through an ICG, so the hold of gated  sign-off's shift mode sets it to 1
+                 registers in shift mode was never     (Integration 7).
+                 repaired.
+
+DR-10   medium   32 tile chains fill 16 top chains of  The top has 17 chains, and chain 16   Chain count in the floorplan and  planned
+                 two and leave no port pair for the    holds the ``aclk`` flip-flops alone   scan check. Shift simulation
+                 ``aclk`` flip-flops.                  (Interface 1, Floorplan 9).           later.
+
+DR-11   medium   A tile sized at 58% of its            The outline is sized at 58% from the  Utilization derivation            planned
+                 synthesized area reaches 64 to 74%    area after scan, clock tree and       (Floorplan 2). Utilization check
+                 after the scan swap and repair.       repair, estimated at 4,900 um2 until  on the final tile.
+                                                       the first routed tile gives it
+                                                       (Floorplan 2).
+
+DR-12   medium   The 810 ps of logic per cycle left    Stages are designed for about 585 ps  Per-stage setup slack table at    planned
+                 out the scan flip-flop's              of logic at synthesis, and the        SS.
+                 clock-to-output and setup and the     schedules of Specification 3
+                 clock-tree OCV, which leave about     (tracker loop 7 cycles, tile
+                 745 ps.                               6 cycles) are set at that depth.
+======  =======  ====================================  ====================================  ================================  =======
