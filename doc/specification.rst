@@ -247,6 +247,29 @@ Edge      Register
 ========  ======================================================
 
 The tile latency is 4 cycles for ``out_data`` and 6 cycles for ``grad``.
+The RTL folds the subtraction into edge ``m+3`` (``Y - rhe(X, 10)``) and
+keeps the tone product cut to its top bits with a rounding and a sticky
+bit at ``m+2``. The result at every pin is the one that the formulas give.
+
+3.3 Field timing
+----------------
+
+Every stage reads the running field held in the cycle before its edge.
+The table below names the edge at which each field is read, so a vector
+in flight at an apply edge takes the old or the new value by this table.
+
+=====================  ===============================================
+Field                  Read at
+=====================  ===============================================
+``KP``, ``KI``         ``v+6``
+``TAU_GAIN``           ``v+6``
+``TRACK_EN``           ``v+7`` for ``I`` and ``U``, ``v+8`` for ``tau``
+``STEP``               every NCO edge, and ``v+2`` for ``B``
+``D``                  the SRAM, valid line and phase line read addresses
+``LMS_EN``, ``LMS_STEP``  ``m+12``
+``ENABLE`` (tile)      ``m``, where windows enter the tile
+``r_k`` (tile)         ``m+1`` for regeneration, ``m+5`` for the gradient
+=====================  ===============================================
 
 4. Delay buffer
 ===============
@@ -257,7 +280,11 @@ address ``wp[6:1]``. The read pointer is ``wp - D`` (mod 128), which for
 an odd ``D`` always names the other bank. Each bank is two
 ``fakeram7_64x256`` macros side by side (512 bits). The valid bit travels
 in a 128-entry flip-flop line cleared by ``rst_n``, so a word written
-before reset is never read as valid.
+before reset is never read as valid. An entry of the phase line that has
+not been written since the last core reset reads as 0, so a random
+power-up state never reaches the regenerated phase. The history samples
+of the window come from the previous cycle's read, also across a change
+of ``D``.
 
 5. Configuration
 ================
@@ -287,8 +314,16 @@ old fields in the stages they have passed and with the new fields after.
 The bus is registered at the top and again at each tile input. Entry
 ``k`` (0 to 31) carries rotation constant ``r_k`` as
 ``cfg_data[11:0] = re`` and ``cfg_data[23:12] = im``. Tile ``t`` keeps
-the entries with ``cfg_addr[4:2] = t``. Entry 32 carries the enable in
-``cfg_data[0]``.
+the entries with ``cfg_addr[5] = 0`` and ``cfg_addr[4:2] = t``. Entry 32
+(exactly) carries the enable in ``cfg_data[0]`` to every tile, and
+entries 33 to 63 are ignored. A write or an apply registered at the tile
+input at edge ``c`` acts at edge ``c+1``. When a write and an apply are
+registered at the same edge, the apply takes the old shadow value. The
+tile's configuration input registers take no reset, because the resend
+puts entry 0 on the pins in the first cycle after the tile's reset.
+``rst_n`` clears the tile's shadow copies and its running enable. The
+running rotation constants are not cleared, because no window is taken
+before the resend's apply loads all of them.
 
 5.3 Resend after reset
 ----------------------
@@ -298,3 +333,58 @@ consecutive ``clk`` cycles, then the apply strobe, and only then raises
 its ready signals. The resend starts on the first ``clk`` edge at which
 the internal core reset and the internal AXI reset are both released.
 The exact edges are given in the interface document.
+
+6. Loop gains
+=============
+
+6.1 Chosen values
+-----------------
+
+The gains are chosen with the model (``model/loop_gains.py``) for a
+40 MHz tone of 16 LSB amplitude under 24 LSB rms of data. The values
+below are programmed in the testbench's normal traffic. ``TAU_GAIN`` is
+``round(-2048 / (a * w))`` for a tone of amplitude ``a`` (LSB) and phase
+step ``w`` (rad per sample), and ``KP`` and ``KI`` move by the base-2
+logarithm of the amplitude ratio for another amplitude.
+
+============  =========  ==============================================
+Field         Value      Reason
+============  =========  ==============================================
+``KP``        13         tracker phase margin 70.7 degrees
+``KI``        22         tracker closed-loop bandwidth 1.41 MHz
+``LMS_STEP``  12         LMS gain margin 12.2 at the 17-cycle lag
+``STEP``      19738      40 MHz at 34 GS/s
+``TAU_GAIN``  -17316     40 MHz, 16 LSB
+============  =========  ==============================================
+
+6.2 Measured behaviour
+----------------------
+
+The figures below come from ``python3 model/loop_gains.py`` at the
+commit that added this section (21.5 s). The script ends with
+``LOOP GAINS FAIL`` because of the three misses marked below.
+
+=============================================  ==========  =========
+Figure                                         Value       Judged
+=============================================  ==========  =========
+tracker largest pole radius                    0.9968      pass
+LMS largest pole radius                        0.9910      pass
+tone rejection at 10, 30, 40, 50, 150 MHz      -42.5, -51.2, -40.9, -41.7, -37.6 dB   pass
+junk in ``din_valid`` gaps reaching w, I, A    0           pass
+1 GHz tone: residual jitter line / injected    0.193       pass
+1 GHz tone, +100 ppm: residual / injected      0.091       pass
+40 MHz tone: residual jitter line / injected   0.488       miss
+40 MHz tone, +100 ppm: residual / injected     0.473       miss
+40 MHz tone, +100 ppm: standing ``tau``        0.0365      miss
+=============================================  ==========  =========
+
+The delay estimate at tones of 30 to 50 MHz is limited by the 10-bit
+table. One phase bin (6.1 mrad) is coarser than the phase step of one
+sample at 40 MHz (7.4 mrad), so ``tau`` carries up to 0.42 samples of
+quantization error and saturates in 57% of vectors. At a 1 GHz tone the
+loop removes four fifths of the jitter line. For tones below about
+100 MHz, ``TAU_GAIN`` is best left at 0, which keeps the tone removal and
+turns off the timing correction. The integrator also has a dead zone:
+``di`` rounds to 0 for phase errors below ``2^(KI-24)/a`` rad, which
+leaves a standing ``tau`` of 0.036 samples at +100 ppm without noise to
+dither it. Both are open items of the design.
