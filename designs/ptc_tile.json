@@ -11,7 +11,8 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=stream", "+test=random", "+test=config", "+test=enable", "+test=extreme", "+test=reset"]
+    "plusargs": ["+test=stream", "+test=random", "+test=config", "+test=enable", "+test=extreme", "+test=reset",
+                 "+test=address", "+test=entry_zero", "+test=partial_resend", "+test=reset_pulse", "+test=tone_ties"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ptc_model.py",

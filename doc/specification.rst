@@ -21,7 +21,21 @@ feeder, the tone tracker, the coefficient generator, the LMS update, the
 output stage and the AXI4-Lite register file. Eight instances of the
 hardened tile ``ptc_tile`` (``u_tile_0`` to ``u_tile_7``) each process
 four samples of every vector. ``NTAPS`` (taps per sample, 3 to 5) is the
-only sizing parameter.
+only sizing parameter. It is set to 3, the value that comes nearest to
+30,000 cells a tile at the first synthesis (table below).
+
+The table below gives the tile's cell count at the first synthesis for
+each value of ``NTAPS``. The first column is a plain Yosys and ABC
+mapping at the slow corner, the second the flow's synthesis (delay-driven
+ABC mapping at 941 ps, buffers included).
+
+=======  =================  ===================
+NTAPS    Yosys and ABC      Flow synthesis
+=======  =================  ===================
+3        29,475             to be measured
+4        31,747             48,675
+5        34,528             not run
+=======  =================  ===================
 
 The sections below fix the number formats, the cycle schedule and the
 configuration behaviour. The Python model and the RTL follow them

@@ -142,7 +142,7 @@ class Run:
     dout: list
 
 
-def run_block(stream, fields, ntaps=4):
+def run_block(stream, fields, ntaps=3):
     """Reset for RESET_CYCLES calls, stream from the first call after it, and
     load the fields at the resend edge s + 35."""
     top = PtcTop(ntaps)
@@ -227,7 +227,7 @@ def main():
     parser.add_argument("--kp", type=int, default=KP)
     parser.add_argument("--ki", type=int, default=KI)
     parser.add_argument("--lms-step", type=int, default=LMS_STEP)
-    parser.add_argument("--ntaps", type=int, default=4)
+    parser.add_argument("--ntaps", type=int, default=3)
     parser.add_argument("--cycles", type=int, default=4000)
     args = parser.parse_args()
     started = time.time()

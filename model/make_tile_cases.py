@@ -9,8 +9,8 @@ import random
 import sys
 
 from ptc_model import (ENABLE_ENTRY, ENTRIES, TILE_SAMPLES, PtcTile, PtcTop, TileInputs,
-                       complex_product, pack_tile_inputs, pack_tile_outputs, rhe, rotation_entry,
-                       sat, tile_input_widths, TILE_OUTPUT_WIDTHS, unpack_tile_inputs)
+                       coefficients, complex_product, pack_tile_inputs, pack_tile_outputs, rhe,
+                       rotation_entry, sat, tile_input_widths, TILE_OUTPUT_WIDTHS, unpack_tile_inputs)
 from loop_gains import APPLY_CALL, RESET_CYCLES, chosen_fields
 from stimulus import make_stream
 
@@ -227,6 +227,216 @@ def reset_case(ntaps, rng):
     return case
 
 
+def address_case(ntaps, rng):
+    case = Case("address", "enable entry and unused entries 33 to 63 seen by tile 0", 0, ntaps)
+    data = random_data(rng, ntaps, 0.1, coef=lambda: rng.randint(-200, 200),
+                       phasor=lambda: rng.randint(-6000, 6000))
+    case.reset_and_resend(random_rotations(rng), 1, data, length=4)
+    for _ in range(20):
+        case.add(**data())
+
+    # Entries 32 to 35 match tile 0 in cfg_addr[4:0], and every entry above
+    # the enable carries the opposite enable bit, so a decode that takes any
+    # of them shows as a changed rotation or enable after the apply.
+    for enable in (1, 0, 1):
+        for entry in range(ENABLE_ENTRY, 64):
+            bit = enable if entry == ENABLE_ENTRY else 1 - enable
+            case.write(entry, (rng.getrandbits(23) << 1) | bit, data)
+        case.add(cfg_apply=1, **data())
+        for _ in range(30):
+            case.add(**data())
+    return case
+
+
+def entry_zero_case(ntaps, rng):
+    case = Case("entry_zero", "writes to entry 0 with bit 0 opposite to the enable", 0, ntaps)
+    data = random_data(rng, ntaps, 0.1, coef=lambda: rng.randint(-200, 200),
+                       phasor=lambda: rng.randint(-6000, 6000))
+    case.reset_and_resend(random_rotations(rng), 1, data, length=4)
+    for _ in range(20):
+        case.add(**data())
+
+    # enabled, entry 0 with bit 0 clear
+    rotation = (rng.randrange(-2048, 2048, 2), rng.randint(-2048, 2047))
+    case.write(0, rotation_entry(rotation), data)
+    case.add(cfg_apply=1, **data())
+    for _ in range(30):
+        case.add(**data())
+
+    # disabled, entry 0 with bit 0 set
+    case.write(ENABLE_ENTRY, 0, data)
+    case.add(cfg_apply=1, **data())
+    for _ in range(10):
+        case.add(**data())
+    rotation = (rng.randrange(-2047, 2048, 2), rng.randint(-2048, 2047))
+    case.write(0, rotation_entry(rotation), data)
+    case.add(cfg_apply=1, **data())
+    for _ in range(30):
+        case.add(**data())
+
+    # a write of entry 0 and an apply on one row, enabled again
+    case.write(ENABLE_ENTRY, 1, data)
+    case.add(cfg_apply=1, **data())
+    for _ in range(10):
+        case.add(**data())
+    case.write(0, rotation_entry((-1024, 1023)), data, apply=1)
+    for _ in range(10):
+        case.add(**data())
+    case.add(cfg_apply=1, **data())
+    for _ in range(30):
+        case.add(**data())
+    return case
+
+
+def partial_resend_case(ntaps, rng):
+    case = Case("partial_resend", "core resets followed by only some entries and an apply", 5, ntaps)
+    data = random_data(rng, ntaps, 0.1, coef=lambda: rng.randint(-200, 200),
+                       phasor=lambda: rng.randint(-6000, 6000))
+    own = [4 * case.tile_id + offset for offset in range(TILE_SAMPLES)]
+    case.reset_and_resend(random_rotations(rng), 1, data, length=4)
+
+    # Every round first loads nonzero rotations and the enable, so that an
+    # entry left out after the reset differs from its reset value of 0.
+    rounds = [[own[1], own[2], own[3], ENABLE_ENTRY], [own[0], own[2], own[3], ENABLE_ENTRY],
+              [own[0], own[1], own[3], ENABLE_ENTRY], [own[0], own[1], own[2], ENABLE_ENTRY],
+              [ENABLE_ENTRY], own, [own[2], 3, 27, ENABLE_ENTRY, own[0]]]
+    for entries in rounds:
+        for entry in own:
+            rotation = tuple(rng.choice((-1, 1)) * rng.randint(256, 2047) for _ in range(2))
+            case.write(entry, rotation_entry(rotation), data)
+        case.write(ENABLE_ENTRY, 1, data)
+        case.add(cfg_apply=1, **data())
+        for _ in range(20):
+            case.add(**data())
+
+        for _ in range(4):
+            case.add(rst_n=0, **data())
+        for entry in entries:
+            if entry == ENABLE_ENTRY:
+                case.write(entry, 1, data)
+            else:
+                case.write(entry, rotation_entry((rng.randint(-2048, 2047), rng.randint(-2048, 2047))), data)
+        case.add(cfg_apply=1, **data())
+        for _ in range(30):
+            case.add(**data())
+    return case
+
+
+def reset_pulse_case(ntaps, rng):
+    case = Case("reset_pulse", "one-cycle core reset pulses in mid-traffic", 3, ntaps)
+    data = random_data(rng, ntaps, 0.0, coef=lambda: rng.randint(-200, 200),
+                       phasor=lambda: rng.randint(-6000, 6000))
+    case.reset_and_resend(random_rotations(rng), 1, data, length=4)
+
+    # pulse in steady traffic, then the tile must stay off with no apply
+    for _ in range(20):
+        case.add(**data())
+    case.add(rst_n=0, **data())
+    for _ in range(20):
+        case.add(**data())
+    case.reset_and_resend(random_rotations(rng), 1, data, length=1)
+
+    # a lone window in each pipeline stage at the pulse
+    for stage in range(8):
+        for valid in [0] * 8 + [1] + [0] * stage:
+            case.add(**dict(data(), win_valid=valid))
+        case.reset_and_resend(random_rotations(rng), 1, data, length=1)
+
+    # a write and an apply on the pulse row, then on the row after it
+    for _ in range(20):
+        case.add(**data())
+    case.write(ENABLE_ENTRY, 1, data)
+    case.add(rst_n=0, cfg_we=1, cfg_addr=ENABLE_ENTRY, cfg_data=1, cfg_apply=1, **data())
+    case.write(ENABLE_ENTRY, 1, data, apply=1)
+    for _ in range(10):
+        case.add(**data())
+    case.add(rst_n=0, **data())
+    case.write(ENABLE_ENTRY, 1, data)
+    case.add(cfg_apply=1, **data())
+    for _ in range(30):
+        case.add(**data())
+
+    # two pulses one row apart
+    case.add(rst_n=0, **data())
+    case.add(**data())
+    case.reset_and_resend(random_rotations(rng), 1, data, length=1)
+    for _ in range(20):
+        case.add(**data())
+    return case
+
+
+def tone_tie_row(rng, ntaps, rotation, sample, part, odd):
+    """Pins of one window whose tone product for (sample, part) ends in
+    exactly one half, with the integer part odd or even, and whose output
+    changes when that tie is rounded the other way."""
+    target = 512 + 1024 * odd
+    while True:
+        # the tie, solved modulo 2048 for the phasor part with an odd factor
+        rot_re, rot_im = rotation
+        free = rng.randint(-6000, 6000)
+        if part == 0:
+            solve_re = rot_re & 1
+            odd_factor, other = (rot_re, -rot_im) if solve_re else (-rot_im, rot_re)
+        else:
+            solve_re = rot_im & 1
+            odd_factor, other = (rot_im, rot_re) if solve_re else (rot_re, rot_im)
+        if not odd_factor & 1:
+            raise ValueError("rotation %r has no odd part" % (rotation,))
+        solved = (target - other * free) * pow(odd_factor, -1, 2048) % 2048
+        solved += 2048 * rng.randint(-3, 2)
+        phasor = (solved, free) if solve_re else (free, solved)
+        tone_full = complex_product(phasor, rotation)[part]
+        if tone_full & 2047 != target:
+            raise ValueError("tone product %d is not the tie asked for" % tone_full)
+
+        # The sample on an odd coefficient sets Y - T to 128 modulo 256, and the
+        # row is kept when the integer part has the parity that the tie flips.
+        coef = coefficients(rng.randint(-512, 511), ntaps)
+        taps = [i for i, c in enumerate(coef) if c & 1]
+        if not taps:
+            continue
+        tap = rng.choice(taps)
+        win = [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(ntaps + 3)]
+        rest = sum(c * win[sample + i][part] for i, c in enumerate(coef) if i != tap)
+        rest -= rhe(tone_full, 10)
+        value = (128 - rest) * pow(coef[tap], -1, 256) % 256
+        value -= 256 if value > 127 else 0
+        chosen = list(win[sample + tap])
+        chosen[part] = value
+        win[sample + tap] = tuple(chosen)
+        difference = coef[tap] * value + rest
+        whole = (difference - 128) >> 8
+        if abs(whole) <= 100 and (whole & 1) != odd:
+            return dict(win_valid=1, win=tuple(win), coef=coef, phasor=phasor)
+
+
+def tone_ties_case(ntaps, rng):
+    case = Case("tone_ties", "tone products ending in exactly one half at every sample", 4, ntaps)
+    data = random_data(rng, ntaps, 0.2, coef=lambda: rng.randint(-200, 200),
+                       phasor=lambda: rng.randint(-6000, 6000))
+
+    # at least one odd part in every rotation, so the tie can be solved for
+    rotations = []
+    for _ in range(ENTRIES):
+        rot_re, rot_im = rng.randint(-2048, 2047), rng.randint(-2048, 2047)
+        if not (rot_re | rot_im) & 1:
+            rot_re |= 1
+        rotations.append((rot_re, rot_im))
+    case.reset_and_resend(rotations, 1, data, length=4)
+
+    for _ in range(6):
+        for sample in range(TILE_SAMPLES):
+            rotation = rotations[4 * case.tile_id + sample]
+            for part in range(2):
+                for odd in range(2):
+                    case.add(**tone_tie_row(rng, ntaps, rotation, sample, part, odd))
+                    if rng.random() < 0.2:
+                        case.add(**dict(data(), win_valid=0))
+    for _ in range(10):
+        case.add(**data())
+    return case
+
+
 # ----------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------
@@ -260,6 +470,29 @@ def tie_and_saturation_counts(case, outputs):
     return ties, saturations
 
 
+def decisive_tone_ties(case):
+    """Tone ties per (sample, part, integer parity) whose output changes when
+    the tie is rounded the other way."""
+    counts = {}
+    tile = PtcTile(case.ntaps)
+    for pins in case.rows:
+        tile.step(pins)
+        held = tile.pins
+        if not (held.win_valid and tile.enable and tile.rst_q):
+            continue
+        for k, rotation in enumerate(tile.rotations):
+            product = complex_product(held.phasor, rotation)
+            for part in range(2):
+                if product[part] & 1023 != 512:
+                    continue
+                odd = (product[part] >> 10) & 1
+                other = rhe(product[part], 10) + (-1 if odd else 1)
+                total = sum(c * held.win[k + i][part] for i, c in enumerate(held.coef))
+                if sat(rhe(total - rhe(product[part], 10), 8), 8) != sat(rhe(total - other, 8), 8):
+                    counts[(k, part, odd)] = counts.get((k, part, odd), 0) + 1
+    return counts
+
+
 def write_case(case, outputs, directory):
     input_digits = (sum(tile_input_widths(case.ntaps)) + 3) // 4
     output_digits = (sum(TILE_OUTPUT_WIDTHS) + 3) // 4
@@ -279,7 +512,7 @@ def write_case(case, outputs, directory):
 
 def main():
     parser = argparse.ArgumentParser(description="Write tile vectors tile_<case>_in.hex and _out.hex.")
-    parser.add_argument("--ntaps", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--ntaps", type=int, default=3, choices=(3, 4, 5))
     parser.add_argument("--outdir", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                          "..", "tests", "cases"))
     args = parser.parse_args()
@@ -289,7 +522,9 @@ def main():
 
     stream_case, captured = top_stream_case(ntaps)
     cases = [stream_case, random_case(ntaps, rng), config_case(ntaps, rng), enable_case(ntaps, rng),
-             extreme_case(ntaps, rng), reset_case(ntaps, rng)]
+             extreme_case(ntaps, rng), reset_case(ntaps, rng), address_case(ntaps, rng),
+             entry_zero_case(ntaps, rng), partial_resend_case(ntaps, rng), reset_pulse_case(ntaps, rng),
+             tone_ties_case(ntaps, rng)]
 
     failed = False
     for case in cases:
@@ -313,9 +548,21 @@ def main():
 
         ties, saturations = tie_and_saturation_counts(case, outputs)
         valid_out = sum(out.out_valid for out in outputs)
-        print("tile_%-8s rows %5d  out valid %5d  grad valid %5d  ties %5d  saturated %5d"
+        print("tile_%-15s rows %5d  out valid %5d  grad valid %5d  ties %5d  saturated %5d"
               % (case.name, len(case.rows), valid_out, sum(out.grad_valid for out in outputs),
                  ties, saturations))
+
+        # every sample, part and parity must hold a tie that decides an output
+        if case.name == "tone_ties":
+            counts = decisive_tone_ties(case)
+            missing = [key for key in ((k, part, odd) for k in range(TILE_SAMPLES)
+                                       for part in range(2) for odd in range(2))
+                       if not counts.get(key)]
+            print("tile_%-15s decisive tone ties %d, fewest %d per sample, part and parity"
+                  % (case.name, sum(counts.values()), min(counts.values(), default=0)))
+            if missing:
+                print("case tone_ties has no decisive tie for %s" % missing)
+                failed = True
         write_case(case, outputs, args.outdir)
     return 1 if failed else 0
 

@@ -229,7 +229,7 @@ class PtcTile:
     """One ptc_tile. step() is one clk edge: it takes the pins sampled at that
     edge and returns the output registers as they are just after it."""
 
-    def __init__(self, ntaps=4):
+    def __init__(self, ntaps=3):
         if ntaps not in NTAPS_RANGE:
             raise ValueError("NTAPS must be 3, 4 or 5")
         self.ntaps = ntaps
@@ -360,7 +360,7 @@ class PtcTop:
     din as sampled at that edge and returns dout_valid and dout as launched at
     it, so a vector given at call v comes back at call v + D + 8."""
 
-    def __init__(self, ntaps=4, trace=None):
+    def __init__(self, ntaps=3, trace=None):
         if ntaps not in NTAPS_RANGE:
             raise ValueError("NTAPS must be 3, 4 or 5")
         self.ntaps = ntaps
@@ -868,7 +868,7 @@ def main(argv=None):
     trace.add_argument("output")
     trace.add_argument("--cycles", type=int, default=2000)
     trace.add_argument("--seed", type=int, default=1)
-    trace.add_argument("--ntaps", type=int, default=4, choices=NTAPS_RANGE)
+    trace.add_argument("--ntaps", type=int, default=3, choices=NTAPS_RANGE)
     trace.add_argument("--tone-mhz", type=float, default=40.0)
     trace.add_argument("--amplitude", type=float, default=16.0)
     trace.add_argument("--data-rms", type=float, default=24.0)

@@ -3,7 +3,7 @@
 // ======================================================================
 
 module ptc_tile #(
-  parameter int NTAPS = 4
+  parameter int NTAPS = 3
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

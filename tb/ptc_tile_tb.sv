@@ -11,7 +11,7 @@ module ptc_tile_tb;
   // ====================================================================
 
   // The vectors are made for the tile's default size.
-  localparam int NTAPS        = 4;
+  localparam int NTAPS        = 3;
   localparam int IN_WIDTH     = 3 + 1 + 1 + 1 + 6 + 24 + 1 + 16 * (NTAPS + 3) + 10 * NTAPS + 32;
   localparam int OUT_WIDTH    = 1 + 64 + 1 + 46;
   localparam int MAX_ROWS     = 16384;
