@@ -228,7 +228,7 @@ def reset_case(ntaps, rng):
 
 
 def address_case(ntaps, rng):
-    case = Case("address", "enable entry and unused entries 33 to 63 seen by tile 0", 0, ntaps)
+    case = Case("address", "enable entry, entries 33 to 63 and idle bus values at tile 0", 0, ntaps)
     data = random_data(rng, ntaps, 0.1, coef=lambda: rng.randint(-200, 200),
                        phasor=lambda: rng.randint(-6000, 6000))
     case.reset_and_resend(random_rotations(rng), 1, data, length=4)
@@ -245,6 +245,14 @@ def address_case(ntaps, rng):
         case.add(cfg_apply=1, **data())
         for _ in range(30):
             case.add(**data())
+
+    # every address on the bus with cfg_we low, then an apply
+    for entry in range(64):
+        value = rng.getrandbits(24) & ~1
+        case.add(cfg_addr=entry, cfg_data=value, **data())
+    case.add(cfg_apply=1, **data())
+    for _ in range(30):
+        case.add(**data())
     return case
 
 
@@ -315,7 +323,8 @@ def partial_resend_case(ntaps, rng):
             if entry == ENABLE_ENTRY:
                 case.write(entry, 1, data)
             else:
-                case.write(entry, rotation_entry((rng.randint(-2048, 2047), rng.randint(-2048, 2047))), data)
+                rotation = (rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                case.write(entry, rotation_entry(rotation), data)
         case.add(cfg_apply=1, **data())
         for _ in range(30):
             case.add(**data())
@@ -365,14 +374,15 @@ def reset_pulse_case(ntaps, rng):
     return case
 
 
-def tone_tie_row(rng, ntaps, rotation, sample, part, odd):
+def tone_tie_row(rng, ntaps, rotations, sample, part, odd):
     """Pins of one window whose tone product for (sample, part) ends in
     exactly one half, with the integer part odd or even, and whose output
-    changes when that tie is rounded the other way."""
+    changes when that tie is rounded the other way. Every output of the
+    window sits on a rounding boundary, so a tone one off anywhere can show."""
     target = 512 + 1024 * odd
+    rot_re, rot_im = rotations[sample]
     while True:
         # the tie, solved modulo 2048 for the phasor part with an odd factor
-        rot_re, rot_im = rotation
         free = rng.randint(-6000, 6000)
         if part == 0:
             solve_re = rot_re & 1
@@ -381,57 +391,64 @@ def tone_tie_row(rng, ntaps, rotation, sample, part, odd):
             solve_re = rot_im & 1
             odd_factor, other = (rot_im, rot_re) if solve_re else (rot_re, rot_im)
         if not odd_factor & 1:
-            raise ValueError("rotation %r has no odd part" % (rotation,))
+            raise ValueError("rotation %r has no odd part" % (rotations[sample],))
         solved = (target - other * free) * pow(odd_factor, -1, 2048) % 2048
         solved += 2048 * rng.randint(-3, 2)
         phasor = (solved, free) if solve_re else (free, solved)
-        tone_full = complex_product(phasor, rotation)[part]
-        if tone_full & 2047 != target:
-            raise ValueError("tone product %d is not the tie asked for" % tone_full)
+        tones = [complex_product(phasor, rotation) for rotation in rotations]
+        if tones[sample][part] & 2047 != target:
+            raise ValueError("tone product %d is not the tie asked for" % tones[sample][part])
 
-        # The sample on an odd coefficient sets Y - T to 128 modulo 256, and the
-        # row is kept when the integer part has the parity that the tie flips.
+        # From the last output down, the window sample on an odd tap 0 sets
+        # Y - T to 128 modulo 256. The row is kept when the integer part of the
+        # tie's output has the parity that the tie flips.
         coef = coefficients(rng.randint(-512, 511), ntaps)
-        taps = [i for i, c in enumerate(coef) if c & 1]
-        if not taps:
+        if not coef[0] & 1:
             continue
-        tap = rng.choice(taps)
-        win = [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(ntaps + 3)]
-        rest = sum(c * win[sample + i][part] for i, c in enumerate(coef) if i != tap)
-        rest -= rhe(tone_full, 10)
-        value = (128 - rest) * pow(coef[tap], -1, 256) % 256
-        value -= 256 if value > 127 else 0
-        chosen = list(win[sample + tap])
-        chosen[part] = value
-        win[sample + tap] = tuple(chosen)
-        difference = coef[tap] * value + rest
-        whole = (difference - 128) >> 8
-        if abs(whole) <= 100 and (whole & 1) != odd:
-            return dict(win_valid=1, win=tuple(win), coef=coef, phasor=phasor)
+        inverse = pow(coef[0], -1, 256)
+        win = [[rng.randint(-128, 127), rng.randint(-128, 127)] for _ in range(ntaps + 3)]
+        wholes = {}
+        for k in reversed(range(TILE_SAMPLES)):
+            for c in range(2):
+                rest = sum(coef[i] * win[k + i][c] for i in range(1, ntaps)) - rhe(tones[k][c], 10)
+                value = (128 - rest) * inverse % 256
+                value -= 256 if value > 127 else 0
+                win[k][c] = value
+                wholes[(k, c)] = (coef[0] * value + rest - 128) >> 8
+        if max(abs(whole) for whole in wholes.values()) <= 100 and (wholes[(sample, part)] & 1) != odd:
+            return dict(win_valid=1, win=tuple(tuple(pair) for pair in win), coef=coef, phasor=phasor)
 
 
 def tone_ties_case(ntaps, rng):
     case = Case("tone_ties", "tone products ending in exactly one half at every sample", 4, ntaps)
     data = random_data(rng, ntaps, 0.2, coef=lambda: rng.randint(-200, 200),
                        phasor=lambda: rng.randint(-6000, 6000))
+    own = range(4 * case.tile_id, 4 * case.tile_id + TILE_SAMPLES)
 
-    # at least one odd part in every rotation, so the tie can be solved for
+    # Every rotation has exactly one odd part, so the tie can be solved for
+    # both in the table and in its bitwise complement. The second half runs
+    # on the complement, so every rotation bit is seen at 0 and at 1.
     rotations = []
     for _ in range(ENTRIES):
-        rot_re, rot_im = rng.randint(-2048, 2047), rng.randint(-2048, 2047)
-        if not (rot_re | rot_im) & 1:
-            rot_re |= 1
-        rotations.append((rot_re, rot_im))
+        odd_part, even_part = rng.randint(-2048, 2047) | 1, rng.randint(-2048, 2047) & ~1
+        rotations.append((odd_part, even_part) if rng.random() < 0.5 else (even_part, odd_part))
     case.reset_and_resend(rotations, 1, data, length=4)
 
-    for _ in range(6):
-        for sample in range(TILE_SAMPLES):
-            rotation = rotations[4 * case.tile_id + sample]
-            for part in range(2):
-                for odd in range(2):
-                    case.add(**tone_tie_row(rng, ntaps, rotation, sample, part, odd))
-                    if rng.random() < 0.2:
-                        case.add(**dict(data(), win_valid=0))
+    for table in (rotations, [(-1 - re, -1 - im) for re, im in rotations]):
+        if table is not rotations:
+            for entry in own:
+                case.write(entry, rotation_entry(table[entry]), data)
+            case.add(cfg_apply=1, **data())
+        for _ in range(4):
+            case.add(**data())
+        for _ in range(4):
+            for sample in range(TILE_SAMPLES):
+                for part in range(2):
+                    for odd in range(2):
+                        case.add(**tone_tie_row(rng, ntaps, [table[entry] for entry in own],
+                                                sample, part, odd))
+                        if rng.random() < 0.2:
+                            case.add(**dict(data(), win_valid=0))
     for _ in range(10):
         case.add(**data())
     return case
@@ -522,9 +539,13 @@ def main():
 
     stream_case, captured = top_stream_case(ntaps)
     cases = [stream_case, random_case(ntaps, rng), config_case(ntaps, rng), enable_case(ntaps, rng),
-             extreme_case(ntaps, rng), reset_case(ntaps, rng), address_case(ntaps, rng),
-             entry_zero_case(ntaps, rng), partial_resend_case(ntaps, rng), reset_pulse_case(ntaps, rng),
-             tone_ties_case(ntaps, rng)]
+             extreme_case(ntaps, rng), reset_case(ntaps, rng)]
+
+    # Later cases draw from generators of their own, so a change to one case
+    # leaves the rows of every other case as they are.
+    for seed, make in enumerate((address_case, entry_zero_case, partial_resend_case,
+                                 reset_pulse_case, tone_ties_case)):
+        cases.append(make(ntaps, random.Random(3000 + seed)))
 
     failed = False
     for case in cases:
