@@ -118,12 +118,25 @@ handshake edge), and ``BVALID`` rises after that edge and stays until
 edge, so a read and a write of one register at the same edge return the
 old value. Byte strobes select the bytes written.
 
+The slave holds one write at a time. ``AWREADY`` and ``WREADY`` are 0
+from the write's handshake edge until its B handshake, so a write
+performed at edge ``e`` can be followed by the next at ``e+4`` (``clk``
+edges) at the earliest. ``ARREADY`` is 0 while ``RVALID`` is 1.
+``BVALID`` and ``RVALID`` rise at the handshake edge and are seen at the
+next ``aclk`` edge. Address bits 1 and 0 are ignored. ``STATUS[1]`` reads
+1 for a read whose handshake is at ``e+2`` or ``e+4`` after a commit at
+``e``, and 0 from ``e+6`` on. A write to ``ROT`` or ``CTRL`` is always
+sent to the tiles (``CTRL`` as entry 32), also with no strobe set.
+
 4.2 Errors
 ----------
 
 A write to an unmapped or read-only address, or a write that would leave
 an even or zero ``DELAY``, changes nothing and returns ``SLVERR``. A read
-of an unmapped address returns 0 with ``SLVERR``. ``COMMIT`` reads as 0.
+of an unmapped address returns 0 with ``SLVERR``. ``COMMIT`` reads as 0. A ``COMMIT`` write with bit 0 or ``WSTRB[0]``
+clear returns ``OKAY`` and applies nothing. A ``DELAY`` write whose
+strobes leave an odd value returns ``OKAY``. A refused write is not sent
+to the tiles.
 
 5. Resets
 =========
@@ -137,9 +150,16 @@ of an unmapped address returns 0 with ``SLVERR``. ``COMMIT`` reads as 0.
 pipeline, two edges later. ``rst_n`` clears the pipeline valid bits, the
 delay buffer pointer and valid line, the NCO phase, the loop integral,
 the weight, the running configuration fields and the tiles'
-configuration copies. ``dout_valid`` is 0 and ``din`` is ignored while the
-core is in reset. The register file keeps its contents and holds its
-ready signals at 0 until the resend is done.
+configuration copies, and returns the running fields to the register
+reset values (``CTRL`` 0, ``D`` 13, ``STEP`` 0, ``KP`` and ``KI`` 31,
+``TAU_GAIN`` 0, ``LMS_STEP`` 15) until the resend's apply. ``dout_valid``
+is 0 and ``din`` is ignored while the core is in reset. The register
+file keeps its contents and holds its ready signals at 0 until the
+resend is done. The register file sees the core reset through
+``rst_q2``, so its ready signals fall at the second ``aclk`` edge after
+``rst_n`` is first sampled low. A transfer that completes before then
+lands in the shadow registers and is sent to the tiles by the resend, so
+it is not lost.
 
 5.2 AXI reset
 -------------

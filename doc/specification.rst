@@ -242,6 +242,27 @@ constant rotation.
 The block latency is ``D + 8`` cycles, from the edge that samples ``din``
 to the edge that launches ``dout``, in every tile.
 
+3.4 Measuring the tracker loop at the ports
+-------------------------------------------
+
+The testbench runs one stimulus twice, each pass starting the same number
+of cycles after an ``rst_n`` pulse, with ``D = 1``, tracking on and LMS
+off, so the weight stays at zero and the regenerated tone plays no part.
+In the second pass samples 0 and 16 of one vector ``p`` are changed, and
+the outputs of the two passes are compared edge by edge. Apart from the
+output of vector ``p`` itself, the first difference comes from the
+changed phase detector output of ``p``, which changes ``tau`` and the
+coefficients that the tiles apply. The next difference can only come
+from the NCO phase updated with the loop output of ``p``. That update
+first changes the taps of vector ``p + L`` and reaches the ports by the
+same coefficient path, so the distance between the two differences is
+the loop latency ``L`` whatever the coefficient path's own latency and
+``D`` are. Only the loop integral and the NCO phase outlive one vector,
+so no other state carries the change forward earlier. A design with
+another loop latency gives another distance, and the testbench requires
+7. The model places the differences at ``p + 9``, ``p + 20`` and
+``p + 27``.
+
 3.2 Tile
 --------
 
