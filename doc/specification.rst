@@ -27,13 +27,17 @@ only sizing parameter. It is set to 3, the value that comes nearest to
 The table below gives the tile's cell count at the first synthesis for
 each value of ``NTAPS``. The first column is a plain Yosys and ABC
 mapping at the slow corner, the second the flow's synthesis (delay-driven
-ABC mapping at 941 ps, buffers included).
+ABC mapping at 941 ps, buffers included). Both columns put the tile
+above its plan of 30,000 cells. The corrected estimate for the tile at
+``NTAPS = 3`` is about 46,000 cells after synthesis, because the
+delay-driven mapping that the 941 ps clock needs roughly doubles the
+adder cells of a plain mapping. No function was cut to move the count.
 
 =======  =================  ===================
 NTAPS    Yosys and ABC      Flow synthesis
 =======  =================  ===================
-3        29,475             to be measured
-4        31,747             48,675
+3        29,475             46,335 (39,784 without buffers and inverters)
+4        31,747             48,675 (41,742 without buffers and inverters)
 5        34,528             not run
 =======  =================  ===================
 
