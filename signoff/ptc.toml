@@ -3,3 +3,53 @@
 # ======================================================================
 include = "signoff/ptc.limits.toml"
 design  = "designs/ptc.json"
+
+# Eight tiles and 46,000 top cells make every tool run long.
+patience = 4
+
+# ----------------------------------------------------------------------
+# Implementation files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/flow/ptc/results/asap7/ptc/base/1_2_yosys.v"
+odb   = "build/flow/ptc/results/asap7/ptc/base/6_final.odb"
+gds   = "build/flow/ptc/results/asap7/ptc/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ptc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ptc.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+# The hardened tile. Its views are written from the placed tile, one
+# session a corner, without the clock port's driving cell.
+[[macro]]
+name = "ptc_tile"
+lef  = "build/flow/ptc/views/ptc_tile.lef"
+gds  = "build/flow/ptc_tile/results/asap7/ptc_tile/base/6_final.gds"
+lib  = { slow = "build/flow/ptc/views/ptc_tile_slow.lib", typical = "build/flow/ptc/views/ptc_tile_typical.lib", fast = "build/flow/ptc/views/ptc_tile_fast.lib" }
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to SDFH and stitched by placed location after synthesis"

@@ -1,0 +1,119 @@
+# ======================================================================
+# Makefile : build targets for the tile and top levels
+# ======================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+# Flow runs use exactly eight threads.
+NUM_CORES := 8
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4
+# has no scan twin and must never be mapped.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+results = build/flow/$(1)/results/asap7/$(1)/base
+
+ABSTRACT_SOURCE ?= 3_5_detail_place
+
+# run_stage level, script, output stem
+run_stage = $(call orfs,$(1)) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
+	RUN_LOG_NAME_STEM=$(3) \
+	STAGE_OUTPUT=$(3)
+
+.PHONY: all tile top clean-tile clean-top FORCE
+FORCE:
+all: tile
+
+# ----------------------------------------------------------------------
+# Stage rules for one level
+# ----------------------------------------------------------------------
+
+define level_rules
+$(2)_RESULTS := $(call results,$(1))
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-place \
+        $(2)-clone $(2)-stitch $(2)-resize $(2)-detail $(2)-report \
+        $(2)-check $(2)-check-global $(2)-early $(2)-abstract
+
+$(2)-synth:
+	$$(call orfs,$(1)) synth
+
+# The flow's own make decides whether synthesis is out of date.
+$$($(2)_RESULTS)/1_synth.odb: FORCE
+	$$(call orfs,$(1)) synth
+
+$$($(2)_RESULTS)/2_1_floorplan.odb: $$($(2)_RESULTS)/1_synth.odb \
+		flow/scripts/floorplan.tcl flow/scripts/load.tcl flow/$(1)/config.mk \
+		flow/$(1)/pin_order.tcl constraints/$(1).sdc
+	$$(call run_stage,$(1),floorplan,2_1_floorplan)
+
+$$($(2)_RESULTS)/2_2_scan.odb: $$($(2)_RESULTS)/2_1_floorplan.odb flow/scripts/scan_swap.tcl
+	$$(call run_stage,$(1),scan_swap,2_2_scan)
+
+$$($(2)_RESULTS)/2_3_pdn.odb: $$($(2)_RESULTS)/2_2_scan.odb flow/scripts/pdn.tcl flow/$(1)/pdn.tcl
+	$$(call run_stage,$(1),pdn,2_3_pdn)
+
+$$($(2)_RESULTS)/3_1_global_place.odb: $$($(2)_RESULTS)/2_3_pdn.odb flow/scripts/global_place.tcl
+	$$(call run_stage,$(1),global_place,3_1_global_place)
+
+$$($(2)_RESULTS)/3_2_clone.odb: $$($(2)_RESULTS)/3_1_global_place.odb flow/scripts/clone.tcl flow/scripts/fanout.tcl
+	$$(call run_stage,$(1),clone,3_2_clone)
+
+$$($(2)_RESULTS)/3_3_stitch.odb: $$($(2)_RESULTS)/3_2_clone.odb flow/scripts/scan_stitch.tcl flow/scripts/fanout.tcl
+	$$(call run_stage,$(1),scan_stitch,3_3_stitch)
+
+$$($(2)_RESULTS)/3_4_resize.odb: $$($(2)_RESULTS)/3_3_stitch.odb flow/scripts/resize.tcl flow/scripts/fanout.tcl
+	$$(call run_stage,$(1),resize,3_4_resize)
+
+$$($(2)_RESULTS)/3_5_detail_place.odb: $$($(2)_RESULTS)/3_4_resize.odb flow/scripts/detail_place.tcl
+	$$(call run_stage,$(1),detail_place,3_5_detail_place)
+
+$(2)-floorplan: $$($(2)_RESULTS)/2_1_floorplan.odb
+$(2)-scan:      $$($(2)_RESULTS)/2_2_scan.odb
+$(2)-pdn:       $$($(2)_RESULTS)/2_3_pdn.odb
+$(2)-place:     $$($(2)_RESULTS)/3_5_detail_place.odb
+$(2)-clone:     $$($(2)_RESULTS)/3_2_clone.odb
+$(2)-stitch:    $$($(2)_RESULTS)/3_3_stitch.odb
+$(2)-resize:    $$($(2)_RESULTS)/3_4_resize.odb
+$(2)-detail:    $$($(2)_RESULTS)/3_5_detail_place.odb
+
+$(2)-report: $$($(2)_RESULTS)/3_5_detail_place.odb flow/scripts/report_place.tcl
+	$$(call run_stage,$(1),report_place,3_6_report)
+
+$(2)-check: $$($(2)_RESULTS)/3_5_detail_place.odb
+	LEVEL=$(1) DATABASE=$$($(2)_RESULTS)/3_5_detail_place.odb CONFIG=flow/$(1)/config.mk \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The same check on the stitched global placement, for CI.
+$(2)-check-global: $$($(2)_RESULTS)/3_3_stitch.odb
+	LEVEL=$(1) DATABASE=$$($(2)_RESULTS)/3_3_stitch.odb CONFIG=flow/$(1)/config.mk \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+$(2)-early: $$($(2)_RESULTS)/3_5_detail_place.odb
+	signoff run signoff/$(1).toml --early $$($(2)_RESULTS)/3_5_detail_place.odb
+
+# Views for the level above, from placement until the block is routed.
+$(2)-abstract: $$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb flow/scripts/abstract.tcl
+	for corner in slow typical fast; do \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+			RUN_LOG_NAME_STEM=7_abstract_$$$$corner CORNERS=$$$$corner \
+			ABSTRACT_SOURCE=$$(ABSTRACT_SOURCE) TIMING_VIEW=1 || exit 1; \
+	done
+
+clean-$(2):
+	rm -rf build/flow/$(1)
+endef
+
+$(eval $(call level_rules,ptc_tile,tile))
+$(eval $(call level_rules,ptc,top))
+
+tile: tile-report tile-check
+top: top-place

@@ -1,0 +1,98 @@
+# ======================================================================
+# config.mk : flow settings for the top level ptc
+# ======================================================================
+
+export PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export DESIGN_NAME     = ptc
+export DESIGN_NICKNAME = ptc
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# The RTL file list is the one that sign-off reads, less the tile's own
+# module. The tile then resolves to the cell of its Liberty view, which
+# carries none of the RTL's parameters into the netlist.
+DESIGN_FILES = $(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(PROJECT_DIR)/designs/ptc.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/ptc_tile.sv,$(DESIGN_FILES)))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/ptc.sdc
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Same mapping as the tile: empty adder map, no inner ABC pass, LVT
+# first. DFFHQx4 is barred on make's command line.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ASAP7_USE_VT   = LVT SLVT
+
+# ----------------------------------------------------------------------
+# Macros and corners
+# ----------------------------------------------------------------------
+
+# The tile views are written from the placed tile, one session a corner,
+# by flow/scripts/top_tile_views.tcl.
+export TILE_VIEWS ?= $(PROJECT_DIR)/build/flow/ptc/views
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/ptc_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/ptc_tile_slow.lib
+
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/ptc_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/ptc_tile_fast.lib
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The outline follows from the tile's LEF, the spine height and the
+# channel limit, as derived in the floorplan document.
+export LEVEL_OUTLINE_TCL   = $(PROJECT_DIR)/flow/ptc/outline.tcl
+export LEVEL_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/ptc/macros.tcl
+export PIN_ORDER_FILE      = $(PROJECT_DIR)/flow/ptc/pin_order.tcl
+export SPINE_UM            = 69.12
+export CHANNEL_MAX_UM      = 10
+export TILE_GRID_UM        = 0.432
+export TAP_DISTANCE_UM     = 25
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+export SCAN_CHAINS           = 17
+export SCAN_ENABLE_PORT      = scan_en
+export LEVEL_SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/ptc/scan_chains.tcl
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+export PDN_TCL = $(PROJECT_DIR)/flow/ptc/pdn.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export PLACE_DENSITY      = 0.60
+export CLONE_FANOUT_LIMIT = 24
+export CLONE_INVERTER     = INVx2_ASAP7_75t_L
+export CLONE_BUFFER       = BUFx2_ASAP7_75t_L
+export CLONE_EXEMPT_REGISTERS = u_reset.*
+export TREE_GROUP_SIZE    = 24
+export TREE_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
+export TREE_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+export PIPELINE_STAGES_FILE = $(PROJECT_DIR)/flow/ptc/stages.tcl
+export CELL_BUDGET          = 18000

@@ -1,0 +1,56 @@
+# ======================================================================
+# outline.tcl : top outline derived from the hardened tile
+# ======================================================================
+
+# Two tile rows and the spine give the height, and the die is 2:1. The
+# SRAM column and the south tile row stand on the die edge.
+
+set tile [[ord::get_db] findMaster ptc_tile]
+if {$tile eq "NULL"} {
+  error "no LEF view of ptc_tile is loaded"
+}
+set tile_width  [expr {double([$tile getWidth]) / $dbu}]
+set tile_height [expr {double([$tile getHeight]) / $dbu}]
+
+proc grid_up {value grid} {
+  return [expr {ceil(round($value / $grid * 1e6) / 1e6) * $grid}]
+}
+proc grid_down {value grid} {
+  return [expr {floor(round($value / $grid * 1e6) / 1e6) * $grid}]
+}
+
+set spine      $::env(SPINE_UM)
+set die_height [expr {2 * $tile_height + $spine}]
+set die_width  [expr {2 * $die_height}]
+set north_row  [expr {$tile_height + $spine}]
+
+# The keep-out's south edge is the spine's north edge, and its width
+# WH/(10h) makes it a tenth of the die.
+set keepout_width [grid_up [expr {$die_width * $die_height / (10 * $tile_height)}] $site_width]
+set keepout_x     [expr {$die_width - $keepout_width}]
+
+# The tile field keeps one channel clear of the east block, and the west
+# block takes the width that is left.
+set tile_grid  $::env(TILE_GRID_UM)
+set channel    [grid_down $::env(CHANNEL_MAX_UM) $tile_grid]
+set field      [expr {4 * $tile_width + 3 * $channel}]
+set west_block [grid_down [expr {$keepout_x - $channel - $field}] $tile_grid]
+set field_end  [expr {$west_block + $field}]
+if {$keepout_x - $field_end < $channel} {
+  error "the tile field does not fit between the west block and the keep-out"
+}
+
+# The core stops two rows short of the north and south edges. A rail on
+# the die edge loses its vias (PDN-0195) and leaves its row's cells
+# floating, and two rows keep the rails' order of the die's rows.
+set rail_margin [expr {2 * $row_height}]
+set die_area    [list 0 0 $die_width $die_height]
+set core_area   [list 0 $rail_margin $die_width [expr {$die_height - $rail_margin}]]
+
+puts [format "Tile                   %9.3f x %.3f um" $tile_width $tile_height]
+puts [format "Die                    %9.3f x %.3f um" $die_width $die_height]
+puts [format "Keep-out               %9.3f x %.3f um from x = %.3f" \
+  $keepout_width $tile_height $keepout_x]
+puts [format "West block             %9.3f um" $west_block]
+puts [format "Channel                %9.3f um" $channel]
+puts [format "Tile field             %9.3f .. %.3f um" $west_block $field_end]

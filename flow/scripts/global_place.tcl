@@ -1,0 +1,18 @@
+# ======================================================================
+# global_place.tcl : timing-driven global placement
+# ======================================================================
+
+source [file dirname [info script]]/load.tcl
+load_stage 2_3_pdn.odb
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+global_placement -density $::env(PLACE_DENSITY) \
+  -timing_driven -routability_driven
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+save_stage
