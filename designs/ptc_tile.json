@@ -18,7 +18,7 @@
   "model": "model/ptc_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/ptc_tile/config.mk", "sdc": ["constraints/ptc_tile.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
