@@ -25,7 +25,7 @@
     "plusargs": ["+test=workload", "+test=loop", "+test=gaps +verilator+rand+reset+2", "+test=axi",
                  "+test=retune", "+test=reset_core", "+test=reset_axi",
                  "+test=reset_both +verilator+rand+reset+2", "+test=tones", "+test=jitter",
-                 "+test=extremes"]
+                 "+test=extremes", "+test=ties"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ptc_model.py",

@@ -139,6 +139,12 @@ def aclk_edge_from(edge):
     return edge if edge % 2 == 0 else edge + 1
 
 
+def ready_fall_edge(first_low):
+    """The register file sees rst_n through two registers, so its ready
+    signals fall at the second aclk edge after the first low sample."""
+    return next_aclk_edge_after(next_aclk_edge_after(first_low))
+
+
 def strobe_mask(strobes):
     return sum(0xFF << (8 * lane) for lane in range(4) if strobes >> lane & 1)
 
@@ -401,8 +407,9 @@ class Case:
 
     # simulation
 
-    def simulate(self, length):
-        """Run the model over every edge and fill in the expected values."""
+    def simulate(self, length, watch=None):
+        """Run the model over every edge and fill in the expected values.
+        watch(edge, top), when given, is called after every edge."""
         self.length = length
         top = model.PtcTop(ntaps=3)
         registers = RegisterFile()
@@ -471,6 +478,8 @@ class Case:
             valid, word = self.stimulus.get(edge, (0, 0))
             dout_valid, dout = top.step(valid, word, 0 if edge in core_low else 1)
             self.expected.append((dout_valid, dout))
+            if watch is not None:
+                watch(edge, top)
 
     # output
 
@@ -804,6 +813,197 @@ def reset_both(rng):
     return case
 
 
+# KP probe: STEP is a multiple of 512, so the NCO phase moves by whole table
+# bins. With A at 0 (running STEP 0 until the apply) and both taps on P(0),
+# the detector is 1024 * (-100 - 95), which rounds to 0 at the reset KP of 31
+# and to -1 or less at any other KP.
+KP_PROBE_STEP  = 512 * 29
+KP_PROBE_TAP_A = (0, -100)
+KP_PROBE_TAP_B = (0, -95)
+KP_PROBE_GAP   = 12
+
+
+# Rounding ties of the weight step. The rotation constants are unit vectors,
+# so the regenerated tone stays below half an LSB, every output equals its
+# window sample and S is known from din alone. One trim sample of each vector
+# is then searched to put V_re or V_im exactly on, just below or just above
+# a rounding tie of dw, where every low bit of the rotation and the gradient
+# sum decides the result.
+TIE_SHIFTS   = (0, 4)
+TIE_VECTORS  = 48
+TIE_OFFSETS  = (0, -1, 1, -8, 8, 0, -4, 4, -2, 2, 0, -6, 6, -3, 3, 0, -7, 7, -5, 5)
+TIE_TRIM     = 9
+TIE_UNITS    = ((1, 0), (0, 1), (-1, 0), (0, -1))
+TIE_STEP_HZ  = 70e6
+TIE_DATA     = 64
+
+
+def tie_window(word, history):
+    """Outputs 0 to 31 of a vector: window samples 1 to 32 at tau = 0."""
+    return [history] + list(model.unpack_samples(word, 32))[:31]
+
+
+def gradient_sum(outputs, rotations):
+    total_re = sum(o[0] * r[0] + o[1] * r[1] for o, r in zip(outputs, rotations))
+    total_im = sum(o[1] * r[0] - o[0] * r[1] for o, r in zip(outputs, rotations))
+    return total_re, total_im
+
+
+def rotated_sum(total, phasor):
+    return (total[0] * phasor[0] + total[1] * phasor[1],
+            total[1] * phasor[0] - total[0] * phasor[1])
+
+
+def tie_vector(rng, history, rotations, phasor, shift, part, offset, weight):
+    """A vector whose V part lies offset LSBs from a tie of rhe(V, shift).
+    Among the trim values that hit, the one that steers w towards 0 wins."""
+    half = 1 << (shift - 1)
+    grid = np.arange(-128, 128)
+    trim_re, trim_im = np.meshgrid(grid, grid, indexing="ij")
+    rotation = rotations[TIE_TRIM + 1]
+    for _ in range(64):
+        samples = [tuple(int(v) for v in pair) for pair in rng.integers(-TIE_DATA, TIE_DATA, (32, 2))]
+        samples[TIE_TRIM] = (0, 0)
+        base = gradient_sum(tie_window(model.pack_samples(samples), history), rotations)
+        total_re = base[0] + trim_re * rotation[0] + trim_im * rotation[1]
+        total_im = base[1] + trim_im * rotation[0] - trim_re * rotation[1]
+        value = [total_re * phasor[0] + total_im * phasor[1],
+                 total_im * phasor[0] - total_re * phasor[1]][part]
+        # Both parts of P are often even, which leaves only some offsets. The
+        # nearest on the same side of the tie is taken then.
+        rest = value % (1 << shift) - half
+        distance = np.where(np.sign(rest) == np.sign(offset), np.abs(rest - offset), 1 << shift)
+        if distance.min() >= math.gcd(*phasor):
+            continue
+        hits = np.argwhere(distance == distance.min())
+        steps = np.array([model.rhe(int(value[i, j]), shift) for i, j in hits])
+        best = hits[int(np.argmin(np.abs(weight + steps)))]
+        samples[TIE_TRIM] = (int(grid[best[0]]), int(grid[best[1]]))
+        return model.pack_samples(samples)
+    raise RuntimeError("ties: no trim value reaches the tie")
+
+
+def ties(rng):
+    case = Case("ties", "rst_n with a write at the ready fall and the reset KP, "
+                        "then weight steps at rounding ties")
+    signal = Signal(rng)
+    power_up(case)
+    case.program(tone_registers(30e6))
+    commit = case.commit(enable_before=0)
+    first = commit + COMMIT_APPLY + 4
+
+    # Two rst_n pulses, from an odd and from an even edge. A rotation write
+    # completes at the edge where the ready signals fall, the last one taken
+    # before the resend. The second resend loads the KP probe's STEP.
+    release = 0
+    for number in range(2):
+        late = ROT + 4 * (21 + number)
+        if number:
+            case.write(STEP, KP_PROBE_STEP)
+        edge = case.slot(1) + 1 - number
+        case.write(late, 0x0020_03E0 + number, edge=ready_fall_edge(edge), paired=True)
+        release, _ = case.reset(edge, core_cycles=4)
+        case.access_after_reset(late)
+        case.readback((STEP, INTEGRAL))
+        case.advance(case.cursor + 40)
+    traffic_end = case.cursor
+    case.stream(first, signal.vectors(first, traffic_end - first, 30e6, 24))
+
+    # Only the vector whose loop filter stage falls on the resend's apply edge
+    # takes the reset KP, and only a strong detector output shows it. Invalid
+    # vectors after it keep A on a bin boundary, so the next taps look up
+    # another bin for any other KP.
+    probe_vector = release + RESEND_AFTER_X + RESEND_APPLY - 6
+    valid, word = case.stimulus[probe_vector]
+    samples = list(model.unpack_samples(word, 32))
+    samples[0] = KP_PROBE_TAP_A
+    samples[model.TAP_B] = KP_PROBE_TAP_B
+    case.stimulus[probe_vector] = (1, model.pack_samples(samples))
+    for vector in range(probe_vector + 1, probe_vector + 1 + KP_PROBE_GAP):
+        case.stimulus[vector] = (0, case.stimulus[vector][1])
+    require(probe_vector + KP_PROBE_GAP + 40 < traffic_end, "ties: traffic ends before the KP probe")
+
+    units = [TIE_UNITS[int(index)] for index in rng.integers(0, 4, model.ENTRIES)]
+    registers = tone_registers(TIE_STEP_HZ, ctrl=0x5, lms_step=TIE_SHIFTS[0], tau_gain=0)
+    for entry, (re, im) in enumerate(units):
+        registers[ROT + 4 * entry] = ((im & 0xFFF) << 16) | (re & 0xFFF)
+    case.program(registers)
+    commit = case.commit(enable_before=1)
+
+    # one block of vectors for each LMS_STEP, with WEIGHT read along the way
+    blocks = []
+    start = commit + COMMIT_APPLY + 8
+    for number, lms_step in enumerate(TIE_SHIFTS):
+        if number:
+            case.write(LMS_STEP, lms_step)
+            start = case.commit(after=True, enable_before=1) + COMMIT_APPLY + 8
+        blocks.append((start, lms_step))
+        for edge in range(start + 16, start + TIE_VECTORS + 24, 12):
+            case.read(WEIGHT, edge=aclk_edge_from(edge))
+        case.advance(start + TIE_VECTORS + 24)
+    case.read(WEIGHT)
+    case.read(INTEGRAL)
+    end = case.cursor + 8
+
+    # Dry run with the same valid pattern: P does not depend on the data
+    # while tracking is off.
+    delay = registers[DELAY]
+    lag = delay + 12
+    for start, _ in blocks:
+        case.stream(start, [0] * TIE_VECTORS)
+    phasors = {}
+    weights = {}
+
+    def record(edge, top):
+        if top.gradient_sum[0]:
+            phasors[edge - lag] = top.phasor_history[0]
+        weights[edge] = top.weight
+
+    case.simulate(end + 24, record)
+
+    planned = {}
+    weight = list(weights[blocks[0][0]])
+    for start, lms_step in blocks:
+        shift = 12 + lms_step
+        history = (0, 0)
+        for index in range(TIE_VECTORS):
+            vector = start + index
+            part = index % 2
+            offset = TIE_OFFSETS[(index // 2) % len(TIE_OFFSETS)]
+            word = tie_vector(rng, history, units, phasors[vector], shift, part, offset, weight[part])
+            case.stimulus[vector] = (1, word)
+            total = gradient_sum(tie_window(word, history), units)
+            value = rotated_sum(total, phasors[vector])
+            planned[vector] = value
+            weight = [weight[0] + model.rhe(value[0], shift), weight[1] + model.rhe(value[1], shift)]
+            history = model.unpack_samples(word, 32)[31]
+
+    seen = {}
+    detectors = {}
+    off_boundary = []
+
+    def check(edge, top):
+        valid, value = top.rotated[0]
+        if valid and edge - lag - 1 in planned:
+            seen[edge - lag - 1] = value
+        if edge == probe_vector + 5:
+            detectors[edge] = top.mixer[2]
+        if probe_vector + 8 <= edge <= probe_vector + KP_PROBE_GAP + 1 and top.nco & 0x3FFF:
+            off_boundary.append(edge)
+
+    case.simulate(end + 24, check)
+    valid, detector = detectors[probe_vector + 5]
+    require(valid and -2**18 < detector < -2**17,
+            "ties: detector %d at the apply edge cannot show the reset KP" % detector)
+    require(not off_boundary, "ties: NCO phase off a bin boundary at %r" % off_boundary)
+    for vector, value in planned.items():
+        require(seen.get(vector) == value,
+                "ties: V of vector %d is %r, planned %r" % (vector, seen.get(vector), value))
+    require(all(abs(w) < 16000 for _, re, im in case.weights for w in (re, im)),
+            "ties: the weight comes near saturation")
+    return case
+
+
 TONES = (20e6, 30e6, 50e6, 120e6)
 TONE_SPAN = 560
 TONE_TOLERANCE = 512
@@ -890,7 +1090,7 @@ def extremes(rng):
 CASES = {
     "workload": workload, "loop": loop, "gaps": gaps, "axi": axi, "retune": retune,
     "reset_core": reset_core, "reset_axi": reset_axi, "reset_both": reset_both,
-    "tones": tones, "jitter": jitter, "extremes": extremes,
+    "tones": tones, "jitter": jitter, "extremes": extremes, "ties": ties,
 }
 
 

@@ -22,6 +22,7 @@ module ptc_tb;
   localparam int RESEND_AFTER_X  = 2;
   localparam int RESEND_AFTER_Y  = 1;
   localparam int RESEND_STROBE   = 33;
+  localparam int READY_FALL_ACLK = 2;
 
   localparam logic [11:0] ADDR_COMMIT = 12'h004;
   localparam logic [11:0] ADDR_WEIGHT = 12'h01C;
@@ -145,6 +146,7 @@ module ptc_tb;
   int    weight_reads   = 0;
   int    writes_open    = 0;
   int    reads_open     = 0;
+  bit    slave_settled  = 1'b0;
   logic [31:0] weight_last  = '0;
   logic [31:0] weight_prior = '0;
 
@@ -629,7 +631,9 @@ module ptc_tb;
 
   // The resend starts at s = x + 2 after rst_n, s = y + 1 after s_axi_aresetn,
   // whichever is later, and the ready signals rise at the first aclk edge
-  // after s + 33, so the first access completes one aclk cycle later.
+  // after s + 33, so the first access completes one aclk cycle later. After
+  // rst_n the ready signals fall at the second aclk edge after its first low
+  // sample, so a handshake can still complete at that edge.
   task automatic apply_reset(input int index,
                              input int first_edge,
                              input bit core, input int core_cycles,
@@ -641,9 +645,11 @@ module ptc_tb;
     int last_edge;
     int resend;
     int ready_edge;
+    int fall_edge;
     int k;
     bit in_axi_reset;
     bit held;
+    bit idle;
 
     axi_first    = first_edge + axi_offset;
     core_release = first_edge + core_cycles;
@@ -669,6 +675,10 @@ module ptc_tb;
       end
     end
     ready_edge        = next_aclk_edge_after(resend + RESEND_STROBE);
+    fall_edge         = first_edge;
+    for (int n = 0; n < READY_FALL_ACLK; n++) begin
+      fall_edge = next_aclk_edge_after(fall_edge);
+    end
     release_at[index] = last_edge;
     ready_at[index]   = ready_edge;
 
@@ -685,10 +695,18 @@ module ptc_tb;
       @(posedge clk);
       if (is_aclk_edge(clk_edge)) begin
         in_axi_reset = axi && clk_edge >= axi_first + 4 && clk_edge <= axi_release;
-        held         = clk_edge > last_edge && clk_edge <= ready_edge;
+        held         = (clk_edge > last_edge || (core && clk_edge > fall_edge))
+                    && clk_edge <= ready_edge;
+        idle         = writes_open == 0 && reads_open == 0 && !s_axi_bvalid && !s_axi_rvalid;
         if ((in_axi_reset || held) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-          error($sformatf("AXI ready high in reset or resend (released %0d, ready due %0d)",
-                          last_edge, ready_edge));
+          error($sformatf({"AXI ready high in reset or resend (rst_n low %0d, ready falls %0d, ",
+                           "released %0d, ready due %0d)"},
+                          core ? first_edge : -1, core ? fall_edge : -1, last_edge, ready_edge));
+        end
+        if (core && slave_settled && idle && clk_edge <= fall_edge
+            && !(axi && clk_edge >= axi_first + 4)
+            && !(s_axi_awready && s_axi_wready && s_axi_arready)) begin
+          error($sformatf("AXI ready low at edge %0d, before it falls at %0d", clk_edge, fall_edge));
         end
         if (in_axi_reset && (s_axi_bvalid || s_axi_rvalid)) begin
           error("BVALID or RVALID high during the AXI reset");
@@ -702,6 +720,7 @@ module ptc_tb;
       end
       @(negedge clk);
     end
+    slave_settled = 1'b1;
     @(negedge clk);
   endtask
 
