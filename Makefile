@@ -41,10 +41,9 @@ $(2)_RESULTS := $(call results,$(1))
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-place \
         $(2)-clone $(2)-stitch $(2)-resize $(2)-detail $(2)-report \
-        $(2)-check $(2)-check-global $(2)-early $(2)-abstract
+        $(2)-check $(2)-check-global $(2)-early
 
-$(2)-synth:
-	$$(call orfs,$(1)) synth
+$(2)-synth: $$($(2)_RESULTS)/1_synth.odb
 
 # The flow's own make decides whether synthesis is out of date.
 $$($(2)_RESULTS)/1_synth.odb: FORCE
@@ -100,20 +99,35 @@ $(2)-check-global: $$($(2)_RESULTS)/3_3_stitch.odb
 $(2)-early: $$($(2)_RESULTS)/3_5_detail_place.odb
 	signoff run signoff/$(1).toml --early $$($(2)_RESULTS)/3_5_detail_place.odb
 
-# Views for the level above, from placement until the block is routed.
-$(2)-abstract: $$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb flow/scripts/abstract.tcl
-	for corner in slow typical fast; do \
-		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-			RUN_LOG_NAME_STEM=7_abstract_$$$$corner CORNERS=$$$$corner \
-			ABSTRACT_SOURCE=$$(ABSTRACT_SOURCE) TIMING_VIEW=1 || exit 1; \
-	done
-
 clean-$(2):
 	rm -rf build/flow/$(1)
 endef
 
 $(eval $(call level_rules,ptc_tile,tile))
 $(eval $(call level_rules,ptc,top))
+
+# ----------------------------------------------------------------------
+# Tile views for the top, one session a corner
+# ----------------------------------------------------------------------
+
+TILE_VIEWS  := build/flow/ptc/views
+VIEW_SOURCE := 3_5_detail_place.odb
+
+$(TILE_VIEWS)/ptc_tile.lef: $(tile_RESULTS)/$(VIEW_SOURCE) flow/scripts/top_tile_views.tcl
+	for corner in slow typical fast; do \
+		$(call orfs,ptc_tile) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_tile_views.tcl \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' LOG_DIR=$(CURDIR)/$(TILE_VIEWS) \
+			RUN_LOG_NAME_STEM=top_views_$$corner VIEW_CORNER=$$corner \
+			VIEW_SOURCE=$(VIEW_SOURCE) TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
+	done
+
+.PHONY: top-views top-groute
+top-views: $(TILE_VIEWS)/ptc_tile.lef
+
+$(top_RESULTS)/1_synth.odb: $(TILE_VIEWS)/ptc_tile.lef
+
+top-groute: $(top_RESULTS)/3_5_detail_place.odb flow/scripts/top_global_route.tcl
+	$(call run_stage,ptc,top_global_route,top_global_route)
 
 tile: tile-report tile-check
 top: top-place

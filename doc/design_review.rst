@@ -22,31 +22,32 @@ fix as adopted and the test or run that covers it. References name the
 section of the block specification (Specification), of *Anticline-PTC
 interface* (Interface), of *Anticline-PTC floorplan and clocking*
 (Floorplan) and of *Anticline-PTC integration notes* (Integration). A
-cover stays planned until its run has passed.
+cover stays planned until its run has passed, and is partly met where
+some of its runs have passed and others are open or missed.
 
 ======  =======  ====================================  ====================================  ================================  =======
 ID      Sev.     Failing case                          Fix                                   Test or run                       Status
 ======  =======  ====================================  ====================================  ================================  =======
-DR-1    high     With the keep-out as a 0.2 W by       The keep-out is the northeast corner  Floorplan check of the            planned
+DR-1    high     With the keep-out as a 0.2 W by       The keep-out is the northeast corner  Floorplan check of the            partly
                  0.5 H corner, only 19.5 um of a       rectangle with its south edge on the  keep-out's area and edges. Top
                  40 um spine opened into the east      spine's north edge, 152.118 um wide   global route with no overflow at
                  block, about 335 tracks for more      (WH/(10h)), so the whole spine opens  the spine's east end.
                  than 725 signals.                     into the east block (Floorplan 4).
 
-DR-2    high     A 40 um spine gives about 686 tracks  The spine is sized from the signal    Per-cut count table from the RTL  planned
+DR-2    high     A 40 um spine gives about 686 tracks  The spine is sized from the signal    Per-cut count table from the RTL  partly
                  at half use against about 850         count at each cut between tile        ports (Floorplan 3). Top global
                  signals at the busiest cut, and the   columns at 17 tracks per um,          route.
                  outline sum was 1 um off.             69.12 um for 1,172 signals
                                                        (Floorplan 3).
 
-DR-3    high     The fractional delay was the          ``tau`` is the loop's phase error     Model cases with sinusoidal       planned
+DR-3    high     The fractional delay was the          ``tau`` is the loop's phase error     Model cases with sinusoidal       partly
                  difference of two oscillators, a      ``pd`` scaled by ``TAU_GAIN``         jitter and with a frequency
                  band-pass copy of the loop error. Of  (Specification 2.6).                  offset (model/loop_gains.py).
                  10 MHz jitter 116% remained, and a                                          Testbench run with jitter,
                  tone 100 ppm off left a standing                                            bit-exact.
                  0.82 samples.
 
-DR-4    high     A gradient sum returns about 10       ``S`` is rotated by the conjugate of  Model and testbench runs at       planned
+DR-4    high     A gradient sum returns about 10       ``S`` is rotated by the conjugate of  Model and testbench runs at       passed
                  cycles after its phasor. Rotating it  the phasor that regenerated its       several tone frequencies,
                  by the current phasor turns each      vector, with L = 10. All eight        including 30 and 50 MHz, with
                  update by 102 degrees at 30 MHz and   gradients enter on one edge, and the  the weight converging.
@@ -54,7 +55,7 @@ DR-4    high     A gradient sum returns about 10       ``S`` is rotated by the c
                  weight diverges.                      delayed samples (Specification 2.7,
                                                        3.1).
 
-DR-5    high     From a random start, with D = 127     Valid travels with the data. Tiles    Testbench run with ``din_valid``  planned
+DR-5    high     From a random start, with D = 127     Valid travels with the data. Tiles    Testbench run with ``din_valid``  partly
                  and ``din_valid`` high right after    send zero data when not valid, the    gaps and D = 127 right after
                  reset, power-up and pre-reset         LMS and the loop integral take only   reset. Gate simulation from
                  contents reached the weight and the   valid terms, history from an invalid  random starts. Four-state run
@@ -62,20 +63,20 @@ DR-5    high     From a random start, with D = 127     Valid travels with the da
                  a held gradient every cycle.          the valid line (Specification 2.3,
                                                        2.5 to 2.7, 4).
 
-DR-6    high     Either reset alone left the register  After either reset the register file  Testbench runs of each reset      planned
+DR-6    high     Either reset alone left the register  After either reset the register file  Testbench runs of each reset      passed
                  file and the tiles' configuration     resends entries 0 to 32 and the       alone in mid-traffic with
                  copies apart, so readback differed    apply strobe with its ready signals   readback. An access in the first
                  from what ran, and a table write      low, and the first access edge is     cycle after each reset.
                  during ``rst_n`` was lost.            stated (Interface 5.1 to 5.3).
 
-DR-7    high     With 0.470 ns of input delay on       Both resets are registered at the     Minimum-length reset runs.        planned
+DR-7    high     With 0.470 ns of input delay on       Both resets are registered at the     Minimum-length reset runs.        passed
                  ``rst_n`` and a 0.60 ns tile input    top and reach the tiles through a     Reset-path timing at placement.
                  budget, 0.102 ns remained for a 215   spine register. The minimum lengths
                  to 255 um tree that needs 155 to      of 4 ``clk`` and 2 ``aclk`` cycles
                  180 ps.                               include those stages (Interface 5.1,
                                                        5.4).
 
-DR-8    medium   A retune takes a frequency write and  Writes land in shadow copies, and     Testbench retune run, bit-exact.  planned
+DR-8    medium   A retune takes a frequency write and  Writes land in shadow copies, and     Testbench retune run, bit-exact.  passed
                  32 rotation writes over at least      one ``COMMIT`` applies every field
                  66 ``clk`` cycles, during which the   in the top and in all tiles at edge
                  oscillator and the tiles run a mix    e+4 (Specification 5.1).
@@ -87,19 +88,61 @@ DR-9    medium   With ``scan_en`` at 1 in the flow's   The flow's constraints le
                  registers in shift mode was never     (Integration 7).
                  repaired.
 
-DR-10   medium   32 tile chains fill 16 top chains of  The top has 17 chains, and chain 16   Chain count in the floorplan and  planned
+DR-10   medium   32 tile chains fill 16 top chains of  The top has 17 chains, and chain 16   Chain count in the floorplan and  partly
                  two and leave no port pair for the    holds the ``aclk`` flip-flops alone   scan check. Shift simulation
                  ``aclk`` flip-flops.                  (Interface 1, Floorplan 9).           later.
 
-DR-11   medium   A tile sized at 58% of its            The outline is sized at 58% from the  Utilization derivation            planned
+DR-11   medium   A tile sized at 58% of its            The outline is sized at 58% from the  Utilization derivation            partly
                  synthesized area reaches 64 to 74%    area after scan, clock tree and       (Floorplan 2). Utilization check
                  after the scan swap and repair.       repair, estimated at 4,900 um2 until  on the final tile.
                                                        the first routed tile gives it
                                                        (Floorplan 2).
 
-DR-12   medium   The 810 ps of logic per cycle left    Stages are designed for about 585 ps  Per-stage setup slack table at    planned
+DR-12   medium   The 810 ps of logic per cycle left    Stages are designed for about 585 ps  Per-stage setup slack table at    partly
                  out the scan flip-flop's              of logic at synthesis, and the        SS.
                  clock-to-output and setup and the     schedules of Specification 3
                  clock-tree OCV, which leave about     (tracker loop 7 cycles, tile
                  745 ps.                               6 cycles) are set at that depth.
 ======  =======  ====================================  ====================================  ================================  =======
+
+2. State of the covers
+======================
+
+The table below gives, for each finding that is not simply planned, the
+runs made so far and their result.
+
+======  ================================================================
+ID      Runs and results
+======  ================================================================
+DR-1    The top's global route after placement found no overflow marker
+        at the spine's east end or anywhere on the die (run P1). The
+        floorplan check of the keep-out is to be added to the top's check.
+DR-2    The same global route (run P1). The per-cut count in the
+        floorplan document is still taken from the interface widths at
+        ``NTAPS = 4``.
+DR-3    ``model/loop_gains.py``: at a 1 GHz tone the residual jitter line
+        is 0.193 of the injected one (0.091 at +100 ppm). At a 40 MHz
+        tone it is 0.488 and 0.473, and a standing ``tau`` of 0.036
+        samples remains at +100 ppm: three misses, caused by the 10-bit
+        table and the integrator's dead zone (Specification 6.2). The
+        testbench run ``test=jitter`` passes bit-exact.
+DR-4    ``model/loop_gains.py`` rejects the tone by 37.6 to 51.2 dB at 10,
+        30, 40, 50 and 150 MHz. The testbench run ``test=tones`` converges
+        the weight at 20, 30, 50 and 120 MHz, bit-exact.
+DR-5    The testbench run ``test=gaps`` (D = 127, gaps from the first
+        cycle after ``rst_n``, random start) passes bit-exact. Gate
+        simulation and the four-state run are not run yet.
+DR-6    The testbench runs ``test=reset_core``, ``test=reset_axi`` and
+        ``test=reset_both`` pass with readback and output checked, and an
+        access issued in the first cycle after each reset.
+DR-7    The same reset runs use the minimum lengths. The reset registers'
+        paths have +0.317 ns of setup slack at placement (run P1).
+DR-8    The testbench run ``test=retune`` passes bit-exact.
+DR-10   The tile's floorplan and scan check counts four complete chains
+        (run T3). The top's 17 chains are counted in run P1.
+DR-11   The tile is placed at 53.1% from 5,502.4 um2 of synthesized area
+        grown by 1.25 (run T3). The utilization check on the final tile
+        follows the first routed tile.
+DR-12   The per-stage tables at SS are kept for the tile (run T3, two
+        stages at -0.006 and -0.009 ns) and the tracker (run P1).
+======  ================================================================

@@ -29,15 +29,24 @@ set north_row  [expr {$tile_height + $spine}]
 set keepout_width [grid_up [expr {$die_width * $die_height / (10 * $tile_height)}] $site_width]
 set keepout_x     [expr {$die_width - $keepout_width}]
 
-# The tile field keeps one channel clear of the east block, and the west
-# block takes the width that is left.
+# The column pitch is on the grid of eight sites and nine M5 tracks, so
+# that every tile origin keeps the tile's pins on the top's tracks, and
+# the channel takes the rest up to its limit. The tile field keeps one
+# channel clear of the east block, and the west block takes the width
+# that is left.
 set tile_grid  $::env(TILE_GRID_UM)
-set channel    [grid_down $::env(CHANNEL_MAX_UM) $tile_grid]
+set pitch      [grid_down [expr {$tile_width + $::env(CHANNEL_MAX_UM)}] $tile_grid]
+set channel    [expr {$pitch - $tile_width}]
 set field      [expr {4 * $tile_width + 3 * $channel}]
 set west_block [grid_down [expr {$keepout_x - $channel - $field}] $tile_grid]
 set field_end  [expr {$west_block + $field}]
-if {$keepout_x - $field_end < $channel} {
-  error "the tile field does not fit between the west block and the keep-out"
+set sram       [[ord::get_db] findMaster fakeram7_64x256]
+if {$sram eq "NULL"} {
+  error "no LEF view of fakeram7_64x256 is loaded"
+}
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+if {$west_block < $sram_width || $keepout_x - $field_end < $channel} {
+  error [format "the tile field (%.3f um) does not fit between the SRAM column and the keep-out" $field]
 }
 
 # The core stops two rows short of the north and south edges. A rail on

@@ -79,7 +79,7 @@ proc walk {insts start} {
 
 # Join a chain's segment: from_net feeds the first SI, and the last QN
 # drives the scan output port.
-proc stitch {block order from_net scan_out} {
+proc stitch {order from_net scan_out} {
   set previous $from_net
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -203,7 +203,7 @@ set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set j 0} {$j < $tile_chains} {incr j} {
   set port  [port_centre [$block findBTerm "scan_out\[$j\]"]]
   set order [lreverse [walk [lindex $shares $j] $port]]
-  stitch $block $order [lindex $tile_nets $j] [$block findBTerm "scan_out\[$j\]"]
+  stitch $order [lindex $tile_nets $j] [$block findBTerm "scan_out\[$j\]"]
   puts $listing "chain $j [llength $order] top flip-flops after tile [expr {$j / 2}]"
   foreach inst $order {
     puts $listing "  [$inst getName]"
@@ -225,7 +225,7 @@ set middle [expr {[llength $axi_registers] / 2}]
 set by_x   [by_axis $axi_registers 0]
 set order  [concat [walk [lrange $by_x 0 [expr {$middle - 1}]] [port_centre $scan_in]] \
   [lreverse [walk [lrange $by_x $middle end] [port_centre $scan_out]]]]
-stitch $block $order $first $scan_out
+stitch $order $first $scan_out
 puts $listing "chain 16 [llength $order] aclk flip-flops"
 foreach inst $order {
   puts $listing "  [$inst getName]"

@@ -30,14 +30,13 @@ proc inside {box x y} {
 }
 
 set row_area 0.0
-set macro_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set channel_area 0.0
 foreach box $channel_boxes {
-  set channel_area [expr {$channel_area + double([$box dx]) * [$box dy]}]
+  set channel_area [expr {$channel_area + double([$box getDX]) * [$box getDY]}]
 }
 
 set logic_area   0.0
@@ -48,7 +47,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set box [$inst getBBox]
-  set area [expr {double([$box dx]) * [$box dy]}]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {$keepout_box ne "NULL" && [inside $keepout_box $x $y]} {
@@ -115,9 +114,12 @@ set regions [dict create \
                          [expr {double([[$block getDieArea] yMax]) / $dbu}]]]
 
 # Each marker of the congestion report is one overflowing gcell edge
-# with its box in um.
+# with its box in um. The router writes no report when nothing
+# overflows.
 set markers {}
-if {[file exists $congestion]} {
+if {![file exists $congestion]} {
+  puts "No congestion report: the global route left no overflow"
+} else {
   set channel [open $congestion]
   while {[gets $channel line] >= 0} {
     if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
@@ -150,15 +152,10 @@ write_db $::env(RESULTS_DIR)/top_global_route.odb
 # Pictures
 # ----------------------------------------------------------------------
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::fit
-save_image -resolution 0.5 $::env(REPORTS_DIR)/top_placement.png
-
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -resolution 0.5 $::env(REPORTS_DIR)/top_congestion.png
+# save_image takes one display option a call, and outside the GUI the
+# gui:: display commands do nothing. Nets are hidden so that the cells
+# show, and the second picture adds the routing congestion map.
+save_image -resolution 0.2 -display_option {Nets/* false} \
+  $::env(REPORTS_DIR)/top_placement.png
+save_image -resolution 0.5 -display_option {{Heat Maps/Routing Congestion} true} \
+  $::env(REPORTS_DIR)/top_congestion.png
