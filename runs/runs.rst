@@ -21,7 +21,7 @@ Run    Commit    Level    Stage reached           WNS (ns)   TNS (ns)   Hold    
 T1     0061235   tile     detailed placement      -0.132     -35.858    not run     not run    NTAPS 4
 T2     0061235   tile     detailed placement      -0.007     -0.056     not run     not run    NTAPS 4
 T3     0061235   tile     detailed placement      -0.0085    -0.032     not run     not run    6,266.8 um2
-P1     see 2     top      global route            see 2      see 2      not run     0          see 2
+P1     a0d42af   top      global route            -0.480     -31.8      -0.017      0          45,407 cells
 =====  ========  =======  ======================  =========  =========  ==========  =========  ===========
 
 2. Records
