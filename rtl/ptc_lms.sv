@@ -289,29 +289,35 @@ module ptc_lms (
 
   logic signed [15:0] weight_re;
   logic signed [15:0] weight_im;
-  logic signed [26:0] updated_re;
-  logic signed [26:0] updated_im;
+  logic               step_large_re;
+  logic               step_large_im;
+  logic signed [17:0] updated_re;
+  logic signed [17:0] updated_im;
+  logic               overflow_re;
+  logic               overflow_im;
+  logic               negative_re;
+  logic               negative_im;
   logic signed [15:0] clamped_re;
   logic signed [15:0] clamped_im;
 
-  assign updated_re = 27'(weight_re) + 27'(step_re);
-  assign updated_im = 27'(weight_im) + 27'(step_im);
+  // A step outside 17 bits always saturates the weight toward its own
+  // sign. Otherwise the sum fits 18 bits, so the add and the overflow
+  // test stay short and the large-step test runs beside them.
+  assign step_large_re = (step_re[25:16] != {10{step_re[25]}});
+  assign step_large_im = (step_im[25:16] != {10{step_im[25]}});
 
-  ptc_saturate #(
-    .IN_WIDTH  (27),
-    .OUT_WIDTH (16)
-  ) u_sat_re (
-    .value     (updated_re),
-    .saturated (clamped_re)
-  );
+  assign updated_re = 18'(weight_re) + 18'(signed'(step_re[16:0]));
+  assign updated_im = 18'(weight_im) + 18'(signed'(step_im[16:0]));
 
-  ptc_saturate #(
-    .IN_WIDTH  (27),
-    .OUT_WIDTH (16)
-  ) u_sat_im (
-    .value     (updated_im),
-    .saturated (clamped_im)
-  );
+  assign overflow_re = step_large_re | (updated_re[17:15] != {3{updated_re[17]}});
+  assign overflow_im = step_large_im | (updated_im[17:15] != {3{updated_im[17]}});
+
+  assign negative_re = step_large_re ? step_re[25] : updated_re[17];
+  assign negative_im = step_large_im ? step_im[25] : updated_im[17];
+
+  // saturation by one mux
+  assign clamped_re = overflow_re ? {negative_re, {15{~negative_re}}} : updated_re[15:0];
+  assign clamped_im = overflow_im ? {negative_im, {15{~negative_im}}} : updated_im[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -98,72 +98,85 @@ module ptc_phasor (
   // Weight times phasor, carry-save products (m-3)
   // ------------------------------------------------------------------
 
-  // Three products: k1 = P_re * (w_re + w_im), k2 = w_re * (P_im - P_re)
-  // and -k3 = -w_im * (P_re + P_im). Then q_re = k1 - k3 and q_im = k1 + k2.
-  // With |P| <= 1024 both phasor sums stay within 12 bits.
+  // Four products, so that the Booth encoders take the table registers
+  // directly. A pre-add of P_re and P_im would sit in series with them.
   logic signed [15:0] weight_re;
   logic signed [15:0] weight_im;
-  logic signed [16:0] weight_sum;
-  logic signed [11:0] phasor_difference;
-  logic signed [11:0] phasor_sum;
-  logic [27:0]        k1_sum;
-  logic [27:0]        k1_carry;
-  logic [27:0]        k2_sum;
-  logic [27:0]        k2_carry;
-  logic [27:0]        k3_sum;
-  logic [27:0]        k3_carry;
+  logic [27:0]        real_real_sum;
+  logic [27:0]        real_real_carry;
+  logic [27:0]        imag_imag_sum;
+  logic [27:0]        imag_imag_carry;
+  logic [27:0]        real_imag_sum;
+  logic [27:0]        real_imag_carry;
+  logic [27:0]        imag_real_sum;
+  logic [27:0]        imag_real_carry;
 
-  assign weight_re         = weight[15:0];
-  assign weight_im         = weight[31:16];
-  assign weight_sum        = 17'(weight_re) + 17'(weight_im);
-  assign phasor_difference = table_im - table_re;
-  assign phasor_sum        = table_re + table_im;
+  assign weight_re = weight[15:0];
+  assign weight_im = weight[31:16];
 
-  ptc_east_product #(
-    .MULTIPLICAND_WIDTH (17),
-    .MULTIPLIER_WIDTH   (12),
-    .WIDTH              (28)
-  ) u_k1 (
-    .multiplicand (weight_sum),
-    .multiplier   (table_re),
-    .sum          (k1_sum),
-    .carry        (k1_carry)
-  );
-
+  // w_re * P_re
   ptc_east_product #(
     .MULTIPLICAND_WIDTH (16),
     .MULTIPLIER_WIDTH   (12),
     .WIDTH              (28)
-  ) u_k2 (
+  ) u_real_real (
     .multiplicand (weight_re),
-    .multiplier   (phasor_difference),
-    .sum          (k2_sum),
-    .carry        (k2_carry)
+    .multiplier   (table_re),
+    .sum          (real_real_sum),
+    .carry        (real_real_carry)
   );
 
+  // -(w_im * P_im)
   ptc_east_product #(
     .MULTIPLICAND_WIDTH (16),
     .MULTIPLIER_WIDTH   (12),
     .WIDTH              (28),
     .NEGATE             (1)
-  ) u_k3 (
+  ) u_imag_imag (
     .multiplicand (weight_im),
-    .multiplier   (phasor_sum),
-    .sum          (k3_sum),
-    .carry        (k3_carry)
+    .multiplier   (table_im),
+    .sum          (imag_imag_sum),
+    .carry        (imag_imag_carry)
   );
 
-  logic [27:0] partial_k1 [2];
-  logic [27:0] partial_k2 [2];
-  logic [27:0] partial_k3 [2];
+  // w_re * P_im
+  ptc_east_product #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (12),
+    .WIDTH              (28)
+  ) u_real_imag (
+    .multiplicand (weight_re),
+    .multiplier   (table_im),
+    .sum          (real_imag_sum),
+    .carry        (real_imag_carry)
+  );
+
+  // w_im * P_re
+  ptc_east_product #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (12),
+    .WIDTH              (28)
+  ) u_imag_real (
+    .multiplicand (weight_im),
+    .multiplier   (table_re),
+    .sum          (imag_real_sum),
+    .carry        (imag_real_carry)
+  );
+
+  logic [27:0] partial_real_real [2];
+  logic [27:0] partial_imag_imag [2];
+  logic [27:0] partial_real_imag [2];
+  logic [27:0] partial_imag_real [2];
 
   always_ff @(posedge clk) begin
-    partial_k1[0] <= k1_sum;
-    partial_k1[1] <= k1_carry;
-    partial_k2[0] <= k2_sum;
-    partial_k2[1] <= k2_carry;
-    partial_k3[0] <= k3_sum;
-    partial_k3[1] <= k3_carry;
+    partial_real_real[0] <= real_real_sum;
+    partial_real_real[1] <= real_real_carry;
+    partial_imag_imag[0] <= imag_imag_sum;
+    partial_imag_imag[1] <= imag_imag_carry;
+    partial_real_imag[0] <= real_imag_sum;
+    partial_real_imag[1] <= real_imag_carry;
+    partial_imag_real[0] <= imag_real_sum;
+    partial_imag_real[1] <= imag_real_carry;
   end
 
   // ------------------------------------------------------------------
@@ -174,8 +187,8 @@ module ptc_phasor (
   logic signed [27:0] sum_im;
 
   always_ff @(posedge clk) begin
-    sum_re <= partial_k1[0] + partial_k1[1] + partial_k3[0] + partial_k3[1];
-    sum_im <= partial_k1[0] + partial_k1[1] + partial_k2[0] + partial_k2[1];
+    sum_re <= partial_real_real[0] + partial_real_real[1] + partial_imag_imag[0] + partial_imag_imag[1];
+    sum_im <= partial_real_imag[0] + partial_real_imag[1] + partial_imag_real[0] + partial_imag_real[1];
   end
 
   // ------------------------------------------------------------------

@@ -91,8 +91,7 @@ module ptc_regfile (
 
   logic [11:0] rotation_re [32];
   logic [11:0] rotation_im [32];
-  logic [5:0]  entry_index;
-  logic [23:0] entry_value;
+  logic [23:0] read_entry;
 
   // ------------------------------------------------------------------
   // Handshakes
@@ -271,21 +270,18 @@ module ptc_regfile (
     assign rotation_im[k] = {im_high, im_low};
   end
 
-  // The table has one read port, shared by AXI reads and the
-  // configuration bus. The bus takes it only while no read address can
-  // be accepted: in the cycle of a request, whose next clk edge is never
-  // an aclk edge, and while the ready signals are low for the resend.
-  assign entry_index = (cfg_request | ~ready_enable) ? cfg_index : {1'b0, read_word[4:0]};
-
+  // The configuration bus and AXI reads have separate read ports. A
+  // shared port would put s_axi_araddr in front of the clk-domain bus
+  // register, which the AXI input delay leaves no time for.
   always_comb begin
-    if (entry_index[5]) begin
-      entry_value = {23'd0, shadow_ctrl[0]};
+    if (cfg_index[5]) begin
+      cfg_entry = {23'd0, shadow_ctrl[0]};
     end else begin
-      entry_value = {rotation_im[entry_index[4:0]], rotation_re[entry_index[4:0]]};
+      cfg_entry = {rotation_im[cfg_index[4:0]], rotation_re[cfg_index[4:0]]};
     end
   end
 
-  assign cfg_entry = entry_value;
+  assign read_entry = {rotation_im[read_word[4:0]], rotation_re[read_word[4:0]]};
 
   // ------------------------------------------------------------------
   // Configuration bus requests
@@ -330,7 +326,7 @@ module ptc_regfile (
       WORD_STATUS    : read_value = {30'd0, commit_waiting, running_enable};
       default : begin
         if (read_rot) begin
-          read_value = {4'd0, entry_value[23:12], 4'd0, entry_value[11:0]};
+          read_value = {4'd0, read_entry[23:12], 4'd0, read_entry[11:0]};
         end else begin
           read_value = 32'd0;
           read_error = 1'b1;
