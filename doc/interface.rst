@@ -40,7 +40,7 @@ Port                Dir     Width  Clock    Function
 ``s_axi_rready``    in      1      aclk     read data ready
 ``s_axi_rdata``     out     32     aclk     read data
 ``s_axi_rresp``     out     2      aclk     ``OKAY`` (0) or ``SLVERR`` (2)
-``scan_en``         in      1      .        scan shift enable, 0 in functional mode
+``scan_en``         in      1      .        scan shift enable, held at 0 in functional operation
 ``scan_in``         in      17     .        scan chain inputs
 ``scan_out``        out     17     .        scan chain outputs
 ==================  ======  =====  =======  =============================================
@@ -127,6 +127,9 @@ next ``aclk`` edge. Address bits 1 and 0 are ignored. ``STATUS[1]`` reads
 1 for a read whose handshake is at ``e+2`` or ``e+4`` after a commit at
 ``e``, and 0 from ``e+6`` on. A write to ``ROT`` or ``CTRL`` is always
 sent to the tiles (``CTRL`` as entry 32), also with no strobe set.
+
+The configuration bus and AXI reads use separate read ports of the
+rotation table, so no AXI input reaches a ``clk`` register through logic.
 
 4.2 Errors
 ----------

@@ -33,6 +33,13 @@ above its plan of 30,000 cells. The corrected estimate for the tile at
 delay-driven mapping that the 941 ps clock needs roughly doubles the
 adder cells of a plain mapping. No function was cut to move the count.
 
+The top's own logic was planned at 18,000 cells. Its first flow
+synthesis gave 40,960 cells (34,548 without buffers and inverters), most
+of them in the east block: the 128-entry phase line and its read
+multiplexer, three sine and cosine tables, and the full-precision
+products of the weighted phasor and the LMS rotation. The corrected
+estimate for the top is about 41,000 cells after synthesis.
+
 =======  =================  ===================
 NTAPS    Yosys and ABC      Flow synthesis
 =======  =================  ===================
