@@ -37,12 +37,14 @@ been measured.
 | Tracker loop latency | at most 11 cycles | 7 | top bench `test=loop` |
 | Block latency | D + constant, same in every tile | D + 8 in all eight tiles | top bench `test=workload`, `loop`, `gaps` |
 | Tile cells | about 30,000 | 46,335 after synthesis, 49,314 placed (NTAPS 3) | run T3 |
-| Top cells (own logic) | about 18,000 | see `runs/top_placement.rst` | run P1 |
+| Top cells (own logic) | about 18,000 | 40,960 after synthesis, 45,407 placed | run P1 |
 | Tile setup at SS, placed | WNS no worse than -0.047 ns | -0.0085 ns (ideal clock) | run T3 |
-| Top setup at SS, placed | WNS no worse than -0.047 ns | see `runs/top_placement.rst` | run P1 |
+| Top setup at SS, placed | WNS no worse than -0.047 ns | -0.480 ns (ideal clock), RTL path since fixed | run P1 |
 | Registers above 24 loads | none | none at either level | runs T3, P1 |
-| SLVT share | at most 25% | tile 9.5% placed | run T3 |
+| SLVT share | at most 25% | tile 9.5%, top 7.5% placed | runs T3, P1 |
 | Tile utilization | 58% | 53.1% placed | run T3 |
+| Global route overflow, spine east end | none | 0 (0 on the whole die) | run P1 |
+| Die | 2:1, keep-out a tenth | 669.6 x 334.8 um, keep-out 10.003%, no cell in it | run P1 |
 | Hold at SS and FF, IR drop, DRC, LVS | pass | not run | |
 
 ## Closed and open
@@ -64,12 +66,27 @@ Open:
   items.
 - The AXI ready signals fall two `aclk` edges after `rst_n` is first
   sampled low (interface section 5.1).
+- The top's setup at placement misses the 5% target. Run P1 found an RTL
+  path at -0.480 ns, fixed since, and smaller misses in the LMS, the
+  weighted phasor, the tracker's v+2 and v+8 stages and the `dout`
+  ports (`runs/top_placement.rst`). The placer puts the east-block logic
+  into the spine, so a region for it is the next flow step.
+- `doc/floorplan.rst` still derives the outline from the plan's tile
+  estimate at `NTAPS = 4`. The die as built at `NTAPS = 3` is
+  669.6 x 334.8 um (run P1); the outline is fixed at RTL freeze.
+- The project's floorplan and scan check passes on the tile but not yet
+  on the top (pin pattern order, chains through the tiles, supply pins
+  at the die edge).
+- Top mutants under `--seed 2` leave three survivors (28 of 30, 19 of
+  20): an AXI address bit toggled on idle edges, one rotation byte-lane
+  decode, and the tracker tap valid's reset, which appears unobservable
+  with legal resets.
+- Icarus does not compile the tile and the coefficient package, so the
+  four-state simulation is not run yet. Gate-level simulation is not run.
 - Clock trees, routing, GDS, hand-off views and every `signoff` check
   beyond lock, design, bench, coverage, mutants and the early checks have
   not been run. `signoff/pending` is not written yet, because no full
   sign-off run exists to list.
-- The top-level survivors of the mutant run are listed in
-  `doc/design_review.rst` and the run records.
 
 ## Tools
 
