@@ -22,10 +22,12 @@ T1     0061235   tile     detailed placement      -0.132     -35.858    not run 
 T2     0061235   tile     detailed placement      -0.007     -0.056     not run     not run    NTAPS 4
 T3     0061235   tile     detailed placement      -0.0085    -0.032     not run     not run    6,266.8 um2
 P1     a0d42af   top      global route            -0.480     -31.8      -0.017      0          45,407 cells
+P2     6a31de3   top      detailed placement      -0.037     see rec.   not run     not run    46,439 cells
 =====  ========  =======  ======================  =========  =========  ==========  =========  ===========
 
 2. Records
 ==========
 
 ``tile_placement.rst`` records runs T1 to T3. ``top_placement.rst``
-records the top's first placement and global route.
+records the top's first placement and global route, and run P2 after
+the RTL fixes that P1 called for.

@@ -79,3 +79,48 @@ scan check does not yet pass at the top: it matches ``s_axi_aresetn`` to
 the north edge's ``s_axi_*`` pattern, its chain tracer does not pass
 through the tile instances, and it finds supply pins below M7 at the die
 edge where the core spans the full width.
+
+4. Run P2: after the RTL fixes
+==============================
+
+Run P2 rebuilt the top from synthesis (``make top-report``) after three
+RTL changes: separate read ports of the rotation table for the
+configuration bus and for AXI reads, a weight update that adds and
+saturates with one mux on the carries, and four products in the weighted
+phasor. The table below compares the per-stage worst setup slack at SS
+(ns, ideal clocks) of both runs.
+
+=========================  ===========  ===========
+Stage                      P1           P2
+=========================  ===========  ===========
+tracker v+1 taps           +0.482       +0.480
+tracker v+2 tables         -0.036       +0.009
+tracker v+3 partials       +0.212       +0.221
+tracker v+4 products       +0.419       +0.434
+tracker v+5 detector       +0.060       +0.046
+tracker v+6 gains          +0.167       +0.172
+tracker v+7 filter         +0.043       +0.009
+tracker v+8 NCO, tau       -0.057       -0.001
+coefficient generator      +0.070       +0.027
+weighted phasor            -0.076       +0.037
+LMS update                 -0.126       +0.011
+input stage                +0.136       +0.317
+SRAM pins                  +0.128       +0.244
+delay buffer               +0.151       +0.091
+feeder                     +0.341       +0.461
+tile pins                  -0.020       +0.061
+output stage               +0.082       +0.089
+register file              -0.480       +0.155
+resets                     +0.321       +0.355
+clock gate enables         +0.672       +0.680
+output ports               -0.083       -0.037
+=========================  ===========  ===========
+
+The worst slack is -0.037 ns on the ``dout`` ports, within the 5% target
+(-0.047 ns). Repair no longer stops early. The top has 46,439 placed
+cells, 3.4% of them SLVT, and no register above 24 loads. Two stages are
+still negative (tracker v+8 by 1 ps and the output ports), so the table's
+"every stage positive" target is not met yet. The ``dout`` registers sit
+in the spine rather than at the east edge, which a region for the east
+block should cure. Global route, hold and everything after placement were
+not run for P2.

@@ -22,10 +22,12 @@ pins on the north edge, which faces the spine).
 ## Status
 
 This is the trial netlist. Both levels are synthesized at full size and
-placed on the designed floorplan. Nothing has been through clock tree
+placed on the designed floorplan, each within 5% of the period at SS
+with ideal clocks. Nothing has been through clock tree
 synthesis or routing, and the design is **not signed off**. The figures
-below come from commit `0061235` and the runs after it that
-`runs/runs.rst` names.
+below come from the runs that `runs/runs.rst` names with their commits
+(tile T3 at `0061235`, top P2 at `6a31de3`), and the testbenches at
+`6a31de3`.
 
 The table below sets the targets of the requirements against what has
 been measured.
@@ -37,11 +39,11 @@ been measured.
 | Tracker loop latency | at most 11 cycles | 7 | top bench `test=loop` |
 | Block latency | D + constant, same in every tile | D + 8 in all eight tiles | top bench `test=workload`, `loop`, `gaps` |
 | Tile cells | about 30,000 | 46,335 after synthesis, 49,314 placed (NTAPS 3) | run T3 |
-| Top cells (own logic) | about 18,000 | 40,960 after synthesis, 45,407 placed | run P1 |
+| Top cells (own logic) | about 18,000 | 40,960 after synthesis, 46,439 placed | runs P1, P2 |
 | Tile setup at SS, placed | WNS no worse than -0.047 ns | -0.0085 ns (ideal clock) | run T3 |
-| Top setup at SS, placed | WNS no worse than -0.047 ns | -0.480 ns (ideal clock), RTL path since fixed | run P1 |
+| Top setup at SS, placed | WNS no worse than -0.047 ns | -0.037 ns (ideal clock) | run P2 |
 | Registers above 24 loads | none | none at either level | runs T3, P1 |
-| SLVT share | at most 25% | tile 9.5%, top 7.5% placed | runs T3, P1 |
+| SLVT share | at most 25% | tile 9.5%, top 3.4% placed | runs T3, P2 |
 | Tile utilization | 58% | 53.1% placed | run T3 |
 | Global route overflow, spine east end | none | 0 (0 on the whole die) | run P1 |
 | Die | 2:1, keep-out a tenth | 669.6 x 334.8 um, keep-out 10.003%, no cell in it | run P1 |
@@ -66,11 +68,10 @@ Open:
   items.
 - The AXI ready signals fall two `aclk` edges after `rst_n` is first
   sampled low (interface section 5.1).
-- The top's setup at placement misses the 5% target. Run P1 found an RTL
-  path at -0.480 ns, fixed since, and smaller misses in the LMS, the
-  weighted phasor, the tracker's v+2 and v+8 stages and the `dout`
-  ports (`runs/top_placement.rst`). The placer puts the east-block logic
-  into the spine, so a region for it is the next flow step.
+- The per-stage setup tables are not all positive: tile stages m+1 and
+  m+5 (-0.006 and -0.009 ns), top tracker v+8 (-0.001 ns) and the `dout`
+  ports (-0.037 ns). The placer puts the east-block logic into the spine,
+  so a region for it is the next flow step (`runs/top_placement.rst`).
 - `doc/floorplan.rst` still derives the outline from the plan's tile
   estimate at `NTAPS = 4`. The die as built at `NTAPS = 3` is
   669.6 x 334.8 um (run P1); the outline is fixed at RTL freeze.
