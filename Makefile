@@ -41,7 +41,8 @@ $(2)_RESULTS := $(call results,$(1))
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-place \
         $(2)-clone $(2)-stitch $(2)-resize $(2)-detail $(2)-report \
-        $(2)-check $(2)-check-global $(2)-early
+        $(2)-check $(2)-check-global $(2)-early \
+        $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-fill $(2)-gds
 
 $(2)-synth: $$($(2)_RESULTS)/1_synth.odb
 
@@ -74,6 +75,35 @@ $$($(2)_RESULTS)/3_4_resize.odb: $$($(2)_RESULTS)/3_3_stitch.odb flow/scripts/re
 
 $$($(2)_RESULTS)/3_5_detail_place.odb: $$($(2)_RESULTS)/3_4_resize.odb flow/scripts/detail_place.tcl
 	$$(call run_stage,$(1),detail_place,3_5_detail_place)
+
+$$($(2)_RESULTS)/4_1_cts.odb: $$($(2)_RESULTS)/3_5_detail_place.odb flow/scripts/clock_tree.tcl
+	$$(call run_stage,$(1),clock_tree,4_1_cts)
+
+$$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl
+	$$(call run_stage,$(1),global_route,5_1_grt)
+
+$$($(2)_RESULTS)/5_2_route.odb: $$($(2)_RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl
+	$$(call run_stage,$(1),detail_route,5_2_route)
+
+$$($(2)_RESULTS)/5_3_eco.odb: $$($(2)_RESULTS)/5_2_route.odb flow/scripts/eco.tcl
+	$$(call run_stage,$(1),eco,5_3_eco)
+
+$$($(2)_RESULTS)/6_1_fill.odb: $$($(2)_RESULTS)/5_3_eco.odb flow/scripts/fill.tcl
+	$$(call run_stage,$(1),fill,6_1_fill)
+
+# The flow's own final report and GDS merge run on the filled database.
+$$($(2)_RESULTS)/6_final.gds: $$($(2)_RESULTS)/6_1_fill.odb
+	$$(call orfs,$(1)) do-6_report do-gds SKIP_REPORT_METRICS=1
+
+$$($(2)_RESULTS)/6_final.odb $$($(2)_RESULTS)/6_final.v $$($(2)_RESULTS)/6_final.spef: $$($(2)_RESULTS)/6_final.gds
+	@:
+
+$(2)-cts:       $$($(2)_RESULTS)/4_1_cts.odb
+$(2)-grt:       $$($(2)_RESULTS)/5_1_grt.odb
+$(2)-route:     $$($(2)_RESULTS)/5_2_route.odb
+$(2)-eco:       $$($(2)_RESULTS)/5_3_eco.odb
+$(2)-fill:      $$($(2)_RESULTS)/6_1_fill.odb
+$(2)-gds:       $$($(2)_RESULTS)/6_final.gds
 
 $(2)-floorplan: $$($(2)_RESULTS)/2_1_floorplan.odb
 $(2)-scan:      $$($(2)_RESULTS)/2_2_scan.odb
@@ -111,23 +141,76 @@ $(eval $(call level_rules,ptc,top))
 # ----------------------------------------------------------------------
 
 TILE_VIEWS  := build/flow/ptc/views
-VIEW_SOURCE := 3_5_detail_place.odb
+VIEW_SOURCE ?= 6_final.odb
 
-$(TILE_VIEWS)/ptc_tile.lef: $(tile_RESULTS)/$(VIEW_SOURCE) flow/scripts/top_tile_views.tcl
-	for corner in slow typical fast; do \
-		$(call orfs,ptc_tile) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_tile_views.tcl \
-			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' LOG_DIR=$(CURDIR)/$(TILE_VIEWS) \
-			RUN_LOG_NAME_STEM=top_views_$$corner VIEW_CORNER=$$corner \
-			VIEW_SOURCE=$(VIEW_SOURCE) TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
+# views LEVEL, source stage, folder: abstract and timing views
+views = for corner in slow typical fast; do \
+		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' LOG_DIR=$(CURDIR)/$(3) \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+			VIEW_SOURCE=$(2) VIEW_FOLDER=$(CURDIR)/$(3) || exit 1; \
 	done
+
+$(TILE_VIEWS)/ptc_tile.lef: $(tile_RESULTS)/$(VIEW_SOURCE) flow/scripts/views.tcl
+	$(call views,ptc_tile,$(VIEW_SOURCE),$(TILE_VIEWS))
 
 .PHONY: top-views top-groute
 top-views: $(TILE_VIEWS)/ptc_tile.lef
 
-$(top_RESULTS)/1_synth.odb: $(TILE_VIEWS)/ptc_tile.lef
+# Synthesis needs the views only as a black box, so a new timing view
+# reruns the top from its clock tree on.
+$(top_RESULTS)/1_synth.odb: | $(TILE_VIEWS)/ptc_tile.lef
+$(top_RESULTS)/4_1_cts.odb: $(TILE_VIEWS)/ptc_tile.lef
 
 top-groute: $(top_RESULTS)/3_5_detail_place.odb flow/scripts/top_global_route.tcl
 	$(call run_stage,ptc,top_global_route,top_global_route)
+
+# ----------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+# ----------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).lef: $$($(2)_RESULTS)/6_final.gds flow/scripts/views.tcl
+	$$(call views,$(1),6_final.odb,$(HANDOFF)/$(1))
+	cp $$($(2)_RESULTS)/6_final.gds  $(HANDOFF)/$(1)/$(1).gds
+	cp $$($(2)_RESULTS)/6_final.v    $(HANDOFF)/$(1)/$(1).v
+	cp $$($(2)_RESULTS)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp constraints/$(1).sdc          $(HANDOFF)/$(1)/$(1).sdc
+
+.PHONY: $(2)-handoff
+$(2)-handoff: $(HANDOFF)/$(1)/$(1).lef
+endef
+
+$(eval $(call handoff_rules,ptc_tile,tile))
+$(eval $(call handoff_rules,ptc,top))
+
+.PHONY: handoff
+handoff: tile-handoff top-handoff
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+SIGNOFF_JOBS := 4
+
+.PHONY: tile-signoff top-signoff signoff
+tile-signoff: $(tile_RESULTS)/6_final.gds
+	signoff run signoff/ptc_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptc_tile
+
+top-signoff: $(top_RESULTS)/6_final.gds $(tile_RESULTS)/6_final.gds
+	signoff run signoff/ptc.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptc
+
+# Every level and every check runs, and the target fails at the end if
+# any of them failed.
+signoff: $(tile_RESULTS)/6_final.gds $(top_RESULTS)/6_final.gds handoff
+	failed=0; \
+	for target in tile-signoff top-signoff $(PROJECT_CHECKS); do \
+		$(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "make signoff: $$failed target(s) failed"; \
+	[ $$failed -eq 0 ]
 
 tile: tile-report tile-check
 top: top-place

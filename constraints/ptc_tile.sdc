@@ -42,6 +42,14 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# scan_en is static in functional operation and changes only around
+# shift, which runs at 5 ns. Its tree to some 3,500 SE pins does not fit
+# the port budget at the core clock, so sign-off's functional mode holds
+# it low, and the flow, which leaves it free, drops its setup paths.
+if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------
@@ -66,5 +74,8 @@ set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 600 $tile_inputs
 set_input_delay  {*}$outside -min 0   $tile_inputs
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_output_delay {*}$outside -max 600 $tile_outputs
 set_output_delay {*}$outside -min 0   $tile_outputs

@@ -47,7 +47,7 @@ flow_checks() {
   check tile_place     make tile-place
   check tile_check     make tile-check
   check tile_early     signoff run signoff/ptc_tile.toml --early "$tile_results/3_5_detail_place.odb" -j 4 --out "$out/tile_early"
-  check top_synth      make top-synth
+  check top_synth      make top-synth VIEW_SOURCE=3_5_detail_place.odb
   check top_early      signoff run signoff/ptc.toml --early "$top_results/1_2_yosys.v" -j 4 --out "$out/top_early"
 }
 

@@ -40,6 +40,10 @@ SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/ptc_tile.lef
+export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/flow/ptc_tile/results/asap7/ptc_tile/base/6_final.gds
+
+# The kit's SRAM has no layout, so its cell stays empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram7_64x256
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/ptc_tile_slow.lib
 
 export CORNER         = WC
@@ -81,6 +85,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/ptc/pdn.tcl
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+# Global route kept M2 and M3 at half use and M4 to M6 below a fifth at
+# a flat 0.25, and detailed routing started with 16,000 violations. The
+# tighter lower layers move a quarter of their demand up.
+export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.4 M4-M7 0.15
 export PLACE_DENSITY      = 0.60
 export CLONE_FANOUT_LIMIT = 24
 export CLONE_INVERTER     = INVx2_ASAP7_75t_L
@@ -89,6 +97,23 @@ export CLONE_EXEMPT_REGISTERS = u_reset.*
 export TREE_GROUP_SIZE    = 24
 export TREE_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
 export TREE_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export LEVEL_CLOCK_TREE_TCL  = $(PROJECT_DIR)/flow/ptc/clock_tree.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export CTS_ROOT_BUFFER       = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS           = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE      = 16
+export CTS_CLUSTER_DIAMETER  = 40
+export SRAM_CLOCK_LEAD_PS    = 70
+export ACLK_BALANCE_PS       = 15
+export ACLK_BALANCE_BUFFER   = BUFx4f_ASAP7_75t_L
+export ACLK_BALANCE_MAX_BUFFERS = 24
+export SETUP_MARGIN_PS       = 5
+export HOLD_MARGIN_PS        = 5
 
 # ----------------------------------------------------------------------
 # Reports

@@ -62,6 +62,10 @@ export PDN_TCL            = $(PROJECT_DIR)/flow/ptc_tile/pdn.tcl
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
+# Global route kept M2 and M3 at half use and M4 to M6 below a fifth at
+# a flat 0.25, and detailed routing started with 16,000 violations. The
+# tighter lower layers move a quarter of their demand up.
+export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.4 M4-M6 0.15
 export PLACE_DENSITY      = 0.62
 export CLONE_FANOUT_LIMIT = 24
 export CLONE_INVERTER     = INVx2_ASAP7_75t_L
@@ -70,6 +74,18 @@ export CLONE_EXEMPT_REGISTERS = *rst*
 export TREE_GROUP_SIZE    = 24
 export TREE_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
 export TREE_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = M4
+export CTS_ROOT_BUFFER       = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS           = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE      = 16
+export CTS_CLUSTER_DIAMETER  = 40
+export SETUP_MARGIN_PS       = 5
+export HOLD_MARGIN_PS        = 10
 
 # ----------------------------------------------------------------------
 # Reports

@@ -12,6 +12,6 @@ set pipeline_stages {
   "m+4 output"            {out_data* out_valid*}
   "m+5 gradient digits"   {grad_digits_q* valid_5*}
   "m+6 gradient"          {grad* grad_valid*}
-  "configuration"         {*g_shadow* enable_shadow* enable_active* rotation_re* rotation_im*}
+  "configuration"         {*g_shadow* enable_shadow* enable_active* rotation_re* rotation_im* gradient_re* gradient_im* apply_delay*}
   "m pin registers"       {rst_q* tile_id_q* win_valid_q* cfg_* win_data_q* coef_q* phasor_q*}
 }

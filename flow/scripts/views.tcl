@@ -1,12 +1,12 @@
 # ======================================================================
-# top_tile_views.tcl : tile abstract and timing view, one corner
+# views.tcl : abstract and timing view of a level, one corner
 # ======================================================================
 
-# Run in the tile's flow environment, once for each corner, so that the
-# fast view gets the fast clock-to-output.
+# Run once for each corner, so that the fast view gets the fast
+# clock-to-output.
 
 set corner $::env(VIEW_CORNER)
-set views  $::env(TILE_VIEWS)
+set views  $::env(VIEW_FOLDER)
 file mkdir $views
 
 source $::env(PLATFORM_TCL)
@@ -16,8 +16,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
 
 # write_timing_model counts the clock port's driving cell into every
-# arc, about 25 ps, which would flatter hold at the top. The tile's own
-# driving cell is therefore kept off its clock ports here.
+# arc, about 25 ps, which would flatter hold one level up. The driving
+# cell is therefore kept off the clock ports here.
 rename set_driving_cell set_driving_cell_on_all
 proc set_driving_cell {args} {
   set clock_ports {}
@@ -35,15 +35,28 @@ proc set_driving_cell {args} {
   set_driving_cell_on_all {*}[lrange $args 0 end-1] $data_ports
 }
 
+# From the clock tree on, the views carry the tile's own insertion
+# delay, and from routing on its extracted parasitics.
+set source_stage [file rootname $::env(VIEW_SOURCE)]
+set ::clock_tree_built [expr {$source_stage ni {3_5_detail_place}}]
 read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$source_stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
-write_timing_model -library_name ptc_tile_$corner -cell_name ptc_tile \
-  $views/ptc_tile_$corner.lib
+set design $::env(DESIGN_NAME)
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $views/${design}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/ptc_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 
 report_worst_slack -max -digits 1

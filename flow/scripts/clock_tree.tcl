@@ -1,0 +1,75 @@
+# ======================================================================
+# clock_tree.tcl : clock tree and timing repair after it
+# ======================================================================
+
+source [file dirname [info script]]/load.tcl
+load_stage 3_5_detail_place.odb
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is
+# routed on M4 and M5 at about 20. The estimate on M5 keeps the builder
+# from inserting buffers that the routed tree does not need.
+set_wire_rc -clock -layer M5
+
+if {[info exists ::env(LEVEL_CLOCK_TREE_TCL)]} {
+  source $::env(LEVEL_CLOCK_TREE_TCL)
+} else {
+  clock_tree_synthesis \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -repair_clock_nets
+}
+
+# ----------------------------------------------------------------------
+# Constraints again on the built tree
+# ----------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the registers, which
+# only exists once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+estimate_parasitics -placement
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_gate_cloning \
+  -setup_margin $::env(SETUP_MARGIN_PS)
+
+# Hold inside a block reads a few ps worse in flat timing than alone,
+# so the block keeps a margin.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
+  -max_buffer_percent 20
+
+detailed_placement
+check_placement -verbose
+
+save_stage
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_min_period
+report_corner_slack
+report_tns -digits 1
+

@@ -1,0 +1,15 @@
+# ======================================================================
+# fill.tcl : filler cells and supply connections
+# ======================================================================
+
+source [file dirname [info script]]/load.tcl
+load_stage 5_3_eco.odb 1
+
+# LVT fillers only, so that the SLVT share counts logic alone.
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) *_L]
+global_connect
+check_placement -verbose
+
+# The flow's final report reads the stage's SDC beside the database.
+file copy -force $::env(SDC_FILE) $::env(RESULTS_DIR)/6_1_fill.sdc
+save_stage

@@ -1,0 +1,64 @@
+# ======================================================================
+# global_route.tcl : global route, repair on its parasitics, antennas
+# ======================================================================
+
+source [file dirname [info script]]/load.tcl
+load_stage 4_1_cts.odb 1
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set congestion $::env(REPORTS_DIR)/5_1_congestion.rpt
+pin_access
+global_route -congestion_report_file $congestion -verbose
+
+# ----------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -skip_gate_cloning \
+  -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
+  -max_buffer_percent 20
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+
+# ASAP7 has no antenna diode, so the repair can only add jumpers.
+check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.log
+repair_antennas -jumper_only -iterations 5 -ratio_margin 30
+check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.log
+check_placement -verbose
+
+save_stage
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_corner_slack
+report_tns -digits 1
+
+write_guides $::env(RESULTS_DIR)/route.guide
