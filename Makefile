@@ -85,7 +85,8 @@ $$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_1_cts.odb flow/scripts/global_r
 $$($(2)_RESULTS)/5_2_route.odb: $$($(2)_RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$$(call run_stage,$(1),detail_route,5_2_route)
 
-$$($(2)_RESULTS)/5_3_eco.odb: $$($(2)_RESULTS)/5_2_route.odb flow/scripts/eco.tcl
+$$($(2)_RESULTS)/5_3_eco.odb: $$($(2)_RESULTS)/5_2_route.odb flow/scripts/eco_swaps.tcl flow/scripts/eco.tcl
+	$$(call run_stage,$(1),eco_swaps,5_3_eco_swaps)
 	$$(call run_stage,$(1),eco,5_3_eco)
 
 $$($(2)_RESULTS)/6_1_fill.odb: $$($(2)_RESULTS)/5_3_eco.odb flow/scripts/fill.tcl
@@ -188,6 +189,59 @@ $(eval $(call handoff_rules,ptc,top))
 
 .PHONY: handoff
 handoff: tile-handoff top-handoff
+
+# ----------------------------------------------------------------------
+# Project checks: scan shift through every chain, four-state reset,
+# floorplan and scan targets on the final databases
+# ----------------------------------------------------------------------
+
+SCAN_SOURCE ?= 6_final
+
+.PHONY: tile-scan-shift top-scan-shift four-state tile-check-final top-check-final
+
+tile-scan-shift: $(tile_RESULTS)/$(SCAN_SOURCE).odb
+	OUT=build/checks/scan_shift_ptc_tile scripts/scan_shift.sh ptc_tile $<
+
+top-scan-shift: $(top_RESULTS)/$(SCAN_SOURCE).odb $(tile_RESULTS)/$(SCAN_SOURCE).odb
+	OUT=build/checks/scan_shift_ptc scripts/scan_shift.sh ptc $^
+
+four-state:
+	scripts/four_state.sh
+
+tile-check-final: $(tile_RESULTS)/6_final.odb
+	LEVEL=ptc_tile DATABASE=$< CONFIG=flow/ptc_tile/config.mk \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+top-check-final: $(top_RESULTS)/6_final.odb
+	LEVEL=ptc DATABASE=$< CONFIG=flow/ptc/config.mk \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+PROJECT_CHECKS := tile-check-final top-check-final tile-scan-shift top-scan-shift \
+                  four-state flat-timing shift-timing
+
+# ----------------------------------------------------------------------
+# Flat and shift timing on both levels' sign-off runs
+# ----------------------------------------------------------------------
+
+.PHONY: flat-timing shift-timing
+
+flat-timing:
+	JOBS=4 scripts/flat_timing.sh
+
+# The tile is checked alone, the top with the tile's views.
+shift-timing:
+	status=0; \
+	for corner in SS FF; do \
+		view=slow; [ $$corner = FF ] && view=fast; \
+		LEVEL=ptc_tile CORNER=$$corner NETLIST=build/signoff/ptc_tile/layout/final.v \
+			SPEF=build/signoff/ptc_tile/parasitics/$$corner.spef \
+			sta -no_init -exit scripts/shift_timing.tcl || status=1; \
+		LEVEL=ptc CORNER=$$corner NETLIST=build/signoff/ptc/layout/final.v \
+			SPEF=build/signoff/ptc/parasitics/$$corner.spef \
+			TILE_LIB=$(TILE_VIEWS)/ptc_tile_$$view.lib \
+			sta -no_init -exit scripts/shift_timing.tcl || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Sign-off

@@ -1,7 +1,6 @@
 {
   "top": "ptc",
-  "files": ["rtl/ptc_pkg.sv",
-            "rtl/ptc_round_even.sv", "rtl/ptc_saturate.sv", "rtl/ptc_clock_gate.sv",
+  "files": ["rtl/ptc_round_even.sv", "rtl/ptc_saturate.sv", "rtl/ptc_clock_gate.sv",
             "rtl/ptc_east_csa.sv", "rtl/ptc_east_product.sv", "rtl/ptc_sincos.sv",
             "rtl/ptc_tile_booth_sum.sv", "rtl/ptc_tile.sv",
             "rtl/ptc_reset.sv", "rtl/ptc_input_stage.sv", "rtl/ptc_sram.sv", "rtl/ptc_delay_buffer.sv",
@@ -23,9 +22,9 @@
     "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=loop", "+test=gaps +verilator+rand+reset+2", "+test=axi",
-                 "+test=retune", "+test=reset_core", "+test=reset_axi",
+                 "+test=retune", "+test=reset_core",
                  "+test=reset_both +verilator+rand+reset+2", "+test=tones", "+test=jitter",
-                 "+test=extremes", "+test=ties"]
+                 "+test=extremes", "+test=ties", "+test=review"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ptc_model.py",

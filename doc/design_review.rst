@@ -78,9 +78,9 @@ DR-7    high     With 0.470 ns of input delay on       Both resets are registere
 
 DR-8    medium   A retune takes a frequency write and  Writes land in shadow copies, and     Testbench retune run, bit-exact.  passed
                  32 rotation writes over at least      one ``COMMIT`` applies every field
-                 66 ``clk`` cycles, during which the   in the top and in all tiles at edge
-                 oscillator and the tiles run a mix    e+4 (Specification 5.1).
-                 of old and new constants.
+                 66 ``clk`` cycles, during which the   in the top and in all tiles, each
+                 oscillator and the tiles run a mix    stage with its vector (DR-13,
+                 of old and new constants.             Specification 5.1).
 
 DR-9    medium   With ``scan_en`` at 1 in the flow's   The flow's constraints leave          Sign-off shift-mode hold at FF.   planned
                  constraints, OpenSTA passes no edge   ``scan_en`` free, and only
@@ -103,6 +103,41 @@ DR-12   medium   The 810 ps of logic per cycle left    Stages are designed for a
                  clock-to-output and setup and the     schedules of Specification 3
                  clock-tree OCV, which leave about     (tracker loop 7 cycles, tile
                  745 ps.                               6 cycles) are set at that depth.
+
+DR-13   high     With D = 63 and a commit that         The apply travels with the samples.   Testbench run ``test=review``     passed
+                 changes the tone step from 2 pi/16    Vector ``n`` is the first whose NCO   (commit alignment). Model
+                 to 2 pi/8, every stage switched on    update uses the new ``STEP``, and     self-check of every stage's
+                 one edge, so the 66 vectors still in  each stage's copy of a field loads    switch at vector ``n``.
+                 the delay buffer, tracked with the    where that stage meets ``n``. A
+                 old step, were rotated and adapted    marker in the delay buffer's line
+                 with the new constants.               carries the tiles' apply. The
+                                                       ``COMMIT`` response waits for it
+                                                       (Specification 3.3, 5.1).
+
+DR-14   high     After ``rst_n`` alone the resend      The register file keeps a committed   Testbench run ``test=review``     passed
+                 sent and applied the latest written   set beside the shadow set. The        (resend after the core reset).
+                 entries, so rotation writes not yet   resend sends and applies the
+                 committed ran, half of a new set      committed set, then sends the
+                 beside half of the old one.           pending set without an apply
+                                                       (Specification 5.3, Interface 5.3).
+
+DR-15   medium   A plan that holds every accumulator   Already in the specification: the     Testbench run ``test=gaps``       passed
+                 on invalid cycles stops the NCO in a  NCO phase advances every clock by     (NCO in gaps), and the model's
+                 ``din_valid`` gap, and one lost       ``32 STEP + U``, and only ``I`` and   check of the phase every cycle.
+                 cycle at 2 pi/64 a sample leaves a    ``w`` hold (Specification 2.6).
+                 phase error of pi.
+
+DR-16   high     The coefficients of vector v reached  One more coefficient register: the    Testbench run ``test=review``     passed
+                 the tiles at v+15 and its window at   coefficients of vector v reach the    (coefficient alignment, path of
+                 v+D+3, so only D = 12, which is       tiles at v+16, matched at D = 13,     16 cycles, a timing step
+                 even and refused, matched them.       the reset value (Specification 3.1).  corrected on its own vector).
+
+DR-17   medium   In sign-off's shift mode ``scan_en``  A project timing check times shift    ``scripts/shift_timing.tcl`` on   planned
+                 is 1, OpenSTA passes no edge          on the final parasitics at SS and FF  the final netlist and SPEF of
+                 through an ICG, and the scan inputs   with ``scan_en`` free and both        each level.
+                 of gated registers go untimed.        clocks at 5.0 ns, and fails on any
+                                                       scan input without a clocked setup
+                                                       or hold check (Integration 7).
 ======  =======  ====================================  ====================================  ================================  =======
 
 2. State of the covers
@@ -132,9 +167,10 @@ DR-4    ``model/loop_gains.py`` rejects the tone by 37.6 to 51.2 dB at 10,
 DR-5    The testbench run ``test=gaps`` (D = 127, gaps from the first
         cycle after ``rst_n``, random start) passes bit-exact. Gate
         simulation and the four-state run are not run yet.
-DR-6    The testbench runs ``test=reset_core``, ``test=reset_axi`` and
-        ``test=reset_both`` pass with readback and output checked, and an
-        access issued in the first cycle after each reset.
+DR-6    The testbench runs ``test=reset_core`` and ``test=reset_both``
+        (which holds the AXI reset alone as well as both together) pass
+        with readback and output checked, and an access issued in the
+        first cycle after each reset.
 DR-7    The same reset runs use the minimum lengths. The reset registers'
         paths have +0.317 ns of setup slack at placement (run P1).
 DR-8    The testbench run ``test=retune`` passes bit-exact.
@@ -145,4 +181,30 @@ DR-11   The tile is placed at 53.1% from 5,502.4 um2 of synthesized area
         follows the first routed tile.
 DR-12   The per-stage tables at SS are kept for the tile (run T3, two
         stages at -0.006 and -0.009 ns) and the tracker (run P1).
+DR-13   The testbench run ``test=review`` (commit alignment, D = 63,
+        step 2 pi/16 to 2 pi/8, a ``ROT`` and a ``CTRL`` write right
+        after the commit) passes bit-exact. Before the change it failed
+        with 182 output errors. The model's self-check "apply in traffic"
+        passes and fails when the gradient copy loads one edge early.
+        The gradient constants and the LMS and tracker fields are checked
+        by the model, not at the ports (LMS and tracking are off in the
+        run).
+DR-14   The testbench run ``test=review`` (resend after ``rst_n`` alone,
+        then the rest of the new set and a commit, with full readback)
+        passes. Before the change it failed with 277 errors. Only rotation
+        entries are pending in that run.
+DR-15   The testbench run ``test=gaps`` checks the model's NCO phase
+        every cycle and every window's phasor against it, and the outputs
+        bit-exact. A copy of the RTL whose NCO advanced only on valid taps
+        failed it with 176 errors.
+DR-16   The testbench run ``test=review`` measures the coefficient path
+        at 16 cycles (``FIGURE coef_path_cycles 16``) and checks that a
+        0.3-sample timing step from vector 40 changes no earlier output
+        and is corrected on vector 40 itself. A copy of the RTL without
+        the new register failed both checks.
+DR-17   ``scripts/shift_timing.tcl`` found every scan input of both
+        levels with a clocked setup and hold check on the placed
+        databases (3,449 tile and 6,935 top scan flip-flops before the
+        last RTL change). With ``scan_en`` held at 1 only 32 of the tile's
+        scan inputs had one. The run on the final parasitics is the cover.
 ======  ================================================================

@@ -425,7 +425,23 @@ Chain j    Ports                                 Contents, in shift order
 The top's ``clk`` flip-flops are shared evenly among chains 0 to 15 and
 stitched by placed location, each share near its chain's tile. No chain
 mixes the two clocks. Shift mode runs both clocks at 5.0 ns with
-``scan_en`` at 1. Chain lengths are to be measured after scan insertion.
+``scan_en`` at 1.
+
+The scan flip-flop has only an inverted output, and the stitching adds
+no inverter, so a chain of odd length returns its input inverted. The
+table below gives the lengths that the scan shift simulation traced on
+the placed and routed databases (``scripts/scan_shift.sh``).
+
+==============================  ==========  ========
+Chain                           Length      Inverts
+==============================  ==========  ========
+tile chains 0, 1, 2             862         no
+tile chain 3                    863         yes
+top chains 0, 2, 4, ..., 14     2,100       no
+top chains 1, 3, 5, 9 to 15     2,101       yes
+top chain 7                     2,095       yes
+top chain 16                    925         yes
+==============================  ==========  ========
 
 10. Estimates
 =============

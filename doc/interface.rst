@@ -85,7 +85,7 @@ and runs only after a commit, except ``COMMIT`` itself.
 Address     Name         Access  Reset         Fields
 ==========  ===========  ======  ============  ======================================
 0x000       CTRL         RW      0x0           [0] ENABLE, [1] TRACK_EN, [2] LMS_EN
-0x004       COMMIT       WO      .             [0] write 1 to apply every shadow field
+0x004       COMMIT       WO      .             [0] write 1 to commit and apply every shadow field
 0x008       DELAY        RW      13            [6:0] D, odd, 1 to 127
 0x00C       STEP         RW      0x0           [23:0] tone phase step per sample
 0x010       LOOP_GAIN    RW      0x1F1F        [4:0] KP, [12:8] KI
@@ -97,7 +97,8 @@ Address     Name         Access  Reset         Fields
 0x100+4k    ROT[k]       RW      0x0000_0400   [11:0] ``r_k`` re, [27:16] ``r_k`` im
 ==========  ===========  ======  ============  ======================================
 
-The running fields of ``CTRL`` act as follows. With ENABLE at 0 the
+A read of a writable register returns its shadow value. The committed
+set cannot be read. The running fields of ``CTRL`` act as follows. With ENABLE at 0 the
 tiles give no valid output and no gradient, so ``dout_valid`` is 0 and
 the weight holds. With TRACK_EN at 0, ``tau`` is 0 and the loop integral
 holds. With LMS_EN at 0 the weight holds.
@@ -123,10 +124,20 @@ from the write's handshake edge until its B handshake, so a write
 performed at edge ``e`` can be followed by the next at ``e+4`` (``clk``
 edges) at the earliest. ``ARREADY`` is 0 while ``RVALID`` is 1.
 ``BVALID`` and ``RVALID`` rise at the handshake edge and are seen at the
-next ``aclk`` edge. Address bits 1 and 0 are ignored. ``STATUS[1]`` reads
-1 for a read whose handshake is at ``e+2`` or ``e+4`` after a commit at
-``e``, and 0 from ``e+6`` on. A write to ``ROT`` or ``CTRL`` is always
-sent to the tiles (``CTRL`` as entry 32), also with no strobe set.
+next ``aclk`` edge. Address bits 1 and 0 are ignored. A write to ``ROT``
+or ``CTRL`` is always sent to the tiles (``CTRL`` as entry 32), also with
+no strobe set.
+
+A write of 1 to ``COMMIT`` (bit 0 and ``WSTRB[0]`` set) at edge ``e``
+copies the shadow set to the committed set at ``e``, and its apply
+reaches the fields as the specification gives in its sections on field
+timing and on shadow, committed and running copies, the last field at
+``clk`` edge ``e+D+19`` for the committed ``D``. Its ``BVALID`` rises
+only at the ``aclk`` edge ``e+D+21``, so the next write can be performed
+at ``e+D+25`` at the earliest, and reads go on meanwhile. ``STATUS[1]``
+reads 1 for a read whose handshake is at ``e+2`` to ``e+D+19`` and 0 from
+``e+D+21`` on. ``STATUS[0]`` takes the new ENABLE at ``clk`` edge
+``e+D+8``, so a read at ``e+D+9`` or later returns it.
 
 The configuration bus and AXI reads use separate read ports of the
 rotation table, so no AXI input reaches a ``clk`` register through logic.
@@ -151,39 +162,52 @@ to the tiles.
 (``rst_q1``, ``rst_q2``). The top's core logic is held in reset while
 ``rst_q2`` is 0, and the tiles one register stage after the spine
 pipeline, two edges later. ``rst_n`` clears the pipeline valid bits, the
-delay buffer pointer and valid line, the NCO phase, the loop integral,
-the weight, the running configuration fields and the tiles'
-configuration copies, and returns the running fields to the register
-reset values (``CTRL`` 0, ``D`` 13, ``STEP`` 0, ``KP`` and ``KI`` 31,
-``TAU_GAIN`` 0, ``LMS_STEP`` 15) until the resend's apply. ``dout_valid``
-is 0 and ``din`` is ignored while the core is in reset. The register
-file keeps its contents and holds its ready signals at 0 until the
-resend is done. The register file sees the core reset through
+delay buffer pointer, valid line and marker line, the NCO phase, the loop
+integral, the weight, the running configuration fields, the tiles'
+configuration copies and any apply in flight, and returns the running
+fields to the register reset values (``CTRL`` 0, ``D`` 13, ``STEP`` 0,
+``KP`` and ``KI`` 31, ``TAU_GAIN`` 0, ``LMS_STEP`` 15) until the resend's
+apply. ``dout_valid`` is 0 and ``din`` is ignored while the core is in
+reset.
+
+The register file keeps its shadow and committed sets and holds its ready
+signals at 0 until the resend is done. It sees the core reset through
 ``rst_q2``, so its ready signals fall at the second ``aclk`` edge after
-``rst_n`` is first sampled low. A transfer that completes before then
-lands in the shadow registers and is sent to the tiles by the resend, so
-it is not lost.
+``rst_n`` is first sampled low. A write that completes before then lands
+in the shadow set and is sent to the tiles by the resend as part of the
+pending set. A ``COMMIT`` that completes before then copies the shadow
+set to the committed set at its handshake, so the resend applies it and
+it is not lost. The response of a ``COMMIT`` whose apply the reset drops
+is given at the first ``aclk`` edge after the edge at which the core
+reset first acts (two edges after the first low sample of ``rst_n``).
 
 5.2 AXI reset
 -------------
 
 ``s_axi_aresetn`` is sampled at every ``aclk`` edge by one register. While
-it is 0 the register file returns to its reset values and every ready
-and valid output of the slave is 0. The core keeps running with its
-running fields until the resend's apply.
+it is 0 the register file returns both its shadow and committed sets to
+the reset values and every ready and valid output of the slave is 0. The
+first ``clk`` edge at which the internal AXI reset acts drops any apply
+in flight, and fields that the apply has already loaded keep their new
+values. The core keeps running with its running fields until the
+resend's apply, which loads the reset values.
 
 5.3 Resend and first access
 ---------------------------
 
 Let ``s`` be the first ``clk`` edge at which both internal resets were
-released in the preceding cycle. The register file puts entry ``j``
-(0 to 32) on the configuration bus in cycle ``s+j`` and the apply strobe
-in cycle ``s+33``, and every running field loads its shadow value at edge
-``s+35``. When ``rst_n`` is released last, with its first high sample at
-edge ``x``, ``s = x + 2``. When ``s_axi_aresetn`` is released last, with
-its first high sample at ``aclk`` edge ``y``, ``s = y + 1``. The ready
-signals rise at the first ``aclk`` edge after edge ``s+33``, and the
-first access can complete at the edge after that.
+released in the preceding cycle, and ``D`` the committed value of
+``DELAY``. The register file puts entry ``j`` (0 to 32) of the committed
+set on the configuration bus in cycle ``s+j`` and requests the apply in
+cycle ``s+33``. The apply loads the fields as a commit's does, with
+vector ``n = s+36``, and its marker is on the tiles' ``cfg_apply`` pins
+in cycle ``s+37+D``. Entry ``j`` of the pending set follows in cycle
+``s+39+D+j``, the last in cycle ``s+71+D``. When ``rst_n`` is released
+last, with its first high sample at edge ``x``, ``s = x + 2``. When
+``s_axi_aresetn`` is released last, with its first high sample at
+``aclk`` edge ``y``, ``s = y + 1``. The ready signals rise at the first
+``aclk`` edge after edge ``s+71+D``, and the first access can complete at
+the edge after that.
 
 5.4 Minimum reset lengths
 -------------------------

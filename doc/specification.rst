@@ -218,7 +218,8 @@ Edge                       Register
 ``v+9``, ``v+10``          ``T2``
 ``v+11``, ``v+12``         ``T3``, ``T4``
 ``v+13``                   coefficient partial sums
-``v+14``                   coefficient register (east block)
+``v+14``                   rounded and saturated coefficients
+``v+15``                   coefficient register (east block)
 ``v+2+D``                  feeder register (window, valid)
 ``m-5``                    carried phase ``A(m-6-D)[23:14]`` from the phase line
 ``m-4``                    table phasor ``P``
@@ -233,11 +234,15 @@ Edge                       Register
 ``m+13``                   weight ``w``
 =========================  ================================================
 
-The tiles take the coefficients computed from vector ``v`` at edge
-``v+15``, together with the window of vector ``v + 12 - D``. The
-programmed delay matches the buffered samples to the tracker. With
-``D = 11`` the window is the vector after the one its coefficients were
-measured on, and with ``D = 13`` (the reset value) the vector before it.
+The coefficients of vector ``v`` reach the tile input registers at edge
+``v+16``, 16 edges after the input register took the vector. The window
+of vector ``u`` reaches them at edge ``u+D+3``. The tiles therefore
+combine the coefficients of vector ``v`` with the window of vector
+``v + 13 - D``, and the delay that matches the buffered samples to the
+tracker is ``D = 13``, the reset value of ``DELAY``. Every odd ``D``
+leaves an even offset, so with ``D = 11`` the window is the second vector
+after the one its coefficients were measured on, and with ``D = 15`` the
+second vector before it.
 
 Each tracker phase ``A`` update uses the loop output of the vector in the
 tap register seven cycles earlier: the tracker loop takes 7 cycles from
@@ -271,8 +276,8 @@ the loop latency ``L`` whatever the coefficient path's own latency and
 ``D`` are. Only the loop integral and the NCO phase outlive one vector,
 so no other state carries the change forward earlier. A design with
 another loop latency gives another distance, and the testbench requires
-7. The model places the differences at ``p + 9``, ``p + 20`` and
-``p + 27``.
+7. The model places the differences at ``p + 9``, ``p + 21`` and
+``p + 28``.
 
 3.2 Tile
 --------
@@ -293,6 +298,8 @@ Edge      Register
 ========  ======================================================
 
 The tile latency is 4 cycles for ``out_data`` and 6 cycles for ``grad``.
+The gradient stage reads its own copy of the rotation constants, which
+loads four edges after the copy that the regeneration reads.
 The RTL folds the subtraction into edge ``m+3`` (``Y - rhe(X, 10)``) and
 keeps the tone product cut to its top bits with a rounding and a sticky
 bit at ``m+2``. The result at every pin is the one that the formulas give.
@@ -301,21 +308,43 @@ bit at ``m+2``. The result at every pin is the one that the formulas give.
 ----------------
 
 Every stage reads the running field held in the cycle before its edge.
-The table below names the edge at which each field is read, so a vector
-in flight at an apply edge takes the old or the new value by this table.
+An apply (section 5.1) changes the fields for every vector from one
+vector ``n`` on, in every stage. Vector ``n`` is the first vector whose
+NCO update uses the new ``STEP``, where the update of vector ``v`` is the
+one at edge ``v+1`` that gives the phase ``A`` it is mixed with. Each
+stage has its own copy of the fields that it reads, and the copy loads at
+the edge at which that stage meets vector ``n``. A vector before ``n`` is
+therefore processed with the old fields in every stage and vector ``n``
+and every later vector with the new ones, whatever the stage.
 
-=====================  ===============================================
-Field                  Read at
-=====================  ===============================================
-``KP``, ``KI``         ``v+6``
-``TAU_GAIN``           ``v+6``
-``TRACK_EN``           ``v+7`` for ``I`` and ``U``, ``v+8`` for ``tau``
-``STEP``               every NCO edge, and ``v+2`` for ``B``
-``D``                  the SRAM, valid line and phase line read addresses
-``LMS_EN``, ``LMS_STEP``  ``m+12``
-``ENABLE`` (tile)      ``m``, where windows enter the tile
-``r_k`` (tile)         ``m+1`` for regeneration, ``m+5`` for the gradient
-=====================  ===============================================
+The table below gives, for vector ``v``, the edge at which each field is
+read, and the edge at which its copy loads for an apply, with
+``m = n + D + 3`` for the new ``D``.
+
+==========================  ==================================  ================
+Field                       Read at                             Loads at
+==========================  ==================================  ================
+``STEP``                    ``v+1`` (NCO), ``v+2`` (``B``)      ``n``, ``n+1``
+``KP``, ``KI``              ``v+6``                             ``n+5``
+``TAU_GAIN``                ``v+6``                             ``n+5``
+``TRACK_EN``                ``v+7`` (``I``, ``U``),             ``n+6``,
+                            ``v+8`` (``tau``)                   ``n+7``
+``D``, delay buffer         read address of cycle ``v+D``       ``n+1``
+``D``, phase line           read address of cycle ``v+D-3``     ``n-2``
+``ENABLE`` (tile)           ``m+1``                             ``m``
+``r_k`` (tile)              ``m+1`` (regeneration),             ``m``,
+                            ``m+5`` (gradient)                  ``m+4``
+``LMS_EN``, ``LMS_STEP``    ``m+12``                            ``m+11``
+==========================  ==================================  ================
+
+The delay buffer reads every cycle from ``n+1`` on with the new ``D``, so
+vector ``n`` and every later vector leave it exactly ``D`` cycles after
+they were written. When the apply changes ``D``, vectors written before
+``n`` are read twice or skipped as the read pointer jumps. The phase line
+is read three cycles ahead of the delay buffer, so its copy of ``D``
+loads three edges earlier, and every window meets the phase of its own
+vector also across the change. ``STATUS[0]`` shows the copy of
+``ENABLE`` that loads at ``m``.
 
 4. Delay buffer
 ===============
@@ -328,36 +357,59 @@ an odd ``D`` always names the other bank. Each bank is two
 in a 128-entry flip-flop line cleared by ``rst_n``, so a word written
 before reset is never read as valid. An entry of the phase line that has
 not been written since the last core reset reads as 0, so a random
-power-up state never reaches the regenerated phase. The history samples
+power-up state never reaches the regenerated phase. The apply marker
+(section 5.1) travels in a second 128-entry flip-flop line beside the
+valid bit. Either reset clears it, together with the rest of an apply in
+flight. The history samples
 of the window come from the previous cycle's read, also across a change
 of ``D``.
 
 5. Configuration
 ================
 
-5.1 Shadow copies and commit
-----------------------------
+5.1 Shadow, committed and running copies
+----------------------------------------
 
-AXI4-Lite writes land in shadow registers on ``aclk``. A write to a
+AXI4-Lite writes land in the shadow registers on ``aclk``. A write to a
 rotation entry or to ``CTRL`` is also sent to the tiles over the
-configuration bus, into the tiles' shadow copies. A write of 1 to
-``COMMIT`` makes every active field, in the top and in all tiles, load
-its shadow value on one ``clk`` edge. Where the commit's handshake
-completes at the ``aclk`` edge that is ``clk`` edge ``e``:
+configuration bus, into the tiles' shadow copies. A write to a rotation
+entry or to ``CTRL`` completing at the ``aclk`` edge that is ``clk`` edge
+``w`` is on the configuration bus in cycle ``w+2`` and in the tile's
+shadow copy at edge ``w+4``.
 
-* the configuration bus carries the apply strobe in cycle ``e+2``,
-* the tiles register it at edge ``e+3``,
-* every active field loads at edge ``e+4``.
+The register file also keeps the committed set, which holds every field
+that an apply loads: the top fields of ``CTRL``, ``DELAY``, ``STEP``,
+``LOOP_GAIN``, ``TAU_GAIN`` and ``LMS_STEP``, and the 33 tile entries. A
+write of 1 to ``COMMIT`` whose handshake completes at edge ``e`` copies
+the shadow set to the committed set at ``e`` and starts an apply of the
+committed set. The apply travels with the sample stream as follows:
 
-A write to a rotation entry or to ``CTRL`` completing at edge ``e`` is on
-the configuration bus in cycle ``e+2`` and in the tile's shadow copy at
-edge ``e+4``. Vectors in flight at the apply edge are processed with the
-old fields in the stages they have passed and with the new fields after.
+* the apply request is in cycle ``e+2``, and vector ``n = e+5`` is the
+  first vector of the new fields (section 3.3),
+* an apply marker is written into the delay buffer's marker line beside
+  the valid bit of vector ``n`` at edge ``n+1``,
+* the marker leaves the line with vector ``n`` at edge ``n+1+D`` and is
+  sent to every tile as ``cfg_apply`` in cycle ``m-2``, one edge ahead
+  of the window,
+* the tiles register it at edge ``m-1``, load their active copies at
+  ``m`` and their gradient copies at ``m+4``,
+* the top fields load at the edges of section 3.3, the last of them
+  (``LMS_EN``, ``LMS_STEP``) at ``m+11 = e+D+19``.
+
+The ``COMMIT`` write is answered only once the apply has loaded its last
+field, at the ``aclk`` edge ``e+D+21``. The slave holds one write at a
+time, so no write to a rotation entry or to ``CTRL`` can reach a tile's
+shadow copy before the tiles have taken the apply, and no later commit
+can change the committed set while an apply still reads it. A vector in
+flight takes the fields by section 3.3.
 
 5.2 Configuration bus
 ---------------------
 
-The bus is registered at the top and again at each tile input. Entry
+The bus is registered at the top and again at each tile input. The
+``cfg_apply`` strobe comes from the marker line of the delay buffer
+rather than from the bus register, so it reaches the tiles with the
+vector of its apply. Entry
 ``k`` (0 to 31) carries rotation constant ``r_k`` as
 ``cfg_data[11:0] = re`` and ``cfg_data[23:12] = im``. Tile ``t`` keeps
 the entries with ``cfg_addr[5] = 0`` and ``cfg_addr[4:2] = t``. Entry 32
@@ -365,20 +417,27 @@ the entries with ``cfg_addr[5] = 0`` and ``cfg_addr[4:2] = t``. Entry 32
 entries 33 to 63 are ignored. A write or an apply registered at the tile
 input at edge ``c`` acts at edge ``c+1``. When a write and an apply are
 registered at the same edge, the apply takes the old shadow value. The
+gradient copy of the rotations loads from the active copy four edges
+after every apply, so applies closer together than that leave it with the
+latest active value. The
 tile's configuration input registers take no reset, because the resend
 puts entry 0 on the pins in the first cycle after the tile's reset.
-``rst_n`` clears the tile's shadow copies and its running enable. The
-running rotation constants are not cleared, because no window is taken
-before the resend's apply loads all of them.
+``rst_n`` clears the tile's shadow copies and its running enable. Neither
+copy of the running rotation constants is cleared, because no window is
+taken before the resend's apply loads all of them.
 
 5.3 Resend after reset
 ----------------------
 
-After either reset, the register file sends entries 0 to 32 on
-consecutive ``clk`` cycles, then the apply strobe, and only then raises
-its ready signals. The resend starts on the first ``clk`` edge at which
-the internal core reset and the internal AXI reset are both released.
-The exact edges are given in the interface document.
+After either reset, the register file sends the committed set (entries
+0 to 32) on consecutive ``clk`` cycles and requests its apply, which
+travels with the stream as in section 5.1 and loads the top fields and
+the tiles' active copies. Once the tiles have registered that apply, it
+sends the pending set (the shadow values) to the tiles' shadow copies
+without applying it, and only then raises its ready signals. A commit is
+therefore never made by a reset. The resend starts on the first ``clk``
+edge at which the internal core reset and the internal AXI reset are both
+released. The exact edges are given in the interface document.
 
 6. Loop gains
 =============

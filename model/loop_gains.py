@@ -144,7 +144,7 @@ class Run:
 
 def run_block(stream, fields, ntaps=3):
     """Reset for RESET_CYCLES calls, stream from the first call after it, and
-    load the fields at the resend edge s + 35."""
+    start the resend's apply of the fields at APPLY_CALL."""
     top = PtcTop(ntaps)
     cycles = len(stream.words)
     nco = np.zeros(cycles, dtype=np.int64)

@@ -40,8 +40,9 @@ class Case:
         self.rows.append(TileInputs(tile_id=self.tile_id, **pins))
 
     def reset_and_resend(self, rotations, enable, data, length=RESET_ROWS):
-        """rst_n low for length rows, then the resend as the register file
-        sends it: entry j in the first high row plus j, the apply 33 rows on."""
+        """rst_n low for length rows, then entry j in the first high row plus
+        j and the apply 33 rows on. The register file sends the apply later,
+        with its vector, which the tile cannot tell apart."""
         for _ in range(length):
             self.add(rst_n=0, **data())
         for entry in range(RESEND_ENTRIES):

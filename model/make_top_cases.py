@@ -25,32 +25,38 @@ as EEEEEEEE_OO_MM_S_R_AAA_WWW_DDDDDDDD_XXXXXXXX:
               first), [7:4] lead of the first channel in aclk cycles;
               WRITE and READ: [3] issued in the first cycle after the
               preceding reset ends; RESET: [0] rst_n, [1] s_axi_aresetn;
-              COMMIT: [0] probe after the apply edge instead of before
+              COMMIT: [0] the later set of STATUS reads
   S  strobes  WSTRB
   R  resp     expected BRESP or RRESP
   A  address  byte address
   W  wait     WRITE and READ: aclk cycles that BREADY or RREADY is held
               low after VALID; RESET: rst_n length in clk cycles;
-              LATENCY and LOOP: span in edges
+              LATENCY, LOOP, COEF and STEP: span in edges
   D  data     write data; RESET: [15:0] signed offset of the first
               s_axi_aresetn low sample from E; COMMIT: [0] running ENABLE
-              before; LATENCY: D; THROUGHPUT: last edge plus one; LOOP:
-              first edge of the second pass; SETTLED: tolerance per part
+              before; LATENCY: D; THROUGHPUT: last edge plus one; LOOP,
+              COEF and STEP: first edge of the second pass; SETTLED:
+              tolerance per part
   X  expect   read data; RESET: [7:0] s_axi_aresetn length in aclk
-              cycles; COMMIT: [0] ENABLE after; SETTLED: least |re|+|im|
+              cycles; COMMIT: [0] ENABLE after; SETTLED: least |re|+|im|;
+              COEF: D; SECTION: section number
 
   op 01 CASE (first entry, D = number of edges, X = 50544301)
+  op 02 SECTION, errors from edge E on count for section X
   op 10 WRITE, handshake edge E (the later channel)
   op 11 READ, AR handshake edge E
-  op 12 COMMIT, write of 1 to COMMIT at E and a STATUS read at E+4 or E+6
+  op 12 COMMIT, write of 1 to COMMIT at E and three STATUS reads, at E,
+        E+D+7 and E+D+19, or with M[0] at E+2, E+D+9 and E+D+21
   op 20 RESET, first low sample at E
   op 30 LATENCY, block latency from the first valid vector after E
   op 31 THROUGHPUT, valid vectors per clock from the first valid output
   op 32 LOOP, tracker loop latency from passes starting at E and D
   op 33 SETTLED, last two WEIGHT reads
+  op 34 COEF, coefficient path latency from passes starting at E and D
+  op 35 STEP, a timing step corrected on its own vector, passes at E and D
   op 00 END
 
-RESET, LATENCY, THROUGHPUT and LOOP entries wait for their own edges
+RESET, LATENCY, THROUGHPUT, LOOP, COEF and STEP entries wait for their own edges
 beside the others. An access issued after a reset waits for that reset to
 end. The other entries run in order, each after the one before has
 finished, and two with the same edge run side by side.
@@ -101,12 +107,18 @@ READ_ONLY = (WEIGHT, INTEGRAL, STATUS)
 # Contract timing
 # ----------------------------------------------------------------------
 
-COMMIT_APPLY   = 4
-RESEND_AFTER_X = 2
-RESEND_AFTER_Y = 1
-RESEND_STROBE  = 33
-RESEND_APPLY   = 35
-FIRST_CHECKED  = 2
+COMMIT_TRAFFIC  = 4
+COMMIT_REQUEST  = 2
+COMMIT_ENABLE   = 8
+COMMIT_RESPONSE = 21
+COMMIT_WAITING  = 19
+RESEND_AFTER_X  = 2
+RESEND_AFTER_Y  = 1
+RESEND_REQUEST  = 33
+RESEND_VECTOR   = 36
+RESEND_LAST     = 71
+FIRST_CHECKED   = 2
+CORE_RESET_MIN  = 4
 
 # ----------------------------------------------------------------------
 # Schedule entries
@@ -114,6 +126,7 @@ FIRST_CHECKED  = 2
 
 OP_END        = 0x00
 OP_CASE       = 0x01
+OP_SECTION    = 0x02
 OP_WRITE      = 0x10
 OP_READ       = 0x11
 OP_COMMIT     = 0x12
@@ -122,6 +135,8 @@ OP_LATENCY    = 0x30
 OP_THROUGHPUT = 0x31
 OP_LOOP       = 0x32
 OP_SETTLED    = 0x33
+OP_COEF       = 0x34
+OP_STEP       = 0x35
 
 CASE_MAGIC    = 0x5054_4301
 AFTER_RESET   = 0x08
@@ -143,6 +158,28 @@ def ready_fall_edge(first_low):
     """The register file sees rst_n through two registers, so its ready
     signals fall at the second aclk edge after the first low sample."""
     return next_aclk_edge_after(next_aclk_edge_after(first_low))
+
+
+def status_probes(edge, delay, after):
+    """STATUS reads of a commit at edge, as (read edge, waiting, new ENABLE).
+    The first set brackets the flag's last edge and the old ENABLE, the
+    later set the flag's first edge, the new ENABLE and the clear flag."""
+    if after:
+        return ((edge + 2, 1, 0), (edge + delay + COMMIT_ENABLE + 1, 1, 1),
+                (edge + delay + COMMIT_RESPONSE, 0, 1))
+    return ((edge, 0, 0), (edge + delay + COMMIT_ENABLE - 1, 1, 0),
+            (edge + delay + COMMIT_WAITING, 1, 1))
+
+
+def commit_response_edge(edge, delay):
+    """BVALID of a commit at edge rises once its apply has loaded the LMS
+    fields at m + 11, with m = e + D + 8 for the committed D."""
+    return edge + delay + COMMIT_RESPONSE
+
+
+def resend_ready_edge(resend, delay):
+    """The pending set ends in cycle s + D + 71 for the committed D."""
+    return next_aclk_edge_after(resend + RESEND_LAST + delay)
 
 
 def strobe_mask(strobes):
@@ -177,12 +214,17 @@ class RegisterFile:
 
     def reset(self):
         self.values = {address: value for address, (value, _) in WRITABLE.items()}
+        self.committed = dict(self.values)
         self.waiting_until = -1
 
     def write(self, address, data, strobes):
-        """Returns (resp, commit)."""
+        """Returns (resp, commit). A commit copies the shadow set to the
+        committed set at its handshake."""
         if address == COMMIT:
-            return OKAY, bool(data & strobe_mask(strobes) & 1)
+            commit = bool(data & strobe_mask(strobes) & 1)
+            if commit:
+                self.committed = dict(self.values)
+            return OKAY, commit
         if address not in WRITABLE:
             return SLVERR, False
         mask = strobe_mask(strobes)
@@ -203,22 +245,27 @@ class RegisterFile:
             return top.integral & 0xFFFF_FFFF, OKAY
         if address == STATUS:
             waiting = int(edge <= self.waiting_until)
-            return (waiting << 1) | top.fields.enable, OKAY
+            return (waiting << 1) | top.running_enable, OKAY
         return 0, SLVERR
 
+    def committed_delay(self):
+        return self.committed[DELAY]
+
     def fields(self):
-        ctrl = self.values[CTRL]
-        gains = self.values[LOOP_GAIN]
+        """The committed set, which every apply loads."""
+        values = self.committed
+        ctrl = values[CTRL]
+        gains = values[LOOP_GAIN]
         rotations = []
         for entry in range(model.ENTRIES):
-            value = self.values[ROT + 4 * entry]
+            value = values[ROT + 4 * entry]
             rotations.append((model.sign_extend(value, 12), model.sign_extend(value >> 16, 12)))
         return model.Fields(
             enable=ctrl & 1, track_en=ctrl >> 1 & 1, lms_en=ctrl >> 2 & 1,
-            delay=self.values[DELAY], step=self.values[STEP],
+            delay=values[DELAY], step=values[STEP],
             kp=gains & 0x1F, ki=gains >> 8 & 0x1F,
-            tau_gain=model.sign_extend(self.values[TAU_GAIN], 16),
-            lms_step=self.values[LMS_STEP], rotations=tuple(rotations))
+            tau_gain=model.sign_extend(values[TAU_GAIN], 16),
+            lms_step=values[LMS_STEP], rotations=tuple(rotations))
 
 
 # ----------------------------------------------------------------------
@@ -318,10 +365,11 @@ class Case:
             edge = self.slot(lead if order else 0)
         elif not paired:
             self.free(edge, lead if order else 0)
-        resp, _ = self.shadow.write(address, data, strobes)
+        resp, commit = self.shadow.write(address, data, strobes)
         self.entries.append(Entry(edge, OP_WRITE, mode=(lead << 4) | order, strobes=strobes,
                                   resp=resp, address=address, wait=hold, data=data))
-        self.advance(edge + ACCESS_EDGES + 2 * hold - 1)
+        response = commit_response_edge(edge, self.shadow.committed_delay()) if commit else edge
+        self.advance(response + ACCESS_EDGES + 2 * hold - 1)
         return edge
 
     def read(self, address, hold=0, edge=None):
@@ -348,9 +396,14 @@ class Case:
     def commit(self, after=False, enable_before=0):
         edge = self.slot()
         enable_after = self.shadow.values[CTRL] & 1
-        self.entries.append(Entry(edge, OP_COMMIT, mode=int(after), strobes=0xF,
-                                  data=enable_before, expect=enable_after))
-        self.advance(edge + COMMIT_APPLY + (2 if after else 0) + ACCESS_EDGES - 1)
+        self.shadow.write(COMMIT, 1, 0xF)
+        delay = self.shadow.committed_delay()
+        entry = Entry(edge, OP_COMMIT, mode=int(after), strobes=0xF,
+                      data=enable_before, expect=enable_after)
+        entry.delay = delay
+        self.entries.append(entry)
+        last_read = status_probes(edge, delay, after)[-1][0]
+        self.advance(max(last_read, commit_response_edge(edge, delay)) + ACCESS_EDGES - 1)
         return edge
 
     # resets
@@ -367,9 +420,9 @@ class Case:
         resend = max(core_release + RESEND_AFTER_X if core else -1,
                      axi_release + RESEND_AFTER_Y if axi else -1)
         release = max(core_release if core else -1, axi_release if axi else -1)
-        ready = next_aclk_edge_after(resend + RESEND_STROBE)
         if axi:
             self.shadow.reset()
+        ready = resend_ready_edge(resend, self.shadow.committed_delay())
         self.entries.append(Entry(edge, OP_RESET, mode=int(core) | int(axi) << 1,
                                   wait=core_cycles, data=axi_offset & 0xFFFF,
                                   expect=axi_cycles))
@@ -405,13 +458,24 @@ class Case:
     def settled(self, tolerance, least):
         self.entries.append(Entry(self.cursor, OP_SETTLED, data=tolerance, expect=least))
 
+    def coefficient_path(self, first_pass, second_pass, span, delay):
+        self.entries.append(Entry(first_pass, OP_COEF, wait=span, data=second_pass, expect=delay))
+
+    def timing_step(self, first_pass, second_pass, span):
+        self.entries.append(Entry(first_pass, OP_STEP, wait=span, data=second_pass))
+
+    def section(self, number):
+        self.entries.append(Entry(self.cursor, OP_SECTION, expect=number))
+
     # simulation
 
-    def simulate(self, length, watch=None):
+    def simulate(self, length, watch=None, probe=None):
         """Run the model over every edge and fill in the expected values.
-        watch(edge, top), when given, is called after every edge."""
+        watch(edge, top), when given, is called after every edge, and
+        probe(edge, tile, pins, outputs) after every tile step."""
         self.length = length
         top = model.PtcTop(ntaps=3)
+        top.tile_probe = probe
         registers = RegisterFile()
         applies = {}
         core_low = set()
@@ -435,21 +499,31 @@ class Case:
                                    axi_release + RESEND_AFTER_Y if axi else -1))
         for entry in self.entries:
             if entry.op == OP_COMMIT:
-                read_edge = entry.edge + COMMIT_APPLY + (2 if entry.mode & 1 else 0)
-                accesses.setdefault(read_edge, []).append(("probe", entry))
+                for read_edge, waiting, new in status_probes(entry.edge, entry.delay, entry.mode & 1):
+                    expect = waiting << 1 | (entry.expect if new else entry.data)
+                    accesses.setdefault(read_edge, []).append(("probe", entry, expect))
+
+        axi_acting = set()
+        for entry in self.entries:
+            if entry.op == OP_RESET and entry.mode >> 1 & 1:
+                axi_first = entry.edge + model.sign_extend(entry.data, 16)
+                axi_acting.update(range(axi_first + 1, axi_first + 2 * entry.expect + 1))
+
+        def reset_acts(edge):
+            return edge - 2 in core_low or edge in axi_acting
 
         self.expected = []
         self.weights = []
-        resend_fields = {}
+        self.loaded = []
+        nco_fields = None
         for edge in range(length):
             # reads see the state held before this edge, then writes land
             for entry in accesses.get(edge, []):
                 if isinstance(entry, tuple):
                     value, _ = registers.read(STATUS, top, edge)
-                    probe = entry[1]
-                    wanted = probe.expect if probe.mode & 1 else probe.data
-                    if value != (wanted if probe.mode & 1 else 2 | wanted):
-                        raise RuntimeError("%s: STATUS probe at %d reads %d" % (self.name, edge, value))
+                    if value != entry[2]:
+                        raise RuntimeError("%s: STATUS probe at %d reads %d, expected %d"
+                                           % (self.name, edge, value, entry[2]))
                 elif entry.op == OP_READ:
                     entry.expect, entry.resp = registers.read(entry.address, top, edge)
                     if entry.address == WEIGHT:
@@ -462,22 +536,29 @@ class Case:
                 resp, commit = registers.write(address, data, entry.strobes)
                 if entry.op == OP_WRITE and resp != entry.resp:
                     raise RuntimeError("%s: planned and simulated BRESP differ at %d" % (self.name, edge))
-                if commit:
-                    applies[edge + COMMIT_APPLY] = registers.fields()
-                    registers.waiting_until = edge + COMMIT_APPLY
+                # a reset in the two cycles of the bus request drops the apply
+                if commit and not reset_acts(edge + 1) and not reset_acts(edge + 2):
+                    applies[edge + COMMIT_REQUEST + 1] = registers.fields()
+                    registers.waiting_until = edge + registers.committed_delay() + COMMIT_WAITING
             if edge in axi_low:
                 registers.reset()
             for resend in resends:
                 if edge == resend:
-                    resend_fields[resend + RESEND_APPLY] = registers.fields()
-            if edge in resend_fields:
-                applies[edge] = resend_fields[edge]
+                    applies[resend + RESEND_REQUEST + 1] = registers.fields()
             if edge in applies:
                 top.apply(applies[edge])
 
             valid, word = self.stimulus.get(edge, (0, 0))
-            dout_valid, dout = top.step(valid, word, 0 if edge in core_low else 1)
+            dout_valid, dout = top.step(valid, word, 0 if edge in core_low else 1,
+                                        int(edge in axi_acting))
             self.expected.append((dout_valid, dout))
+
+            # Vector n of an apply is the one whose NCO update first uses its
+            # STEP, so the edge at which the NCO's fields load names it.
+            fields = top.running["nco"] if hasattr(top, "running") else top.fields
+            if fields is not nco_fields:
+                self.loaded.append((edge, fields))
+                nco_fields = fields
             if watch is not None:
                 watch(edge, top)
 
@@ -549,7 +630,8 @@ READBACK = (CTRL, DELAY, STEP, LOOP_GAIN, TAU_GAIN, LMS_STEP, ROT, ROT + 4 * 31,
 
 
 def power_up(case):
-    case.reset(0, core_cycles=SETUP_RESET, axi_cycles=SETUP_RESET // 2)
+    edge = 0 if case.cursor == 0 else aclk_edge_from(case.cursor + 8)
+    case.reset(edge, core_cycles=SETUP_RESET, axi_cycles=SETUP_RESET // 2)
 
 
 def workload(rng):
@@ -559,7 +641,7 @@ def workload(rng):
     case.program(tone_registers(40e6))
     commit = case.commit(enable_before=0)
 
-    first = commit + COMMIT_APPLY + 8
+    first = commit + COMMIT_TRAFFIC + 8
     count = 2000
     end = case.stream(first, signal.vectors(first, count, 40e6, 24))
     case.latency(first - 2, 64, 13)
@@ -572,9 +654,29 @@ def workload(rng):
     return case
 
 
+LOOP_CHANGES = (70, 50, 90)
+
+
 def loop(rng):
-    case = Case("loop", "D = 1, one vector perturbed at the tracker taps in a second pass")
     signal = Signal(rng)
+    span = 96
+    words = signal.vectors(0, span - 40, 50e6, 24)
+
+    # The phase update of p shows only where it moves a coefficient of
+    # vector p + 7 enough to change an output, so p and the size of the
+    # change are searched.
+    for perturbed in range(24, 32):
+        for change in LOOP_CHANGES:
+            case = loop_case(words, span, perturbed, change)
+            differ = [n - perturbed for n in range(span)
+                      if case.expected[case.starts[0] + n] != case.expected[case.starts[1] + n]]
+            if differ[:3] == [9, 21, 28]:
+                return case
+    raise RuntimeError("loop: no perturbation shows the phase update of its own vector")
+
+
+def loop_case(words, span, perturbed, change):
+    case = Case("loop", "D = 1, one vector perturbed at the tracker taps in a second pass")
     power_up(case)
     registers = tone_registers(50e6, ctrl=0x3, delay=1)
     case.program(registers)
@@ -582,15 +684,12 @@ def loop(rng):
 
     # Both passes start the same number of edges after an rst_n pulse, so the
     # NCO, pointers and pipelines start each pass from one state.
-    span = 96
     offset = 48
-    perturbed = 24
-    words = signal.vectors(0, span - 40, 50e6, 24)
     changed = list(words)
     samples = list(model.unpack_samples(words[perturbed], 32))
     for index in (0, model.TAP_B):
         re, im = samples[index]
-        samples[index] = (max(-128, min(127, re + 70)), max(-128, min(127, im - 70)))
+        samples[index] = (max(-128, min(127, re + change)), max(-128, min(127, im - change)))
     changed[perturbed] = model.pack_samples(samples)
 
     starts = []
@@ -605,10 +704,7 @@ def loop(rng):
     case.loop(starts[0], starts[1], span)
     case.simulate(starts[1] + span + 8)
     check_latency(case, starts[0], 1)
-
-    differ = [n for n in range(span) if case.expected[starts[0] + n] != case.expected[starts[1] + n]]
-    require(differ[:3] == [perturbed + 9, perturbed + 20, perturbed + 27],
-            "loop: outputs differ at %r" % differ[:6])
+    case.starts = starts
     return case
 
 
@@ -619,7 +715,7 @@ def gaps(rng):
     case.program(tone_registers(50e6, delay=127))
     commit = case.commit(enable_before=0)
 
-    first = commit + COMMIT_APPLY + 4
+    first = commit + COMMIT_TRAFFIC + 4
     fill = 200
     case.stream(first, signal.vectors(first, fill, 50e6, 24))
     case.latency(first - 2, 160, 127)
@@ -632,15 +728,20 @@ def gaps(rng):
     end = case.stream(edge, signal.vectors(edge, count, 50e6, 24), valid)
     case.readback((CTRL, DELAY))
     case.read(WEIGHT, edge=aclk_edge_from(end - 30))
-    case.simulate(end + 140)
+    record_first, record_last, finish = nco_gaps_section(case, rng, signal, end, 127, tone_step(50e6))
+    record = PinRecord(record_first, record_last)
+    case.simulate(case.cursor + 24, watch=record.watch, probe=record)
+    finish(record)
     check_latency(case, first, 127)
 
-    # Until the resend's apply the tiles are off. The few windows already read
-    # at the reset value D = 13 then come out, and after them nothing written
-    # before the reset may come out valid.
-    apply = release + RESEND_AFTER_X + RESEND_APPLY
-    for index in list(range(release, apply)) + list(range(apply + 16, release + 127 + 8)):
+    # The tiles stay off until the resend's apply reaches them with vector n,
+    # so nothing comes out before the output of n, and nothing written before
+    # the reset comes out at all.
+    first_new = release + RESEND_AFTER_X + RESEND_VECTOR
+    for index in range(release, first_new + 127 + 8):
         require(not case.expected[index][0], "gaps: valid output at %d" % index)
+    require(case.expected[first_new + 127 + 8][0] == case.stimulus[first_new][0],
+            "gaps: the output of the first vector after the resend's apply is missing")
     return case
 
 
@@ -650,7 +751,7 @@ def axi(rng):
     power_up(case)
     case.program(tone_registers(30e6, delay=15))
     commit = case.commit(enable_before=0)
-    first = commit + COMMIT_APPLY + 4
+    first = commit + COMMIT_TRAFFIC + 4
 
     case.write(STEP, 0x0012_3456, order=1, lead=1)
     case.read(STEP)
@@ -664,6 +765,22 @@ def axi(rng):
     case.read(STEP)
     case.read_write(ROT + 4 * 7, 0x0123_0456)
     case.read(ROT + 4 * 7)
+
+    # address first with one idle aclk edge between the two handshakes
+    case.write(LOOP_GAIN, 0x0000_0C0B, order=1, lead=2)
+    case.read(LOOP_GAIN)
+    case.write(ROT + 4 * 3, 0x0123_0321, order=1, lead=2)
+    case.read(ROT + 4 * 3)
+
+    # Every rotation entry is written through each byte lane in turn, with a
+    # whole readback after each round. The order alternates, so that a lane
+    # written by another entry's write is not hidden by its own later write.
+    for number in range(4):
+        entries = list(range(model.ENTRIES))
+        for entry in entries if number % 2 == 0 else reversed(entries):
+            data = 0x0A5A_0A5A ^ (0x0101_0101 * entry) ^ (0x1111_1111 * number)
+            case.write(ROT + 4 * entry, data, strobes=1 << ((entry + number) % 4))
+        case.readback([ROT + 4 * entry for entry in entries])
 
     case.write(STEP, 0xAABB_CCDD, strobes=0x5)
     case.read(STEP)
@@ -715,7 +832,7 @@ def retune(rng):
     power_up(case)
     case.program(tone_registers(30e6))
     commit = case.commit(enable_before=0)
-    first = commit + COMMIT_APPLY + 4
+    first = commit + COMMIT_TRAFFIC + 4
     case.advance(first + 120)
 
     case.program(tone_registers(50e6))
@@ -743,7 +860,7 @@ def reset_core(rng):
     power_up(case)
     case.program(tone_registers(30e6))
     commit = case.commit(enable_before=0)
-    first = commit + COMMIT_APPLY + 4
+    first = commit + COMMIT_TRAFFIC + 4
 
     # a plain commit write, since a STATUS probe would fall into the reset
     for offset, step in zip((1, 2, 3, 4), (0.95, 1.05, 0.9, 1.1)):
@@ -759,14 +876,13 @@ def reset_core(rng):
     return case
 
 
-def reset_axi(rng):
-    case = Case("reset_axi", "s_axi_aresetn alone at its minimum length in traffic")
+def reset_axi_section(case, rng):
     signal = Signal(rng)
     power_up(case)
     registers = tone_registers(30e6)
     case.program(registers)
     commit = case.commit(enable_before=0)
-    first = commit + COMMIT_APPLY + 4
+    first = commit + COMMIT_TRAFFIC + 4
 
     for number, offset in enumerate((2, 4, 40)):
         case.write(STEP, tone_step(30e6 * (1 + 0.05 * (number + 1))))
@@ -783,18 +899,19 @@ def reset_axi(rng):
         case.advance(case.cursor + 40)
     end = case.cursor + 40
     case.stream(first, signal.vectors(first, end - first, 30e6, 24))
-    case.simulate(end + 24)
-    return case
+    case.advance(end + 24)
 
 
 def reset_both(rng):
-    case = Case("reset_both", "both resets together at their minimum lengths in traffic")
+    case = Case("reset_both", "s_axi_aresetn alone, then both resets together, "
+                              "at their minimum lengths in traffic")
+    reset_axi_section(case, rng)
     signal = Signal(rng)
     power_up(case)
     registers = tone_registers(50e6)
     case.program(registers)
     commit = case.commit(enable_before=0)
-    first = commit + COMMIT_APPLY + 4
+    first = commit + COMMIT_TRAFFIC + 4
 
     # released together, s_axi_aresetn last, rst_n last, rst_n from an odd edge
     shapes = ((4, 2, 0), (4, 3, 0), (6, 2, 0), (4, 2, 1))
@@ -890,7 +1007,7 @@ def ties(rng):
     power_up(case)
     case.program(tone_registers(30e6))
     commit = case.commit(enable_before=0)
-    first = commit + COMMIT_APPLY + 4
+    first = commit + COMMIT_TRAFFIC + 4
 
     # Two rst_n pulses, from an odd and from an even edge. A rotation write
     # completes at the edge where the ready signals fall, the last one taken
@@ -898,8 +1015,10 @@ def ties(rng):
     release = 0
     for number in range(2):
         late = ROT + 4 * (21 + number)
+        # the resend applies the committed set, so the probe's STEP is committed
         if number:
             case.write(STEP, KP_PROBE_STEP)
+            case.write(COMMIT, 1)
         edge = case.slot(1) + 1 - number
         case.write(late, 0x0020_03E0 + number, edge=ready_fall_edge(edge), paired=True)
         release, _ = case.reset(edge, core_cycles=4)
@@ -909,11 +1028,11 @@ def ties(rng):
     traffic_end = case.cursor
     case.stream(first, signal.vectors(first, traffic_end - first, 30e6, 24))
 
-    # Only the vector whose loop filter stage falls on the resend's apply edge
-    # takes the reset KP, and only a strong detector output shows it. Invalid
+    # Vector n - 1, the last before the resend's apply, is the last to take
+    # the reset KP, and only a strong detector output shows it. Invalid
     # vectors after it keep A on a bin boundary, so the next taps look up
     # another bin for any other KP.
-    probe_vector = release + RESEND_AFTER_X + RESEND_APPLY - 6
+    probe_vector = release + RESEND_AFTER_X + RESEND_VECTOR - 1
     valid, word = case.stimulus[probe_vector]
     samples = list(model.unpack_samples(word, 32))
     samples[0] = KP_PROBE_TAP_A
@@ -932,14 +1051,15 @@ def ties(rng):
 
     # one block of vectors for each LMS_STEP, with WEIGHT read along the way
     blocks = []
-    start = commit + COMMIT_APPLY + 8
+    start = commit + COMMIT_TRAFFIC + 8
     for number, lms_step in enumerate(TIE_SHIFTS):
         if number:
             case.write(LMS_STEP, lms_step)
-            start = case.commit(after=True, enable_before=1) + COMMIT_APPLY + 8
+            start = case.commit(after=True, enable_before=1) + COMMIT_TRAFFIC + 8
         blocks.append((start, lms_step))
         for edge in range(start + 16, start + TIE_VECTORS + 24, 12):
-            case.read(WEIGHT, edge=aclk_edge_from(edge))
+            if aclk_edge_from(edge) >= case.slot():
+                case.read(WEIGHT, edge=aclk_edge_from(edge))
         case.advance(start + TIE_VECTORS + 24)
     case.read(WEIGHT)
     case.read(INTEGRAL)
@@ -994,13 +1114,444 @@ def ties(rng):
     case.simulate(end + 24, check)
     valid, detector = detectors[probe_vector + 5]
     require(valid and -2**18 < detector < -2**17,
-            "ties: detector %d at the apply edge cannot show the reset KP" % detector)
+            "ties: detector %d of vector n - 1 cannot show the reset KP" % detector)
     require(not off_boundary, "ties: NCO phase off a bin boundary at %r" % off_boundary)
     for vector, value in planned.items():
         require(seen.get(vector) == value,
                 "ties: V of vector %d is %r, planned %r" % (vector, seen.get(vector), value))
     require(all(abs(w) < 16000 for _, re, im in case.weights for w in (re, im)),
             "ties: the weight comes near saturation")
+    return case
+
+
+# ----------------------------------------------------------------------
+# Tile reference from the specification
+# ----------------------------------------------------------------------
+
+# Expected outputs where the documents' alignment rules and the model may
+# part. The tile formulas are applied to the pins that the model drives,
+# once with the model's alignment and once with the rule. The model must
+# agree with one of the two everywhere, which also checks this reference.
+
+def rotation_word(re, im):
+    return ((im & 0xFFF) << 16) | (re & 0xFFF)
+
+
+def unit_rotations(omega):
+    return [rotation_word(round(1024 * math.cos(omega * k)), round(1024 * math.sin(omega * k)))
+            for k in range(model.ENTRIES)]
+
+
+def tile_outputs(window, coef, phasor, rotations):
+    """Spec 2.3 and 2.5 for one tile's four samples."""
+    result = []
+    for k in range(model.TILE_SAMPLES):
+        y_re = sum(c * window[k + i][0] for i, c in enumerate(coef))
+        y_im = sum(c * window[k + i][1] for i, c in enumerate(coef))
+        r_re, r_im = rotations[k]
+        t_re = model.rhe(phasor[0] * r_re - phasor[1] * r_im, 10)
+        t_im = model.rhe(phasor[0] * r_im + phasor[1] * r_re, 10)
+        result.append((model.sat(model.rhe(y_re - t_re, 8), 8), model.sat(model.rhe(y_im - t_im, 8), 8)))
+    return result
+
+
+class PinRecord:
+    """Tile pins as the model drives them, by edge and tile."""
+
+    def __init__(self, first, last):
+        self.first = first
+        self.last = last
+        self.pins = {}
+        self.tau = {}
+        self.nco = {}
+        self.weight = {}
+        self.integral = {}
+
+    def __call__(self, edge, tile, pins, outputs):
+        if self.first - 1 <= edge <= self.last:
+            self.pins[(edge, tile)] = pins
+
+    def watch(self, edge, top):
+        if self.first - 32 <= edge <= self.last:
+            self.tau[edge] = top.tau
+            self.nco[edge] = top.nco
+            self.weight[edge] = top.weight
+            self.integral[edge] = top.integral
+
+    def coefficients(self, vector):
+        """Coefficients of a vector, from its tau (loaded at edge v+8)."""
+        return model.coefficients(self.tau[vector + 8], 3)
+
+
+def fields_at(applied, edge):
+    """The fields of the last apply at or before edge."""
+    current = None
+    for apply_edge, fields in applied:
+        if apply_edge <= edge:
+            current = fields
+    return current
+
+
+def rule_outputs(record, first, last, fields_of, coef_of):
+    """dout at edges m+5 for windows at edges m = first .. last. fields_of(m)
+    gives the fields of the window's tile stages, coef_of(m) the
+    coefficients that meet it."""
+    rows = {}
+    for edge in range(first, last + 1):
+        fields = fields_of(edge)
+        coef = coef_of(edge)
+        tiles = []
+        for tile in range(model.TILES):
+            pins = record.pins[(edge, tile)]
+            if not (pins.win_valid and fields.enable):
+                tiles = None
+                break
+            base = model.TILE_SAMPLES * tile
+            tiles.extend(tile_outputs(pins.win, coef, pins.phasor,
+                                      fields.rotations[base:base + model.TILE_SAMPLES]))
+        rows[edge + 5] = (1, model.pack_samples(tiles)) if tiles else (0, 0)
+    return rows
+
+
+def apply_rule(case, label, model_rows, rule_rows):
+    """Put the rule's outputs into the case. The model follows either its
+    own alignment (model_rows) or the rule, and nothing else."""
+    model_misses = [edge for edge, row in model_rows.items() if case.expected[edge] != row]
+    rule_misses = [edge for edge, row in rule_rows.items() if case.expected[edge] != row]
+    if model_misses and rule_misses:
+        raise RuntimeError("%s: the model matches neither reference (edges %d and %d)"
+                           % (label, model_misses[0], rule_misses[0]))
+    for edge, row in rule_rows.items():
+        case.expected[edge] = row
+    changed = sum(1 for edge in rule_rows if model_rows[edge] != rule_rows[edge])
+    if changed:
+        follows = "the old alignment" if rule_misses else "the rule"
+        print("%-12s %s: the rule moves %d output edges, the model follows %s"
+              % ("", label, changed, follows))
+    return changed
+
+
+def tone_words(rng, first, count, amplitude, phase_of, data_rms=2.0):
+    """A tone whose phase at sample k of vector v is phase_of(v, k), with a
+    little random data."""
+    words = []
+    for vector in range(first, first + count):
+        samples = []
+        for k in range(32):
+            angle = phase_of(vector, k)
+            re = amplitude * math.cos(angle) + rng.normal(0, data_rms)
+            im = amplitude * math.sin(angle) + rng.normal(0, data_rms)
+            samples.append((int(max(-128, min(127, round(re)))), int(max(-128, min(127, round(im))))))
+        words.append(model.pack_samples(samples))
+    return words
+
+
+# ----------------------------------------------------------------------
+# Review sections
+# ----------------------------------------------------------------------
+
+SECTION_ALIGN    = 1
+SECTION_RESEND   = 2
+SECTION_COEF     = 3
+SECTION_NCO_GAPS = 4
+
+# Commit alignment: D = 63, and a step of 2*pi/16 per sample changed to
+# 2*pi/8. Both steps move the NCO by whole turns per vector, so the phasor
+# stays put and only the tiles' rotation constants tell the two sets apart.
+ALIGN_DELAY  = 63
+ALIGN_STEP_A = 1 << 20
+ALIGN_STEP_B = 1 << 21
+ALIGN_LATE   = 5
+ALIGN_LATE_VALUE = rotation_word(256, -700)
+
+
+def align_section(case, rng):
+    case.section(SECTION_ALIGN)
+    power_up(case)
+    omega_a = 2 * math.pi / 16
+    omega_b = 2 * math.pi / 8
+    registers = tone_registers(30e6, ctrl=0x5, delay=ALIGN_DELAY, tau_gain=0)
+    registers[STEP] = ALIGN_STEP_A
+    for entry, word in enumerate(unit_rotations(omega_a)):
+        registers[ROT + 4 * entry] = word
+    case.program(registers)
+    case.commit(enable_before=0)
+    first = case.cursor + 4
+
+    # LMS learns the tone, then stops in a gap long enough that no vector in
+    # flight can take either LMS_EN
+    learn = 240
+    gap_start = first + learn
+    case.advance(gap_start + ALIGN_DELAY + 20)
+    case.write(CTRL, 0x1)
+    case.commit(enable_before=1)
+    traffic = case.cursor + 4
+    gap = traffic - gap_start
+
+    # the switch, with a ROT and a CTRL write straight after the commit
+    case.advance(traffic + 8)
+    for entry, word in enumerate(unit_rotations(omega_b)):
+        case.write(ROT + 4 * entry, word)
+    case.write(STEP, ALIGN_STEP_B)
+    case.advance(max(case.cursor, traffic + ALIGN_DELAY + 24))
+    switch = case.write(COMMIT, 1)
+    case.write(ROT + 4 * ALIGN_LATE, ALIGN_LATE_VALUE)
+    case.write(CTRL, 0x0)
+    case.read(STATUS)
+
+    # ENABLE off and on again by commits in traffic. Commits stay further
+    # apart than an apply takes to pass the pipeline.
+    case.advance(switch + 4 + ALIGN_DELAY + 24)
+    stop = case.commit(enable_before=1)
+    case.write(CTRL, 0x1)
+    case.advance(stop + 4 + ALIGN_DELAY + 24)
+    case.commit(enable_before=0)
+    case.readback((ROT + 4 * ALIGN_LATE, STEP))
+    end = case.cursor + ALIGN_DELAY + 40
+    case.advance(end + ALIGN_DELAY + 16)
+
+    vector_n = switch + COMMIT_TRAFFIC
+    phase = rng.uniform(0, 2 * math.pi)
+
+    def tone(vector, k):
+        return (omega_a if vector < vector_n else omega_b) * k + phase
+
+    case.stream(first, tone_words(rng, first, learn, 24, tone))
+    case.stream(gap_start, [0] * gap, [0] * gap)
+    case.stream(traffic, tone_words(rng, traffic, end - traffic, 24, tone))
+
+    def finish(record):
+        applied = [(edge, fields) for edge, fields in case.loaded if edge >= first]
+        window_first = traffic + ALIGN_DELAY + 3
+        window_last = end + ALIGN_DELAY + 4
+        flat = lambda m: model.coefficients(0, 3)
+        old = rule_outputs(record, window_first, window_last, lambda m: fields_at(applied, m), flat)
+        rule = rule_outputs(record, window_first, window_last,
+                            lambda m: fields_at(applied, m - ALIGN_DELAY - 3), flat)
+        changed = apply_rule(case, "commit alignment", old, rule)
+        require(changed >= ALIGN_DELAY, "align: the rule changes only %d output edges" % changed)
+
+    return (gap_start - 1, end + 2 * ALIGN_DELAY + 24, finish)
+
+
+# Resend after rst_n alone: set A committed, ROT[0..15] of set B written
+# without a commit, then rst_n. Inputs stay invalid until the resend's
+# apply, so that no window straddles it.
+def resend_section(case, rng):
+    case.section(SECTION_RESEND)
+    power_up(case)
+    signal = Signal(rng)
+    registers = tone_registers(50e6, delay=13, ctrl=0x5, lms_step=10, tau_gain=0)
+    set_b = unit_rotations(-2 * math.pi * tone_step(50e6) / (1 << 24) * 3)
+    case.program(registers)
+    case.commit(enable_before=0)
+    first = case.cursor + 4
+    case.advance(first + 120)
+
+    for entry in range(16):
+        case.write(ROT + 4 * entry, set_b[entry])
+    edge = case.slot(1) + 1
+    release, access = case.reset(edge, core_cycles=CORE_RESET_MIN)
+    case.access_after_reset(ROT)
+    quiet_end = release + RESEND_AFTER_X + RESEND_VECTOR + 1
+    case.advance(quiet_end + 100)
+
+    # the tiles' shadow copies now hold B for 0 to 15 and A for 16 to 31
+    case.commit(enable_before=1)
+    case.advance(case.cursor + 100)
+    for entry in range(16, 32):
+        case.write(ROT + 4 * entry, set_b[entry])
+    case.commit(enable_before=1)
+    case.advance(case.cursor + 100)
+    case.readback([ROT + 4 * entry for entry in range(32)])
+    end = case.cursor + 8
+    case.advance(end)
+
+    case.stream(first, signal.vectors(first, edge - first, 50e6, 24))
+    case.stream(edge, [0] * (quiet_end - edge), [0] * (quiet_end - edge))
+    case.stream(quiet_end, signal.vectors(quiet_end, end - quiet_end, 50e6, 24))
+    return None
+
+
+# NCO in din_valid gaps. Tracking and LMS stop in a quiet stretch, so U = I
+# from then on and the phase must move by exactly 32 * STEP + I every
+# clock, valid or not. The phasor of every window is then known from the
+# phase alone, and one-cycle gaps test that a gap keeps the tone's phase.
+def nco_gaps_section(case, rng, signal, traffic_end, delay, step):
+    case.advance(max(case.cursor, traffic_end + delay + 20))
+    case.section(SECTION_NCO_GAPS)
+    case.write(CTRL, 0x1)
+    case.commit(enable_before=1)
+    start = case.cursor + 4
+    quiet = start - traffic_end
+    count = 240
+    valid = []
+    for index in range(count):
+        valid.append(0 if index > 4 and valid[-1] and rng.random() < 0.35 else 1)
+    case.stream(traffic_end, [0] * quiet, [0] * quiet)
+    end = case.stream(start, signal.vectors(start, count, 50e6, 24), valid)
+    case.read(INTEGRAL)
+    case.read(WEIGHT)
+    case.advance(end + delay + 16)
+    # the last valid vector has left the LMS update by then
+    reference = traffic_end + delay + 20
+    first_window = start + delay + 3
+    last_window = end + delay + 4
+
+    def finish(record):
+        integral = record.integral[reference]
+        weight = record.weight[reference]
+        for edge in range(reference, last_window + 1):
+            phase = (record.nco[reference] + (edge - reference) * (32 * step + integral)) % (1 << 24)
+            require(record.nco[edge] == phase,
+                    "gaps: NCO phase %d at edge %d, expected %d" % (record.nco[edge], edge, phase))
+            require(record.weight[edge] == weight and record.integral[edge] == integral,
+                    "gaps: weight or integral moves at edge %d" % edge)
+        for edge in range(first_window, last_window + 1):
+            # carried phase A(m - 6 - D), weighted by the held w
+            line = (record.nco[reference] + (edge - 6 - delay - reference) * (32 * step + integral)) % (1 << 24)
+            table = model.PHASOR_TABLE[line >> 14]
+            product = model.complex_product(weight, table)
+            phasor = (model.sat(model.rhe(product[0], 10), 16), model.sat(model.rhe(product[1], 10), 16))
+            pins = record.pins[(edge, 0)]
+            require(not pins.win_valid or pins.phasor == phasor,
+                    "gaps: phasor %r at edge %d, expected %r" % (pins.phasor, edge, phasor))
+        flat = lambda m: model.coefficients(0, 3)
+        rows = rule_outputs(record, first_window, last_window, lambda m: fields_at(case.loaded, m), flat)
+        apply_rule(case, "NCO in gaps", rows, rows)
+
+    return reference, last_window, finish
+
+
+# Coefficient alignment at D = 13. Three passes after rst_n pulses: plain,
+# with the taps of one vector changed, and with a timing step from that
+# vector on. The tone sits on table bin centres, locked from the start.
+COEF_DELAY   = 13
+COEF_PATH    = 16
+COEF_STEP    = 482 << 10
+COEF_AMPLITUDE = 80
+COEF_NOISE   = 1.0
+COEF_SHIFT   = 0.3
+COEF_SPAN    = 96
+COEF_OFFSET  = 48
+COEF_VECTOR  = 40
+
+
+def coefficient_section(case, rng):
+    case.section(SECTION_COEF)
+    power_up(case)
+    omega = 2 * math.pi * COEF_STEP / (1 << 24)
+    tau_gain = round(-2048 / (COEF_AMPLITUDE * omega))
+    registers = tone_registers(1e9, ctrl=0x3, delay=COEF_DELAY, kp=14, ki=24, tau_gain=tau_gain)
+    registers[STEP] = COEF_STEP
+    case.program(registers)
+    case.commit(enable_before=0)
+
+    starts = []
+    for _ in range(3):
+        edge = aclk_edge_from(case.cursor + 4)
+        case.reset(edge, core_cycles=CORE_RESET_MIN)
+        starts.append(edge + COEF_OFFSET)
+        case.advance(edge + COEF_OFFSET + COEF_SPAN)
+    end = case.cursor
+
+    # The tone starts locked: a run without input gives the NCO phase that
+    # meets each tap, which lies on a table bin centre because STEP is a
+    # multiple of 2^10. All three passes carry the same noise.
+    phases = {}
+    case.simulate(end, watch=lambda edge, top: phases.__setitem__(edge, top.nco))
+    count = COEF_SPAN - 24
+    for start in starts[1:]:
+        require(all(phases[start + index] == phases[starts[0] + index] for index in range(count + 1)),
+                "coef: the passes start from different NCO phases")
+    noise = rng.normal(0, COEF_NOISE, (count, 32, 2))
+
+    def vector_word(index, shift):
+        turns = phases[starts[0] + index + 1]
+        start = 2 * math.pi * ((turns >> 14) + 0.5) / 1024
+        samples = []
+        for k in range(32):
+            angle = start + omega * (k + shift)
+            re = COEF_AMPLITUDE * math.cos(angle) + noise[index, k, 0]
+            im = COEF_AMPLITUDE * math.sin(angle) + noise[index, k, 1]
+            samples.append((int(max(-128, min(127, round(re)))), int(max(-128, min(127, round(im))))))
+        return samples
+
+    words = [model.pack_samples(vector_word(index, 0)) for index in range(count)]
+    taps = list(words)
+    samples = vector_word(COEF_VECTOR, 0)
+    for position in (0, model.TAP_B):
+        re, im = samples[position]
+        samples[position] = (max(-128, min(127, re + 40)), max(-128, min(127, im - 40)))
+    taps[COEF_VECTOR] = model.pack_samples(samples)
+    stepped = [model.pack_samples(vector_word(index, COEF_SHIFT if index >= COEF_VECTOR else 0))
+               for index in range(count)]
+    for pass_words, start in zip((words, taps, stepped), starts):
+        case.stream(start, pass_words)
+
+    case.latency(starts[0] - 2, 32, COEF_DELAY)
+    case.coefficient_path(starts[0], starts[1], COEF_SPAN, COEF_DELAY)
+    case.timing_step(starts[0], starts[2], COEF_SPAN)
+
+    def finish(record):
+        old = {}
+        rule = {}
+        for start in starts:
+            first = start + COEF_DELAY + 3
+            last = start + COEF_SPAN - 8
+            fields = lambda m: fields_at(case.loaded, m)
+            old.update(rule_outputs(record, first, last, fields,
+                                    lambda m: record.coefficients(m - COEF_PATH + 1)))
+            rule.update(rule_outputs(record, first, last, fields,
+                                     lambda m: record.coefficients(m - COEF_PATH)))
+        apply_rule(case, "coefficient alignment", old, rule)
+        check_coefficient_passes(case, starts, COEF_VECTOR, COEF_DELAY)
+
+    return (starts[0] - COEF_OFFSET, end, finish)
+
+
+def check_coefficient_passes(case, starts, vector, delay):
+    """The rule's outputs show the measurements that the testbench makes."""
+    own = vector + delay + 8
+    touched = {0, 1, 2, 16, 17, 18}
+
+    def samples(edge):
+        return model.unpack_samples(case.expected[edge][1], 32)
+
+    first = None
+    for offset in range(COEF_SPAN):
+        a = samples(starts[0] + offset)
+        b = samples(starts[1] + offset)
+        skip = touched if offset == own else set()
+        if any(a[k] != b[k] for k in range(32) if k not in skip):
+            first = offset
+            break
+    require(first == own, "coef: first untouched difference at offset %r, expected %d" % (first, own))
+
+    for offset in range(own):
+        require(case.expected[starts[0] + offset] == case.expected[starts[2] + offset],
+                "coef: the timing step shows at offset %d, before its own vector" % offset)
+    inputs = [model.unpack_samples(case.stimulus[start + vector][1], 32) for start in (starts[0], starts[2])]
+    outputs = [samples(start + own) for start in (starts[0], starts[2])]
+    raw = sum((p[0] - q[0]) ** 2 + (p[1] - q[1]) ** 2 for p, q in zip(*inputs))
+    residual = sum((p[0] - q[0]) ** 2 + (p[1] - q[1]) ** 2 for p, q in zip(*outputs))
+    require(4 * residual < raw, "coef: timing step residual %d against %d uncorrected" % (residual, raw))
+
+
+def review(rng):
+    case = Case("review", "commit alignment at D = 63, resend after rst_n alone, "
+                          "coefficient alignment at D = 13")
+    finishes = []
+    spans = []
+    for section in (align_section, resend_section, coefficient_section):
+        plan = section(case, rng)
+        if plan is not None:
+            spans.append(plan[:2])
+            finishes.append(plan[2])
+    record = PinRecord(min(first for first, _ in spans), max(last for _, last in spans))
+    case.simulate(case.cursor + 24, watch=record.watch, probe=record)
+    for finish in finishes:
+        finish(record)
     return case
 
 
@@ -1044,7 +1595,7 @@ def jitter(rng):
     power_up(case)
     case.program(tone_registers(50e6))
     commit = case.commit(enable_before=0)
-    first = commit + COMMIT_APPLY + 4
+    first = commit + COMMIT_TRAFFIC + 4
     count = 1100
     end = case.stream(first, signal.vectors(first, count, 50e6, 24, jitter_samples=0.25, jitter_hz=4e6))
     for edge in range(first + 300, end, 300):
@@ -1062,7 +1613,7 @@ def extremes(rng):
         registers[ROT + 4 * entry] = (0x0800_07FF, 0x07FF_0800, 0x0801_0801, 0x07FF_07FF)[entry % 4]
     case.program(registers)
     commit = case.commit(enable_before=0)
-    first = commit + COMMIT_APPLY + 4
+    first = commit + COMMIT_TRAFFIC + 4
 
     case.advance(first + 200)
     case.read(INTEGRAL)
@@ -1089,8 +1640,9 @@ def extremes(rng):
 
 CASES = {
     "workload": workload, "loop": loop, "gaps": gaps, "axi": axi, "retune": retune,
-    "reset_core": reset_core, "reset_axi": reset_axi, "reset_both": reset_both,
+    "reset_core": reset_core, "reset_both": reset_both,
     "tones": tones, "jitter": jitter, "extremes": extremes, "ties": ties,
+    "review": review,
 }
 
 

@@ -163,6 +163,21 @@ class Fields:
         return replace(self, rotations=tuple(tuple(r) for r in self.rotations))
 
 
+# Groups of running fields and the edge at which each loads for an apply
+# whose request is held in cycle n-3 (n is the first vector tracked with the
+# new STEP, m = n + D + 3 the edge at which the tiles take its window)
+APPLY_GROUPS = {
+    "phase":  "n-2, phase line D",
+    "nco":    "n, NCO STEP",
+    "tap":    "n+1, delay buffer D and the STEP of B",
+    "filter": "n+5, KP, KI, TAU_GAIN",
+    "loop":   "n+6, TRACK_EN of I and U",
+    "tau":    "n+7, TRACK_EN of tau",
+    "enable": "m, ENABLE (tiles and STATUS)",
+    "lms":    "m+11, LMS_EN, LMS_STEP",
+}
+
+
 # ----------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------
@@ -243,14 +258,20 @@ class PtcTile:
         self.rotations = ZERO_ROTATIONS
         self.enable = 0
 
+        # The gradient copy loads from the active copy four edges after it
+        self.gradient_rotations = ZERO_ROTATIONS
+        self.apply_delay = [0] * 4
+
         # pipeline, edges m+1 to m+3 hold (valid, Y, T)
         self.stages = [(0, None, None)] * 3
         self.outputs = TileOutputs()
         self.gradient_stage = (0, (0, 0))
 
     def load_active(self, rotations, enable):
-        """Load both copies at the edge just stepped, as an apply strobe
-        registered one edge earlier would. A tile held in reset ignores it."""
+        """Load the shadow and active copies at the edge just stepped, as an
+        apply strobe registered one edge earlier would, and start the
+        gradient copy's delay. A tile held in reset ignores it."""
+        self.apply_delay[0] = 1
         if self.running_last:
             self.shadow_rotations = self.rotations = tuple(rotations)
             self.shadow_enable = self.enable = enable
@@ -265,12 +286,12 @@ class PtcTile:
         grad_valid = valid if running else 0
         grad = grad if grad_valid else (0, 0)
 
-        # gradient partial products (m+5), with the rotations held now
+        # gradient partial products (m+5), with the gradient copy held now
         last = self.outputs
         if last.out_valid:
             grad_re = 0
             grad_im = 0
-            for (out_re, out_im), (rot_re, rot_im) in zip(last.out, self.rotations):
+            for (out_re, out_im), (rot_re, rot_im) in zip(last.out, self.gradient_rotations):
                 grad_re += out_re * rot_re + out_im * rot_im
                 grad_im += out_im * rot_re - out_re * rot_im
             next_gradient = (last.out_valid if running else 0, (grad_re, grad_im))
@@ -297,6 +318,9 @@ class PtcTile:
         self.stages = [first] + later
 
         # configuration copies, apply before the write of the same edge
+        if self.apply_delay[3]:
+            self.gradient_rotations = self.rotations
+        self.apply_delay = [held.cfg_apply] + self.apply_delay[:3]
         if not running:
             self.shadow_rotations = self.rotations = ZERO_ROTATIONS
             self.shadow_enable = self.enable = 0
@@ -373,8 +397,21 @@ class PtcTop:
             trace.write("# " + " ".join(TRACE_COLUMNS) + "\n")
 
         self.cycle = -1
-        self.fields = Fields()
-        self.pending = None
+
+        # Running fields, one copy for each group of stages that loads at its
+        # own edge of an apply
+        self.running = {group: Fields() for group in APPLY_GROUPS}
+
+        # apply in flight: request, marker beside vector n, marker read back
+        self.request = None
+        self.applying = Fields()
+        self.start_delay = [0, 0]
+        self.apply_marker = 0
+        self.tracker_delay = [0] * 6
+        self.output_delay = [0] * 12
+        self.apply_busy = 0
+        self.apply_line = [0] * LINE_DEPTH
+        self.read_apply = 0
         zero_vector = ((0, 0),) * SAMPLES
         history = ntaps - 1
 
@@ -413,8 +450,8 @@ class PtcTop:
         self.tau_product = (0, 0)
         self.tau = 0
 
-        # coefficient generator, v+9 to v+14
-        self.coef_line = [coefficients(0, ntaps)] * 6
+        # coefficient generator, v+9 to v+15
+        self.coef_line = [coefficients(0, ntaps)] * 7
 
         # weighted phasor, m-5 to m-1
         self.carried_phase = 0
@@ -437,17 +474,30 @@ class PtcTop:
 
     # public controls
 
-    def apply(self, fields):
-        """Load fields at the edge of the next step() call: that edge still
-        computes with the old fields, and every later edge with the new ones.
-        Call it before step(e + 4) for a commit whose handshake completes at
-        clk edge e, and before step(s + 35) for the resend after a reset."""
-        self.pending = fields.checked()
+    @property
+    def fields(self):
+        """The running fields as the tiles' ENABLE and the LMS stage see them."""
+        return self.running["lms"]
 
-    def step(self, din_valid, din, rst_n=1):
+    @property
+    def running_enable(self):
+        return self.running["enable"].enable
+
+    def apply(self, fields):
+        """Start an apply of fields: the request strobe is held in the cycle
+        before the edge of the next step() call. Call it before step(e + 3) for
+        a commit whose handshake completes at clk edge e, and before
+        step(s + 34) for the resend after a reset. The groups then load at
+        the edges of APPLY_GROUPS, vector n being the one in the input
+        register three edges after the request."""
+        self.request = fields.checked()
+
+    def step(self, din_valid, din, rst_n=1, axi_reset=0):
+        """axi_reset is 1 at an edge where the internal AXI reset acts."""
         self.cycle += 1
-        fields = self.fields
+        running = self.running
         reset = self.rst_q2 == 0
+        cancel = reset or axi_reset
         ntaps = self.ntaps
 
         # output register (m+5)
@@ -467,8 +517,8 @@ class PtcTop:
                       sat(self.weight[1] + self.weight_step[1], 16))
 
         valid, value = self.rotated[1]
-        if valid and fields.lms_en:
-            shift = 12 + fields.lms_step
+        if valid and running["lms"].lms_en:
+            shift = 12 + running["lms"].lms_step
             weight_step = (rhe(value[0], shift), rhe(value[1], shift))
         else:
             weight_step = (0, 0)
@@ -509,19 +559,19 @@ class PtcTop:
         q = (sat(rhe(second[0], 10), 16), sat(rhe(second[1], 10), 16))
         weighted_products = [complex_product(self.weight, self.table_phasor), first]
         table_phasor = PHASOR_TABLE[self.carried_phase]
-        read_index = (self.wp - fields.delay) % LINE_DEPTH
-        carried_phase = self.phase_line[read_index]
+        phase_index = (self.wp - running["phase"].delay) % LINE_DEPTH
+        carried_phase = self.phase_line[phase_index]
 
-        # coefficient generator (v+9 to v+14)
+        # coefficient generator (v+9 to v+15)
         coef_line = [coefficients(self.tau, ntaps)] + self.coef_line[:-1]
 
         # tracker loop (v+8 back to v+1)
         valid, product = self.tau_product
-        tau = sat(rhe(product, 12), 10) if valid and fields.track_en else 0
+        tau = sat(rhe(product, 12), 10) if valid and running["tau"].track_en else 0
 
         valid, proportional, integral_step, product = self.filter
         tau_product = (0 if reset else valid, product)
-        if valid and fields.track_en:
+        if valid and running["loop"].track_en:
             integral = sat(self.integral + integral_step, 24)
             loop_out = proportional + integral
         else:
@@ -532,10 +582,11 @@ class PtcTop:
 
         valid, detector = self.mixer[2]
         scaled = detector * 4096
+        gains = running["filter"]
         filter_stage = (0 if reset else valid,
-                        sat(rhe(scaled, fields.kp), 24),
-                        sat(rhe(scaled, fields.ki), 24),
-                        detector * fields.tau_gain)
+                        sat(rhe(scaled, gains.kp), 24),
+                        sat(rhe(scaled, gains.ki), 24),
+                        detector * gains.tau_gain)
 
         valid, tap_a, tap_b, phasor_a, phasor_b = self.table
         detector = (tap_a[1] * phasor_a[0] - tap_a[0] * phasor_a[1]
@@ -544,7 +595,7 @@ class PtcTop:
             (0 if reset else v, d) for v, d in self.mixer[:2]]
 
         valid, tap_a, tap_b = self.tap
-        phase_b = (self.nco + TAP_B * fields.step) & PHASE_MASK
+        phase_b = (self.nco + TAP_B * running["tap"].step) & PHASE_MASK
         table = (0 if reset else valid, tap_a, tap_b,
                  PHASOR_TABLE[self.nco >> 14], PHASOR_TABLE[phase_b >> 14])
 
@@ -552,7 +603,7 @@ class PtcTop:
         if reset:
             nco = 0
         else:
-            nco = (self.nco + SAMPLES * fields.step + self.loop_out) & PHASE_MASK
+            nco = (self.nco + SAMPLES * running["nco"].step + self.loop_out) & PHASE_MASK
 
         # feeder (v+2+D)
         history = self.tail if self.tail_valid else ((0, 0),) * (ntaps - 1)
@@ -561,10 +612,16 @@ class PtcTop:
         tail = self.read_data[SAMPLES - ntaps + 1:]
         tail_valid = 0 if reset else self.read_valid
 
-        # delay buffer read (v+1+D) and write (v+1)
+        # delay buffer read (v+1+D) and write (v+1), the marker beside the valid bit
+        read_index = (self.wp - running["tap"].delay) % LINE_DEPTH
         read_data = self.memory[read_index]
         read_valid = 0 if reset else self.valid_line[read_index]
+        read_apply = 0 if cancel else self.apply_line[read_index]
         self.memory[self.wp] = self.in_data
+        if cancel:
+            self.apply_line = [0] * LINE_DEPTH
+        else:
+            self.apply_line[self.wp] = self.apply_marker
 
         # A phase entry not written since the reset must read as 0. Otherwise the
         # first vectors after a reset with a long D take a phase from before it.
@@ -582,15 +639,7 @@ class PtcTop:
 
         # configuration, reset first
         self.in_reset = reset
-        if reset:
-            self.fields = Fields()
-        elif self.pending is not None:
-            self.fields = self.pending
-            for index, tile in enumerate(self.tiles):
-                base = TILE_SAMPLES * index
-                tile.load_active(self.pending.rotations[base:base + TILE_SAMPLES],
-                                 self.pending.enable)
-        self.pending = None
+        self._configure(reset, cancel)
 
         # commit every register
         self.dout_valid = dout_valid
@@ -622,6 +671,7 @@ class PtcTop:
         self.win_valid = win_valid
         self.read_data = read_data
         self.read_valid = read_valid
+        self.read_apply = read_apply
         self.wp = wp
         self.in_valid = in_valid
         self.in_data = in_data
@@ -632,6 +682,54 @@ class PtcTop:
         if self.trace is not None:
             self._write_trace()
         return dout_valid, dout
+
+    def _configure(self, reset, cancel):
+        """Field loads and apply pipelines at this edge, from the strobes held
+        in the cycle before it. The fields come from the committed set, which
+        no commit changes while an apply is in flight."""
+        strobes = {
+            "phase": self.request is not None,
+            "nco": self.start_delay[1],
+            "tap": self.apply_marker,
+            "filter": self.tracker_delay[3],
+            "loop": self.tracker_delay[4],
+            "tau": self.tracker_delay[5],
+            "enable": self.output_delay[0],
+            "lms": self.output_delay[11],
+        }
+        if self.request is not None:
+            self.applying = self.request
+        if reset:
+            self.running = {group: Fields() for group in APPLY_GROUPS}
+        else:
+            for group, strobe in strobes.items():
+                if strobe:
+                    self.running[group] = self.applying
+
+        # The tiles register the marker at m-1 and load their active copies at m
+        if self.output_delay[0]:
+            for index, tile in enumerate(self.tiles):
+                base = TILE_SAMPLES * index
+                tile.load_active(self.applying.rotations[base:base + TILE_SAMPLES],
+                                 self.applying.enable)
+
+        if cancel:
+            self.start_delay = [0, 0]
+            self.apply_marker = 0
+            self.tracker_delay = [0] * 6
+            self.output_delay = [0] * 12
+            self.apply_busy = 0
+        else:
+            requested = int(self.request is not None)
+            if requested:
+                self.apply_busy = 1
+            elif self.output_delay[11]:
+                self.apply_busy = 0
+            self.output_delay = [self.read_apply] + self.output_delay[:11]
+            self.tracker_delay = [self.apply_marker] + self.tracker_delay[:5]
+            self.apply_marker = self.start_delay[1]
+            self.start_delay = [requested, self.start_delay[0]]
+        self.request = None
 
     def _write_trace(self):
         valid, total = self.gradient_sum
@@ -682,12 +780,16 @@ def _lagrange_float(ntaps, x):
 
 
 def _start(top, fields, reset_calls=4):
-    """Reset, then load fields at the resend edge s + 35."""
+    """Reset, start the resend's apply with its request in cycle s + 33, and
+    step on until every field has loaded."""
+    resend = reset_calls + 2
     for _ in range(reset_calls):
         top.step(0, 0, 0)
-    for call in range(reset_calls, reset_calls + 37):
-        if call == reset_calls + 37 - 1:
+    for call in range(reset_calls, resend + 35):
+        if call == resend + 34:
             top.apply(fields)
+        top.step(0, 0, 1)
+    while top.apply_busy:
         top.step(0, 0, 1)
 
 
@@ -821,6 +923,56 @@ def self_check(seed=1):
     report("LMS update reaches w at m+13, 17 after its use", first_weight == 13 + 3 + 13,
            "%s cycles" % (None if first_weight is None else first_weight - (13 + 3 - 4)))
 
+    # matched delay: the taps of vector p change tau, which reaches the tiles
+    # with the window of vector p + 13 - D, so at D = 13 only with p's own
+    fields = Fields(enable=1, track_en=1, delay=13, step=20000, kp=8, ki=12, tau_gain=-2000)
+    vectors = [[(rng.randint(-60, 60), rng.randint(-60, 60)) for _ in range(SAMPLES)] for _ in range(60)]
+    outputs = []
+    for with_vector in (False, True):
+        top = PtcTop()
+        _start(top, fields)
+        seen = []
+        for index, samples in enumerate(vectors):
+            if with_vector and index == 10:
+                samples = list(samples)
+                samples[0] = samples[TAP_B] = (-120, 120)
+            seen.append(top.step(1, pack_samples(samples)))
+        outputs.append(seen)
+    differ = [i - 10 for i, (a, b) in enumerate(zip(*outputs)) if a != b]
+    report("coefficients of vector p meet its window at D = 13", differ[:2] == [21, 28],
+           "outputs differ at p + %s" % ", ".join(str(i) for i in differ[:3]))
+
+    # apply in traffic: every stage takes the new fields from one vector n on
+    old = Fields(enable=1, track_en=1, lms_en=1, delay=13, step=20000, kp=8, ki=12,
+                 tau_gain=-2000, lms_step=4)
+    new = Fields(enable=1, track_en=0, lms_en=0, delay=13, step=30000, kp=9, ki=13,
+                 tau_gain=-1000, lms_step=5, rotations=((1000, 100),) * ENTRIES).checked()
+    top = PtcTop()
+    _start(top, old)
+    delay = old.delay
+    # stage groups by the vector that each reads for at edge X
+    offsets = {"nco": 1, "tap": 2, "filter": 6, "loop": 7, "tau": 8, "lms": delay + 15}
+    first_new = {}
+    switched = []
+    request = top.cycle + 5
+    for call in range(top.cycle + 1, top.cycle + 80):
+        if call == request:
+            top.apply(new)
+        for group, offset in offsets.items():
+            uses_new = top.running[group] == new
+            first_new.setdefault(group, []).append((call - offset, uses_new))
+        tile = top.tiles[0]
+        first_new.setdefault("regenerate", []).append((call - 1 - delay - 3, tile.rotations[0] == new.rotations[0]))
+        first_new.setdefault("gradient", []).append((call - 5 - delay - 3, tile.gradient_rotations[0] == new.rotations[0]))
+        top.step(1, rng.getrandbits(512))
+    for group, seen in first_new.items():
+        firsts = [vector for vector, uses_new in seen if uses_new]
+        monotonic = all(uses_new == (vector >= firsts[0]) for vector, uses_new in seen) if firsts else False
+        switched.append(firsts[0] if monotonic else None)
+    report("apply in traffic: every stage switches at vector n",
+           len(set(switched)) == 1 and switched[0] == request + 2,
+           "n - request = %s" % ", ".join("%s %s" % (group, None if n is None else n - request) for group, n in zip(first_new, switched)))
+
     # reset: din is ignored until the internal reset has released
     top = PtcTop()
     for _ in range(4):
@@ -846,7 +998,7 @@ TRACE_HELP = """trace columns, one row per clk edge (per step() call):
   in_valid    input register valid bit (vector v in cycle v)
   win_valid   feeder register valid bit (edge v+2+D)
   tau         fractional delay register, 10 fractional bits (edge v+8)
-  coef        coefficient register C_0..C_N-1, comma separated (edge v+14)
+  coef        coefficient register C_0..C_N-1, comma separated (edge v+15)
   nco         NCO phase A, 24 bits unsigned (takes U of vector v at v+8)
   integral    loop integral I (edge v+7)
   loop_out    loop filter output U (edge v+7)

@@ -49,6 +49,7 @@ module ptc #(
   logic                     in_valid;
   logic [511:0]             in_data;
   logic                     rd_valid;
+  logic                     rd_apply;
   logic                     rd_bank;
   logic [511:0]             bank0_data;
   logic [511:0]             bank1_data;
@@ -64,21 +65,25 @@ module ptc #(
   logic [23:0]              table_phasor;
   logic [31:0]              weight;
 
-  // shadow fields
-  logic [2:0]               shadow_ctrl;
-  logic [6:0]               shadow_delay;
-  logic [23:0]              shadow_step;
-  logic [4:0]               shadow_kp;
-  logic [4:0]               shadow_ki;
-  logic [15:0]              shadow_tau_gain;
-  logic [3:0]               shadow_lms_step;
+  // committed fields
+  logic [2:0]               committed_ctrl;
+  logic [6:0]               committed_delay;
+  logic [23:0]              committed_step;
+  logic [4:0]               committed_kp;
+  logic [4:0]               committed_ki;
+  logic [15:0]              committed_tau_gain;
+  logic [3:0]               committed_lms_step;
 
   // running fields
+  logic                     apply_marker;
   logic                     run_enable;
-  logic                     run_track_en;
+  logic                     run_track_loop;
+  logic                     run_track_tau;
   logic                     run_lms_en;
+  logic [6:0]               run_phase_delay;
   logic [6:0]               run_delay;
-  logic [23:0]              run_step;
+  logic [23:0]              run_nco_step;
+  logic [23:0]              run_tap_step;
   logic [4:0]               run_kp;
   logic [4:0]               run_ki;
   logic [15:0]              run_tau_gain;
@@ -91,11 +96,12 @@ module ptc #(
   logic                     resend_busy;
   logic                     cfg_request;
   logic [5:0]               cfg_index;
+  logic                     cfg_committed;
   logic [23:0]              cfg_entry;
   logic                     commit_busy;
   logic                     commit_waiting;
+  logic                     apply_request;
   logic                     cfg_we;
-  logic                     cfg_apply;
   logic [5:0]               cfg_addr;
   logic [23:0]              cfg_data;
 
@@ -137,10 +143,13 @@ module ptc #(
   ptc_delay_buffer u_delay_buffer (
     .clk        (clk),
     .rst_n      (rst_core_n),
+    .rst_axi_n  (rst_axi_n),
     .wr_valid   (in_valid),
+    .wr_apply   (apply_marker),
     .wr_data    (in_data),
     .delay      (run_delay),
     .rd_valid   (rd_valid),
+    .rd_apply   (rd_apply),
     .rd_bank    (rd_bank),
     .bank0_data (bank0_data),
     .bank1_data (bank1_data)
@@ -187,22 +196,23 @@ module ptc #(
     .s_axi_rresp     (s_axi_rresp),
     .resend_busy     (resend_busy),
     .cfg_request     (cfg_request),
-    .cfg_index       (cfg_index),
-    .cfg_entry       (cfg_entry),
-    .running_enable  (run_enable),
-    .commit_waiting  (commit_waiting),
-    .weight          (weight),
-    .integral        (integral),
-    .shadow_ctrl     (shadow_ctrl),
-    .shadow_delay    (shadow_delay),
-    .shadow_step     (shadow_step),
-    .shadow_kp       (shadow_kp),
-    .shadow_ki       (shadow_ki),
-    .shadow_tau_gain (shadow_tau_gain),
-    .shadow_lms_step (shadow_lms_step),
-    .request_toggle  (request_toggle),
-    .request_apply   (request_apply),
-    .request_entry   (request_entry)
+    .cfg_index          (cfg_index),
+    .cfg_committed      (cfg_committed),
+    .cfg_entry          (cfg_entry),
+    .running_enable     (run_enable),
+    .commit_waiting     (commit_waiting),
+    .weight             (weight),
+    .integral           (integral),
+    .committed_ctrl     (committed_ctrl),
+    .committed_delay    (committed_delay),
+    .committed_step     (committed_step),
+    .committed_kp       (committed_kp),
+    .committed_ki       (committed_ki),
+    .committed_tau_gain (committed_tau_gain),
+    .committed_lms_step (committed_lms_step),
+    .request_toggle     (request_toggle),
+    .request_apply      (request_apply),
+    .request_entry      (request_entry)
   );
 
   ptc_cfg_bus u_cfg_bus (
@@ -213,39 +223,47 @@ module ptc #(
     .request_apply  (request_apply),
     .request_entry  (request_entry),
     .cfg_entry      (cfg_entry),
+    .apply_taken    (rd_apply),
     .cfg_we         (cfg_we),
-    .cfg_apply      (cfg_apply),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
+    .apply          (apply_request),
     .cfg_request    (cfg_request),
     .cfg_index      (cfg_index),
+    .cfg_committed  (cfg_committed),
     .resend_busy    (resend_busy),
     .commit_busy    (commit_busy)
   );
 
   ptc_config u_config (
-    .clk             (clk),
-    .rst_n           (rst_core_n),
-    .scan_en         (scan_en),
-    .apply           (cfg_apply),
-    .commit_busy     (commit_busy),
-    .shadow_ctrl     (shadow_ctrl),
-    .shadow_delay    (shadow_delay),
-    .shadow_step     (shadow_step),
-    .shadow_kp       (shadow_kp),
-    .shadow_ki       (shadow_ki),
-    .shadow_tau_gain (shadow_tau_gain),
-    .shadow_lms_step (shadow_lms_step),
-    .enable          (run_enable),
-    .track_en        (run_track_en),
-    .lms_en          (run_lms_en),
-    .delay           (run_delay),
-    .step            (run_step),
-    .kp              (run_kp),
-    .ki              (run_ki),
-    .tau_gain        (run_tau_gain),
-    .lms_step        (run_lms_step),
-    .commit_waiting  (commit_waiting)
+    .clk                (clk),
+    .rst_n              (rst_core_n),
+    .rst_axi_n          (rst_axi_n),
+    .scan_en            (scan_en),
+    .apply              (apply_request),
+    .apply_read         (rd_apply),
+    .commit_busy        (commit_busy),
+    .committed_ctrl     (committed_ctrl),
+    .committed_delay    (committed_delay),
+    .committed_step     (committed_step),
+    .committed_kp       (committed_kp),
+    .committed_ki       (committed_ki),
+    .committed_tau_gain (committed_tau_gain),
+    .committed_lms_step (committed_lms_step),
+    .apply_marker       (apply_marker),
+    .enable             (run_enable),
+    .track_loop         (run_track_loop),
+    .track_tau          (run_track_tau),
+    .lms_en             (run_lms_en),
+    .phase_delay        (run_phase_delay),
+    .delay              (run_delay),
+    .nco_step           (run_nco_step),
+    .tap_step           (run_tap_step),
+    .kp                 (run_kp),
+    .ki                 (run_ki),
+    .tau_gain           (run_tau_gain),
+    .lms_step           (run_lms_step),
+    .commit_waiting     (commit_waiting)
   );
 
   // ------------------------------------------------------------------
@@ -253,20 +271,22 @@ module ptc #(
   // ------------------------------------------------------------------
 
   ptc_tracker u_tracker (
-    .clk       (clk),
-    .rst_n     (rst_core_n),
-    .scan_en   (scan_en),
-    .in_valid  (in_valid),
-    .sample_a  (in_data[15:0]),
-    .sample_b  (in_data[271:256]),
-    .step      (run_step),
-    .kp        (run_kp),
-    .ki        (run_ki),
-    .tau_gain  (run_tau_gain),
-    .track_en  (run_track_en),
-    .tau       (tau),
-    .nco_phase (nco_phase),
-    .integral  (integral)
+    .clk        (clk),
+    .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
+    .in_valid   (in_valid),
+    .sample_a   (in_data[15:0]),
+    .sample_b   (in_data[271:256]),
+    .nco_step   (run_nco_step),
+    .tap_step   (run_tap_step),
+    .kp         (run_kp),
+    .ki         (run_ki),
+    .tau_gain   (run_tau_gain),
+    .track_loop (run_track_loop),
+    .track_tau  (run_track_tau),
+    .tau        (tau),
+    .nco_phase  (nco_phase),
+    .integral   (integral)
   );
 
   ptc_coef_gen #(
@@ -283,7 +303,7 @@ module ptc #(
     .rst_n        (rst_core_n),
     .scan_en      (scan_en),
     .nco_phase    (nco_phase),
-    .delay        (run_delay),
+    .phase_delay  (run_phase_delay),
     .weight       (weight),
     .phasor       (phasor),
     .table_phasor (table_phasor)
@@ -316,7 +336,7 @@ module ptc #(
     .coef       (coef),
     .phasor     (phasor),
     .cfg_we     (cfg_we),
-    .cfg_apply  (cfg_apply),
+    .cfg_apply  (rd_apply),
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
     .out_valid  (tile_out_valid[0]),
@@ -337,7 +357,7 @@ module ptc #(
     .coef       (coef),
     .phasor     (phasor),
     .cfg_we     (cfg_we),
-    .cfg_apply  (cfg_apply),
+    .cfg_apply  (rd_apply),
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
     .out_valid  (tile_out_valid[1]),
@@ -358,7 +378,7 @@ module ptc #(
     .coef       (coef),
     .phasor     (phasor),
     .cfg_we     (cfg_we),
-    .cfg_apply  (cfg_apply),
+    .cfg_apply  (rd_apply),
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
     .out_valid  (tile_out_valid[2]),
@@ -379,7 +399,7 @@ module ptc #(
     .coef       (coef),
     .phasor     (phasor),
     .cfg_we     (cfg_we),
-    .cfg_apply  (cfg_apply),
+    .cfg_apply  (rd_apply),
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
     .out_valid  (tile_out_valid[3]),
@@ -400,7 +420,7 @@ module ptc #(
     .coef       (coef),
     .phasor     (phasor),
     .cfg_we     (cfg_we),
-    .cfg_apply  (cfg_apply),
+    .cfg_apply  (rd_apply),
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
     .out_valid  (tile_out_valid[4]),
@@ -421,7 +441,7 @@ module ptc #(
     .coef       (coef),
     .phasor     (phasor),
     .cfg_we     (cfg_we),
-    .cfg_apply  (cfg_apply),
+    .cfg_apply  (rd_apply),
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
     .out_valid  (tile_out_valid[5]),
@@ -442,7 +462,7 @@ module ptc #(
     .coef       (coef),
     .phasor     (phasor),
     .cfg_we     (cfg_we),
-    .cfg_apply  (cfg_apply),
+    .cfg_apply  (rd_apply),
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
     .out_valid  (tile_out_valid[6]),
@@ -463,7 +483,7 @@ module ptc #(
     .coef       (coef),
     .phasor     (phasor),
     .cfg_we     (cfg_we),
-    .cfg_apply  (cfg_apply),
+    .cfg_apply  (rd_apply),
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
     .out_valid  (tile_out_valid[7]),

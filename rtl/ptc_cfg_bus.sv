@@ -10,12 +10,14 @@ module ptc_cfg_bus (
   input  logic         request_apply,
   input  logic [5:0]   request_entry,
   input  logic [23:0]  cfg_entry,
+  input  logic         apply_taken,
   output logic         cfg_we,
-  output logic         cfg_apply,
   output logic [5:0]   cfg_addr,
   output logic [23:0]  cfg_data,
+  output logic         apply,
   output logic         cfg_request,
   output logic [5:0]   cfg_index,
+  output logic         cfg_committed,
   output logic         resend_busy,
   output logic         commit_busy
 );
@@ -31,6 +33,9 @@ module ptc_cfg_bus (
   logic [5:0]  pending_entry;
   logic [23:0] pending_data;
   logic [5:0]  resend_index;
+  logic        resend_wait;
+  logic        resend_second;
+  logic        resend_send;
   logic        next_we;
   logic        next_apply;
 
@@ -70,15 +75,32 @@ module ptc_cfg_bus (
   // Resend after reset
   // ------------------------------------------------------------------
 
+  // The committed set goes first and is applied. The pending set follows
+  // only once the tiles have registered that apply, which reaches them
+  // with its vector D + 4 cycles after the request, because an entry
+  // written earlier would be applied in its place.
   always_ff @(posedge clk) begin
     if (reset_hold) begin
-      resend_index <= 6'd0;
-      resend_busy  <= 1'b1;
+      resend_index  <= 6'd0;
+      resend_busy   <= 1'b1;
+      resend_wait   <= 1'b0;
+      resend_second <= 1'b0;
     end else if (resend_busy) begin
-      resend_index <= resend_index + 6'd1;
-      resend_busy  <= (resend_index != APPLY_STEP);
+      if (resend_wait) begin
+        resend_wait   <= ~apply_taken;
+        resend_second <= apply_taken;
+      end else if (!resend_second && resend_index == APPLY_STEP) begin
+        resend_wait  <= 1'b1;
+        resend_index <= 6'd0;
+      end else begin
+        resend_index <= resend_index + 6'd1;
+        resend_busy  <= ~(resend_second && resend_index == LAST_ENTRY);
+      end
     end
   end
+
+  assign resend_send   = resend_busy & ~resend_wait;
+  assign cfg_committed = resend_busy & ~resend_second;
 
   // ------------------------------------------------------------------
   // Bus register
@@ -88,8 +110,8 @@ module ptc_cfg_bus (
 
   always_comb begin
     if (resend_busy) begin
-      next_we    = (resend_index <= LAST_ENTRY);
-      next_apply = (resend_index == APPLY_STEP);
+      next_we    = resend_send & (resend_index <= LAST_ENTRY);
+      next_apply = resend_send & ~resend_second & (resend_index == APPLY_STEP);
     end else begin
       next_we    = pending_valid & ~pending_apply;
       next_apply = pending_valid & pending_apply;
@@ -98,11 +120,11 @@ module ptc_cfg_bus (
 
   always_ff @(posedge clk) begin
     if (reset_hold) begin
-      cfg_we    <= 1'b0;
-      cfg_apply <= 1'b0;
+      cfg_we <= 1'b0;
+      apply  <= 1'b0;
     end else begin
-      cfg_we    <= next_we;
-      cfg_apply <= next_apply;
+      cfg_we <= next_we;
+      apply  <= next_apply;
     end
   end
 
@@ -111,7 +133,7 @@ module ptc_cfg_bus (
     cfg_data <= resend_busy ? cfg_entry : pending_data;
   end
 
-  // commit in flight, up to the bus register
-  assign commit_busy = (request & request_apply) | (pending_valid & pending_apply) | cfg_apply;
+  // commit in flight, up to the apply request
+  assign commit_busy = (request & request_apply) | (pending_valid & pending_apply) | apply;
 
 endmodule

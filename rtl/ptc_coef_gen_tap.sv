@@ -1,5 +1,5 @@
 // ======================================================================
-// ptc_coef_gen_tap.sv : coefficient rounding, saturation and register
+// ptc_coef_gen_tap.sv : coefficient rounding, saturation and registers
 // ======================================================================
 
 module ptc_coef_gen_tap (
@@ -10,6 +10,7 @@ module ptc_coef_gen_tap (
 
   logic signed [11:0] rounded;
   logic signed [9:0]  clamped;
+  logic [9:0]         clamped_q;
 
   ptc_round_even #(
     .IN_WIDTH (25),
@@ -27,8 +28,14 @@ module ptc_coef_gen_tap (
     .saturated (clamped)
   );
 
+  // One stage ahead of the fan-out register, so that the coefficients of
+  // vector v meet the window of vector v+13-D, an odd delay.
   always_ff @(posedge clk) begin
-    coef <= clamped;
+    clamped_q <= clamped;
+  end
+
+  always_ff @(posedge clk) begin
+    coef <= clamped_q;
   end
 
 endmodule

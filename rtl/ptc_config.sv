@@ -5,21 +5,27 @@
 module ptc_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_axi_n,
   input  logic        scan_en,
   input  logic        apply,
+  input  logic        apply_read,
   input  logic        commit_busy,
-  input  logic [2:0]  shadow_ctrl,
-  input  logic [6:0]  shadow_delay,
-  input  logic [23:0] shadow_step,
-  input  logic [4:0]  shadow_kp,
-  input  logic [4:0]  shadow_ki,
-  input  logic [15:0] shadow_tau_gain,
-  input  logic [3:0]  shadow_lms_step,
+  input  logic [2:0]  committed_ctrl,
+  input  logic [6:0]  committed_delay,
+  input  logic [23:0] committed_step,
+  input  logic [4:0]  committed_kp,
+  input  logic [4:0]  committed_ki,
+  input  logic [15:0] committed_tau_gain,
+  input  logic [3:0]  committed_lms_step,
+  output logic        apply_marker,
   output logic        enable,
-  output logic        track_en,
+  output logic        track_loop,
+  output logic        track_tau,
   output logic        lms_en,
+  output logic [6:0]  phase_delay,
   output logic [6:0]  delay,
-  output logic [23:0] step,
+  output logic [23:0] nco_step,
+  output logic [23:0] tap_step,
   output logic [4:0]  kp,
   output logic [4:0]  ki,
   output logic [15:0] tau_gain,
@@ -27,52 +33,169 @@ module ptc_config (
   output logic        commit_waiting
 );
 
-  logic apply_q;
-  logic field_enable;
-  logic field_clk;
+  // Each field loads at the edge where the stage that reads it meets
+  // vector n, the first vector tracked with the new STEP. The request is
+  // in cycle n-3, the marker beside vector n in cycle n.
+  logic        cancel;
+  logic [2:1]  start_delay;
+  logic [6:1]  tracker_delay;
+  logic [11:0] output_delay;
+  logic        apply_busy;
 
-  // apply stage, level with the tile input registers
+  // either reset drops an apply in flight
+  assign cancel = ~rst_n | ~rst_axi_n;
+
+  // ------------------------------------------------------------------
+  // Apply pipelines
+  // ------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      apply_q <= 1'b0;
+    if (cancel) begin
+      start_delay   <= '0;
+      apply_marker  <= 1'b0;
+      tracker_delay <= '0;
+      output_delay  <= '0;
     end else begin
-      apply_q <= apply;
+      start_delay   <= {start_delay[1], apply};
+      apply_marker  <= start_delay[2];
+      tracker_delay <= {tracker_delay[5:1], apply_marker};
+      output_delay  <= {output_delay[10:0], apply_read};
     end
   end
 
-  assign commit_waiting = commit_busy | apply_q;
+  // from the request to the last field, the LMS one at m+11
+  always_ff @(posedge clk) begin
+    if (cancel) begin
+      apply_busy <= 1'b0;
+    end else if (apply) begin
+      apply_busy <= 1'b1;
+    end else if (output_delay[11]) begin
+      apply_busy <= 1'b0;
+    end
+  end
 
-  // running fields
-  assign field_enable = apply_q | ~rst_n;
+  assign commit_waiting = commit_busy | apply_busy;
 
-  ptc_clock_gate u_field_gate (
+  // ------------------------------------------------------------------
+  // Tracker fields
+  // ------------------------------------------------------------------
+
+  logic phase_clk;
+  logic nco_clk;
+  logic tap_clk;
+  logic filter_clk;
+
+  ptc_clock_gate u_phase_gate (
     .clk       (clk),
-    .enable    (field_enable),
+    .enable    (apply | ~rst_n),
     .scan_en   (scan_en),
-    .gated_clk (field_clk)
+    .gated_clk (phase_clk)
   );
 
-  always_ff @(posedge field_clk) begin
+  ptc_clock_gate u_nco_gate (
+    .clk       (clk),
+    .enable    (start_delay[2] | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (nco_clk)
+  );
+
+  ptc_clock_gate u_tap_gate (
+    .clk       (clk),
+    .enable    (apply_marker | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  ptc_clock_gate u_filter_gate (
+    .clk       (clk),
+    .enable    (tracker_delay[4] | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (filter_clk)
+  );
+
+  // The phase line is read three cycles ahead of the delay buffer, so its
+  // copy of D loads three edges earlier (n-2 against n+1).
+  always_ff @(posedge phase_clk) begin
     if (!rst_n) begin
-      enable   <= 1'b0;
-      track_en <= 1'b0;
-      lms_en   <= 1'b0;
+      phase_delay <= 7'd13;
+    end else begin
+      phase_delay <= committed_delay;
+    end
+  end
+
+  always_ff @(posedge nco_clk) begin
+    if (!rst_n) begin
+      nco_step <= 24'd0;
+    end else begin
+      nco_step <= committed_step;
+    end
+  end
+
+  always_ff @(posedge tap_clk) begin
+    if (!rst_n) begin
       delay    <= 7'd13;
-      step     <= 24'd0;
+      tap_step <= 24'd0;
+    end else begin
+      delay    <= committed_delay;
+      tap_step <= committed_step;
+    end
+  end
+
+  always_ff @(posedge filter_clk) begin
+    if (!rst_n) begin
       kp       <= 5'd31;
       ki       <= 5'd31;
       tau_gain <= 16'd0;
+    end else begin
+      kp       <= committed_kp;
+      ki       <= committed_ki;
+      tau_gain <= committed_tau_gain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_loop <= 1'b0;
+      track_tau  <= 1'b0;
+    end else begin
+      if (tracker_delay[5]) begin
+        track_loop <= committed_ctrl[1];
+      end
+      if (tracker_delay[6]) begin
+        track_tau <= committed_ctrl[1];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output fields
+  // ------------------------------------------------------------------
+
+  // The marker read from the valid line is on the tile pins in cycle m-2.
+  logic lms_clk;
+
+  ptc_clock_gate u_lms_gate (
+    .clk       (clk),
+    .enable    (output_delay[11] | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (lms_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else if (output_delay[0]) begin
+      enable <= committed_ctrl[0];
+    end
+  end
+
+  always_ff @(posedge lms_clk) begin
+    if (!rst_n) begin
+      lms_en   <= 1'b0;
       lms_step <= 4'd15;
     end else begin
-      enable   <= shadow_ctrl[0];
-      track_en <= shadow_ctrl[1];
-      lms_en   <= shadow_ctrl[2];
-      delay    <= shadow_delay;
-      step     <= shadow_step;
-      kp       <= shadow_kp;
-      ki       <= shadow_ki;
-      tau_gain <= shadow_tau_gain;
-      lms_step <= shadow_lms_step;
+      lms_en   <= committed_ctrl[2];
+      lms_step <= committed_lms_step;
     end
   end
 

@@ -5,10 +5,13 @@
 module ptc_delay_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_axi_n,
   input  logic         wr_valid,
+  input  logic         wr_apply,
   input  logic [511:0] wr_data,
   input  logic [6:0]   delay,
   output logic         rd_valid,
+  output logic         rd_apply,
   output logic         rd_bank,
   output logic [511:0] bank0_data,
   output logic [511:0] bank1_data
@@ -17,6 +20,7 @@ module ptc_delay_buffer (
   logic [6:0]   write_pointer;
   logic [6:0]   read_pointer;
   logic [127:0] valid_line;
+  logic [127:0] apply_line;
   logic         bank0_write;
   logic         bank1_write;
   logic         bank0_enable;
@@ -61,6 +65,23 @@ module ptc_delay_buffer (
 
   always_ff @(posedge clk) begin
     rd_bank <= read_pointer[0];
+  end
+
+  // ------------------------------------------------------------------
+  // Apply marker line
+  // ------------------------------------------------------------------
+
+  // The marker of a commit's apply travels beside the valid bit of its
+  // vector, so it comes out with that vector for any D. Either reset
+  // drops it, together with the rest of the apply in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_axi_n) begin
+      apply_line <= '0;
+      rd_apply   <= 1'b0;
+    end else begin
+      apply_line[write_pointer] <= wr_apply;
+      rd_apply                  <= apply_line[read_pointer];
+    end
   end
 
   // ------------------------------------------------------------------

@@ -7,7 +7,7 @@ module ptc_phasor (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [23:0] nco_phase,
-  input  logic [6:0]  delay,
+  input  logic [6:0]  phase_delay,
   input  logic [31:0] weight,
   output logic [31:0] phasor,
   output logic [23:0] table_phasor
@@ -67,8 +67,8 @@ module ptc_phasor (
 
   // An entry not yet written since reset reads as phase 0, so that the
   // phasor after reset does not depend on the line's old contents.
-  assign read_pointer = write_pointer - delay;
-  assign read_written = wrapped | (write_pointer >= delay);
+  assign read_pointer = write_pointer - phase_delay;
+  assign read_written = wrapped | (write_pointer >= phase_delay);
 
   always_ff @(posedge clk) begin
     if (read_written) begin

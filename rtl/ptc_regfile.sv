@@ -28,19 +28,20 @@ module ptc_regfile (
   input  logic         resend_busy,
   input  logic         cfg_request,
   input  logic [5:0]   cfg_index,
+  input  logic         cfg_committed,
   output logic [23:0]  cfg_entry,
   input  logic         running_enable,
   input  logic         commit_waiting,
   input  logic [31:0]  weight,
   input  logic [23:0]  integral,
 
-  output logic [2:0]   shadow_ctrl,
-  output logic [6:0]   shadow_delay,
-  output logic [23:0]  shadow_step,
-  output logic [4:0]   shadow_kp,
-  output logic [4:0]   shadow_ki,
-  output logic [15:0]  shadow_tau_gain,
-  output logic [3:0]   shadow_lms_step,
+  output logic [2:0]   committed_ctrl,
+  output logic [6:0]   committed_delay,
+  output logic [23:0]  committed_step,
+  output logic [4:0]   committed_kp,
+  output logic [4:0]   committed_ki,
+  output logic [15:0]  committed_tau_gain,
+  output logic [3:0]   committed_lms_step,
 
   output logic         request_toggle,
   output logic         request_apply,
@@ -82,6 +83,17 @@ module ptc_regfile (
   logic        write_error;
   logic        write_commit;
   logic        write_request;
+  logic        commit_go;
+  logic        commit_hold;
+  logic        commit_done;
+
+  logic [2:0]  shadow_ctrl;
+  logic [6:0]  shadow_delay;
+  logic [23:0] shadow_step;
+  logic [4:0]  shadow_kp;
+  logic [4:0]  shadow_ki;
+  logic [15:0] shadow_tau_gain;
+  logic [3:0]  shadow_lms_step;
 
   logic        ar_fire;
   logic [9:0]  read_word;
@@ -91,6 +103,7 @@ module ptc_regfile (
 
   logic [11:0] rotation_re [32];
   logic [11:0] rotation_im [32];
+  logic [23:0] committed_rotation [32];
   logic [23:0] read_entry;
 
   // ------------------------------------------------------------------
@@ -106,8 +119,8 @@ module ptc_regfile (
     end
   end
 
-  assign s_axi_awready = ready_enable & ~aw_held & ~s_axi_bvalid;
-  assign s_axi_wready  = ready_enable & ~w_held & ~s_axi_bvalid;
+  assign s_axi_awready = ready_enable & ~aw_held & ~s_axi_bvalid & ~commit_hold;
+  assign s_axi_wready  = ready_enable & ~w_held & ~s_axi_bvalid & ~commit_hold;
   assign s_axi_arready = ready_enable & ~s_axi_rvalid;
 
   assign aw_fire  = s_axi_awvalid & s_axi_awready;
@@ -167,15 +180,35 @@ module ptc_regfile (
   assign write_error   = ~write_mapped;
   assign write_commit  = (write_word == WORD_COMMIT) & write_strb[0] & write_data[0];
   assign write_request = write_go & (write_rot | (write_word == WORD_CTRL) | write_commit);
+  assign commit_go     = write_go & write_commit;
+
+  // A commit is answered only once its apply has loaded every field, so
+  // that no later write reaches a copy that the apply still reads.
+  // commit_waiting is high from the cycle of the handshake on, and a core
+  // reset clears it, because the resend then applies the committed set.
+  assign commit_done = commit_hold & ~commit_waiting;
+
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
+      commit_hold <= 1'b0;
+    end else if (commit_go) begin
+      commit_hold <= 1'b1;
+    end else if (commit_done) begin
+      commit_hold <= 1'b0;
+    end
+  end
 
   // response
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp  <= OKAY;
-    end else if (write_go) begin
+    end else if (write_go && !write_commit) begin
       s_axi_bvalid <= 1'b1;
       s_axi_bresp  <= write_error ? SLVERR : OKAY;
+    end else if (commit_done) begin
+      s_axi_bvalid <= 1'b1;
+      s_axi_bresp  <= OKAY;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end
@@ -268,6 +301,57 @@ module ptc_regfile (
 
     assign rotation_re[k] = {re_high, re_low};
     assign rotation_im[k] = {im_high, im_low};
+
+    // committed copy
+    logic        committed_clk;
+    logic [23:0] committed_entry;
+
+    ptc_clock_gate u_committed_gate (
+      .clk       (aclk),
+      .enable    (commit_go | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (committed_clk)
+    );
+
+    always_ff @(posedge committed_clk) begin
+      if (!rst_n) begin
+        committed_entry <= 24'h000400;
+      end else begin
+        committed_entry <= {rotation_im[k], rotation_re[k]};
+      end
+    end
+
+    assign committed_rotation[k] = committed_entry;
+  end
+
+  // committed top fields
+  logic fields_clk;
+
+  ptc_clock_gate u_fields_gate (
+    .clk       (aclk),
+    .enable    (commit_go | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    if (!rst_n) begin
+      committed_ctrl     <= 3'd0;
+      committed_delay    <= 7'd13;
+      committed_step     <= 24'd0;
+      committed_kp       <= 5'd31;
+      committed_ki       <= 5'd31;
+      committed_tau_gain <= 16'd0;
+      committed_lms_step <= 4'd15;
+    end else begin
+      committed_ctrl     <= shadow_ctrl;
+      committed_delay    <= shadow_delay;
+      committed_step     <= shadow_step;
+      committed_kp       <= shadow_kp;
+      committed_ki       <= shadow_ki;
+      committed_tau_gain <= shadow_tau_gain;
+      committed_lms_step <= shadow_lms_step;
+    end
   end
 
   // The configuration bus and AXI reads have separate read ports. A
@@ -275,7 +359,9 @@ module ptc_regfile (
   // register, which the AXI input delay leaves no time for.
   always_comb begin
     if (cfg_index[5]) begin
-      cfg_entry = {23'd0, shadow_ctrl[0]};
+      cfg_entry = {23'd0, cfg_committed ? committed_ctrl[0] : shadow_ctrl[0]};
+    end else if (cfg_committed) begin
+      cfg_entry = committed_rotation[cfg_index[4:0]];
     end else begin
       cfg_entry = {rotation_im[cfg_index[4:0]], rotation_re[cfg_index[4:0]]};
     end

@@ -94,8 +94,12 @@ module ptc_tile #(
   logic              enable_shadow;
   logic [11:0]       rotation_re [4];
   logic [11:0]       rotation_im [4];
+  logic [11:0]       gradient_re [4];
+  logic [11:0]       gradient_im [4];
   logic              enable_active;
   logic              clk_active;
+  logic [4:1]        apply_delay;
+  logic              clk_gradient_copy;
 
   // entry decode
   always_comb begin
@@ -152,6 +156,27 @@ module ptc_tile #(
     for (int j = 0; j < 4; j++) begin
       rotation_re[j] <= rotation_shadow[j][11:0];
       rotation_im[j] <= rotation_shadow[j][23:12];
+    end
+  end
+
+  // The gradient stage of a window runs four cycles after its regeneration
+  // stage, so its copy of the rotations loads from the active copy four
+  // edges later. Neither copy takes a reset, for the reason above.
+  always_ff @(posedge clk) begin
+    apply_delay <= {apply_delay[3:1], cfg_apply_q};
+  end
+
+  ptc_clock_gate u_gate_gradient_copy (
+    .clk       (clk),
+    .enable    (apply_delay[4]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_gradient_copy)
+  );
+
+  always_ff @(posedge clk_gradient_copy) begin
+    for (int j = 0; j < 4; j++) begin
+      gradient_re[j] <= rotation_re[j];
+      gradient_im[j] <= rotation_im[j];
     end
   end
 
@@ -286,8 +311,14 @@ module ptc_tile #(
   );
 
   always_ff @(posedge clk_stage1) begin
-    tap_digit_q   <= tap_digit;
-    tone_digits_q <= tone_digits;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int j = 0; j < 4; j++) begin
+          tap_digit_q[k][c][j]   <= tap_digit[k][c][j];
+          tone_digits_q[k][c][j] <= tone_digits[k][c][j];
+        end
+      end
+    end
   end
 
   // ====================================================================
@@ -439,7 +470,7 @@ module ptc_tile #(
         .PRODUCTS   (2),
         .SUM_WIDTH  (GRAD_PART)
       ) u_real (
-        .multiplicand ({rotation_im[k], rotation_re[k]}),
+        .multiplicand ({gradient_im[k], gradient_re[k]}),
         .multiplier   ({slice_im, slice_re}),
         .sum          (grad_digits[k][0][h])
       );
@@ -451,7 +482,7 @@ module ptc_tile #(
         .SUM_WIDTH  (GRAD_PART),
         .SUBTRACT   (2)
       ) u_imag (
-        .multiplicand ({rotation_im[k], rotation_re[k]}),
+        .multiplicand ({gradient_im[k], gradient_re[k]}),
         .multiplier   ({slice_re, slice_im}),
         .sum          (grad_digits[k][1][h])
       );
@@ -466,7 +497,13 @@ module ptc_tile #(
   );
 
   always_ff @(posedge clk_stage5) begin
-    grad_digits_q <= grad_digits;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int h = 0; h < 2; h++) begin
+          grad_digits_q[k][c][h] <= grad_digits[k][c][h];
+        end
+      end
+    end
   end
 
   // ====================================================================

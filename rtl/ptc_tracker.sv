@@ -9,11 +9,13 @@ module ptc_tracker (
   input  logic               in_valid,
   input  logic [15:0]        sample_a,
   input  logic [15:0]        sample_b,
-  input  logic [23:0]        step,
+  input  logic [23:0]        nco_step,
+  input  logic [23:0]        tap_step,
   input  logic [4:0]         kp,
   input  logic [4:0]         ki,
   input  logic signed [15:0] tau_gain,
-  input  logic               track_en,
+  input  logic               track_loop,
+  input  logic               track_tau,
   output logic signed [9:0]  tau,
   output logic [23:0]        nco_phase,
   output logic signed [23:0] integral
@@ -136,11 +138,11 @@ module ptc_tracker (
     if (!rst_n) begin
       nco <= '0;
     end else begin
-      nco <= nco + {step[18:0], 5'b0} + loop_out;
+      nco <= nco + {nco_step[18:0], 5'b0} + loop_out;
     end
   end
 
-  assign phase_b   = nco + {step[19:0], 4'b0};
+  assign phase_b   = nco + {tap_step[19:0], 4'b0};
   assign nco_phase = nco;
 
   // ------------------------------------------------------------------
@@ -315,7 +317,7 @@ module ptc_tracker (
   logic [23:0]        loop_free;
   logic [23:0]        loop_limited;
 
-  assign loop_act = filter_valid & track_en;
+  assign loop_act = filter_valid & track_loop;
 
   // I + di saturates only when both have the same sign, so the limit is
   // known from the sign bits while the sums are still forming
@@ -383,7 +385,7 @@ module ptc_tracker (
   end
 
   always_ff @(posedge clk) begin
-    if (tau_product_valid && track_en) begin
+    if (tau_product_valid && track_tau) begin
       tau <= tau_next;
     end else begin
       tau <= '0;

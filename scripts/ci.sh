@@ -28,24 +28,27 @@ check() {
 }
 
 # ----------------------------------------------------------------------
-# Function: lock, design, bench and mutants of both levels, model check
+# Function: lock, design, bench, coverage and mutants of both levels,
+# model check and the four-state reset simulation
 # ----------------------------------------------------------------------
 
 function_checks() {
   check model_check    python3 model/ptc_model.py check
-  check tile_function  signoff run signoff/ptc_tile.toml --only lock,design,bench,mutants -j 3 --out "$out/tile_function"
-  check top_function   signoff run signoff/ptc.toml --only lock,design,bench,mutants -j 3 --out "$out/top_function"
+  check four_state     scripts/four_state.sh
+  check tile_function  signoff run signoff/ptc_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/tile_function"
+  check top_function   signoff run signoff/ptc.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/top_function"
 }
 
 # ----------------------------------------------------------------------
-# Flow: the tile through placement with its early sign-off and the
-# floorplan and scan check, then the top's synthesis on the tile's views
-# with its early sign-off
+# Flow: the tile through placement with its early sign-off, the
+# floorplan and scan check and the scan shift simulation, then the top's
+# synthesis on the tile's views with its early sign-off
 # ----------------------------------------------------------------------
 
 flow_checks() {
   check tile_place     make tile-place
   check tile_check     make tile-check
+  check tile_scan      make tile-scan-shift SCAN_SOURCE=3_5_detail_place
   check tile_early     signoff run signoff/ptc_tile.toml --early "$tile_results/3_5_detail_place.odb" -j 4 --out "$out/tile_early"
   check top_synth      make top-synth VIEW_SOURCE=3_5_detail_place.odb
   check top_early      signoff run signoff/ptc.toml --early "$top_results/1_2_yosys.v" -j 4 --out "$out/top_early"
@@ -61,7 +64,7 @@ wait $function_job $flow_job
 # Summary
 # ----------------------------------------------------------------------
 
-expected="model_check tile_function top_function tile_place tile_check tile_early top_synth top_early"
+expected="model_check four_state tile_function top_function tile_place tile_check tile_scan tile_early top_synth top_early"
 passed=0
 failed=0
 for name in $expected; do

@@ -16,15 +16,25 @@ module ptc_tb;
   localparam int BLOCK_FIXED     = 8;
   localparam int LOOP_CYCLES     = 7;
   localparam int LOOP_LIMIT      = 11;
-  localparam int COMMIT_APPLY    = 4;
+  localparam int COMMIT_WAITING  = 2;
+  localparam int COMMIT_ENABLE   = 8;
+  localparam int COMMIT_LOADED   = 19;
+  localparam int COMMIT_RESPONSE = 21;
+  localparam int RESPONSE_SEEN   = 2;
   localparam int CORE_RESET_MIN  = 4;
+  localparam int CORE_RESET_ACTS = 2;
   localparam int AXI_RESET_MIN   = 2;
   localparam int RESEND_AFTER_X  = 2;
   localparam int RESEND_AFTER_Y  = 1;
-  localparam int RESEND_STROBE   = 33;
+  localparam int RESEND_LAST     = 71;
   localparam int READY_FALL_ACLK = 2;
+  localparam int RESET_DELAY     = 13;
+  localparam int NTAPS           = 3;
+  localparam int COEF_PATH       = 16;
+  localparam int ALIGNED_DELAY   = 13;
 
   localparam logic [11:0] ADDR_COMMIT = 12'h004;
+  localparam logic [11:0] ADDR_DELAY  = 12'h008;
   localparam logic [11:0] ADDR_WEIGHT = 12'h01C;
   localparam logic [11:0] ADDR_STATUS = 12'h024;
 
@@ -38,13 +48,15 @@ module ptc_tb;
   localparam int MAX_ROWS    = 8192;
   localparam int OP_BITS     = 144;
   localparam int MAX_OPS     = 1024;
-  localparam int AXI_TIMEOUT = 64;
+  localparam int AXI_TIMEOUT = 128;
   localparam int MAX_REPORTS = 8;
+  localparam int MAX_SECTIONS = 8;
 
   localparam logic [31:0] CASE_MAGIC = 32'h5054_4301;
 
   localparam logic [7:0] OP_END        = 8'h00;
   localparam logic [7:0] OP_CASE       = 8'h01;
+  localparam logic [7:0] OP_SECTION    = 8'h02;
   localparam logic [7:0] OP_WRITE      = 8'h10;
   localparam logic [7:0] OP_READ       = 8'h11;
   localparam logic [7:0] OP_COMMIT     = 8'h12;
@@ -53,6 +65,8 @@ module ptc_tb;
   localparam logic [7:0] OP_THROUGHPUT = 8'h31;
   localparam logic [7:0] OP_LOOP       = 8'h32;
   localparam logic [7:0] OP_SETTLED    = 8'h33;
+  localparam logic [7:0] OP_COEF       = 8'h34;
+  localparam logic [7:0] OP_STEP       = 8'h35;
 
   // ====================================================================
   // Design under test
@@ -150,12 +164,65 @@ module ptc_tb;
   logic [31:0] weight_last  = '0;
   logic [31:0] weight_prior = '0;
 
+  // D as the bench's own writes and resets leave it
+  int    shadow_delay     = RESET_DELAY;
+  int    committed_delay  = RESET_DELAY;
+  int    core_reset_count = 0;
+  int    core_reset_first [MAX_OPS];
+
+  int    section_count  = 0;
+  int    section_first  [MAX_SECTIONS];
+  int    section_number [MAX_SECTIONS];
+  int    section_errors [MAX_SECTIONS];
+  int    section_failed [MAX_SECTIONS];
+  int    section_reports[MAX_SECTIONS];
+
   // ====================================================================
   // Messages
   // ====================================================================
 
+  // Errors count for the section in force at their edge, so that one run
+  // can hold several directed tests.
+  function automatic int section_at(input int n);
+    int found;
+
+    found = -1;
+    for (int i = 0; i < section_count; i++) begin
+      if (section_first[i] <= n) begin
+        found = i;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void count_error(input int n);
+    int section;
+
+    errors  = errors + 1;
+    section = section_at(n);
+    if (section >= 0) begin
+      if (section_errors[section] == 0) begin
+        section_failed[section] = n;
+      end
+      section_errors[section] = section_errors[section] + 1;
+    end
+  endfunction
+
+  // Each section reports its own first mismatches.
+  function automatic bit may_report(input int n);
+    int section;
+
+    section = section_at(n);
+    if (section < 0) begin
+      reported_rows = reported_rows + 1;
+      return reported_rows <= MAX_REPORTS;
+    end
+    section_reports[section] = section_reports[section] + 1;
+    return section_reports[section] <= MAX_REPORTS;
+  endfunction
+
   task automatic error(input string text);
-    errors = errors + 1;
+    count_error(clk_edge);
     $display("ERROR edge %0d: %s", clk_edge, text);
   endtask
 
@@ -210,8 +277,32 @@ module ptc_tb;
       end
     end
 
+    for (int i = 1; i < MAX_OPS && ops[i][111:104] != OP_END; i++) begin
+      if (ops[i][111:104] == OP_SECTION) begin
+        if (section_count >= MAX_SECTIONS) begin
+          abort("too many sections in the schedule");
+        end
+        section_first[section_count]  = int'(ops[i][143:112]);
+        section_number[section_count] = int'(ops[i][31:0]);
+        section_errors[section_count]  = 0;
+        section_failed[section_count]  = -1;
+        section_reports[section_count] = 0;
+        section_count                 = section_count + 1;
+      end
+    end
+
     $display("case %s: %0d cycles, clk %.3f ns", test_name, row_count, period_ns);
   endtask
+
+  function automatic string section_name(input int number);
+    case (number)
+      1:       return "commit_alignment";
+      2:       return "resend_after_core_reset";
+      3:       return "coefficient_alignment";
+      4:       return "nco_in_gaps";
+      default: return $sformatf("section_%0d", number);
+    endcase
+  endfunction
 
   // ====================================================================
   // Schedule fields
@@ -231,7 +322,8 @@ module ptc_tb;
 
   function automatic bit runs_aside(input int i);
     return op_code(i) == OP_RESET || op_code(i) == OP_LATENCY
-        || op_code(i) == OP_THROUGHPUT || op_code(i) == OP_LOOP;
+        || op_code(i) == OP_THROUGHPUT || op_code(i) == OP_LOOP
+        || op_code(i) == OP_COEF || op_code(i) == OP_STEP || op_code(i) == OP_SECTION;
   endfunction
 
   // ====================================================================
@@ -317,11 +409,10 @@ module ptc_tb;
       return;
     end
 
-    errors = errors + 1;
-    if (reported_rows >= MAX_REPORTS) begin
+    count_error(n);
+    if (!may_report(n)) begin
       return;
     end
-    reported_rows = reported_rows + 1;
     $display("ERROR edge %0d: dout mismatch, dout_valid expected %0b got %0b",
              n, row_dout_valid(n), dout_valid);
     for (int t = 0; t < TILES; t++) begin
@@ -371,6 +462,61 @@ module ptc_tb;
   endfunction
 
   // ====================================================================
+  // Register file state
+  // ====================================================================
+
+  function automatic bit is_commit(input logic [11:0] address, input logic [31:0] data,
+                                   input logic [3:0] strobes);
+    return address[11:2] == ADDR_COMMIT[11:2] && data[0] && strobes[0];
+  endfunction
+
+  // A DELAY write that would leave an even value (0 included) is refused.
+  task automatic track_write(input logic [11:0] address, input logic [31:0] data,
+                             input logic [3:0] strobes);
+    int value;
+
+    if (address[11:2] == ADDR_DELAY[11:2]) begin
+      value = strobes[0] ? int'(data[6:0]) : shadow_delay;
+      if (value % 2 == 1) begin
+        shadow_delay = value;
+      end
+    end
+    if (is_commit(address, data, strobes)) begin
+      committed_delay = shadow_delay;
+    end
+  endtask
+
+  // BVALID of a write at edge h is seen at the next aclk edge, and that of a
+  // commit once its apply has loaded the last field. A core reset that acts
+  // while the apply is in flight drops it and brings the response forward.
+  // Returns -1 where the interface document gives no edge.
+  function automatic int response_due(input int handshake, input bit commit);
+    int rise;
+    int acts;
+    int fall;
+
+    if (!commit) begin
+      return handshake + RESPONSE_SEEN;
+    end
+    rise = handshake + committed_delay + COMMIT_RESPONSE;
+    for (int i = 0; i < core_reset_count; i++) begin
+      acts = core_reset_first[i] + CORE_RESET_ACTS;
+      fall = next_aclk_edge_after(next_aclk_edge_after(core_reset_first[i]));
+      if (acts > handshake && acts <= handshake + committed_delay + COMMIT_LOADED) begin
+        if (next_aclk_edge_after(acts) < rise) begin
+          rise = next_aclk_edge_after(acts);
+        end
+      end else if (acts > handshake + committed_delay + COMMIT_LOADED
+                   && acts <= handshake + committed_delay + COMMIT_RESPONSE) begin
+        return -1;
+      end else if (acts <= handshake && fall >= handshake) begin
+        return -1;
+      end
+    end
+    return rise + RESPONSE_SEEN;
+  endfunction
+
+  // ====================================================================
   // AXI4-Lite write
   // ====================================================================
 
@@ -390,9 +536,11 @@ module ptc_tb;
     int   aw_seen;
     int   w_seen;
     int   b_first;
+    int   b_due;
     int   start_edge;
     int   k;
     bit   cut;
+    bit   commit;
     logic [1:0] b_held;
 
     aw_edge = done_edge;
@@ -406,8 +554,10 @@ module ptc_tb;
     aw_seen        = -1;
     w_seen         = -1;
     b_first        = -1;
+    b_due          = -1;
     b_held         = '0;
     cut            = 1'b0;
+    commit         = is_commit(address, data, strobes);
     handshake_edge = -1;
     writes_open    = writes_open + 1;
 
@@ -453,6 +603,10 @@ module ptc_tb;
         if (s_axi_bvalid && b_first < 0) begin
           b_first = clk_edge;
           b_held  = s_axi_bresp;
+          if (b_due >= 0 && b_first != b_due) begin
+            error($sformatf("write to %h performed at edge %0d: BVALID first seen at %0d, expected %0d",
+                            address, (aw_seen > w_seen) ? aw_seen : w_seen, b_first, b_due));
+          end
         end
         if (!s_axi_bvalid && b_first >= 0) begin
           error("BVALID fell before BREADY");
@@ -471,6 +625,16 @@ module ptc_tb;
         end
         if (s_axi_wvalid && s_axi_wready) begin
           w_seen = clk_edge;
+        end
+
+        // performed
+        if (b_due < 0 && aw_seen >= 0 && w_seen >= 0) begin
+          track_write(address, data, strobes);
+          b_due = response_due(clk_edge, commit);
+          if (b_due < 0) begin
+            abort($sformatf("commit at edge %0d meets a core reset at an edge the interface document leaves open",
+                            clk_edge));
+          end
         end
       end
       if (clk_edge > start_edge + 2 * (AXI_TIMEOUT + hold)) begin
@@ -600,29 +764,49 @@ module ptc_tb;
   endtask
 
   // ====================================================================
-  // Commit with apply-edge probe
+  // Commit with STATUS probes
   // ====================================================================
 
-  // A STATUS read whose AR handshake is at e+4 sees the state from before the
-  // apply edge (commit waiting, old ENABLE), one at e+6 the state after it.
+  // Three STATUS reads bracket the edges of a commit at e for the committed
+  // D. The first set reads at e (before the commit), e+D+7 (old ENABLE) and
+  // e+D+19 (last edge of the waiting flag). The after set reads at e+2 (first
+  // edge of the flag), e+D+9 (new ENABLE) and e+D+21 (flag clear).
   task automatic commit_probe(input int commit_edge, input bit after,
                               input bit enable_before, input bit enable_after);
+    int          delay;
     int          write_edge;
     int          read_edge;
-    int          probe_edge;
+    int          probe_edge [3];
+    logic [31:0] expected   [3];
     logic [31:0] status;
-    logic [31:0] expected;
 
-    probe_edge = commit_edge + COMMIT_APPLY + (after ? 2 : 0);
-    expected   = after ? {30'd0, 1'b0, enable_after} : {30'd0, 1'b1, enable_before};
+    delay = shadow_delay;
+    if (after) begin
+      probe_edge[0] = commit_edge + COMMIT_WAITING;
+      probe_edge[1] = commit_edge + delay + COMMIT_ENABLE + 1;
+      probe_edge[2] = commit_edge + delay + COMMIT_RESPONSE;
+      expected[0]   = {30'd0, 1'b1, enable_before};
+      expected[1]   = {30'd0, 1'b1, enable_after};
+      expected[2]   = {30'd0, 1'b0, enable_after};
+    end else begin
+      probe_edge[0] = commit_edge;
+      probe_edge[1] = commit_edge + delay + COMMIT_ENABLE - 1;
+      probe_edge[2] = commit_edge + delay + COMMIT_LOADED;
+      expected[0]   = {30'd0, 1'b0, enable_before};
+      expected[1]   = {30'd0, 1'b1, enable_before};
+      expected[2]   = {30'd0, 1'b1, enable_after};
+    end
+
     fork
       axi_write(commit_edge, ADDR_COMMIT, 32'd1, 4'hF, 0, 0, 0, RESP_OKAY, 1'b1, write_edge);
-      axi_read(probe_edge, ADDR_STATUS, 0, RESP_OKAY, '0, '0, 1'b1, read_edge, status);
+      for (int i = 0; i < 3; i++) begin
+        axi_read(probe_edge[i], ADDR_STATUS, 0, RESP_OKAY, '0, '0, 1'b1, read_edge, status);
+        if (status !== expected[i]) begin
+          error($sformatf("STATUS read at edge %0d after the commit at %0d (D = %0d): %h, expected %h",
+                          read_edge, commit_edge, delay, status, expected[i]));
+        end
+      end
     join
-    if (status !== expected) begin
-      error($sformatf("STATUS read at edge %0d after the commit at %0d: %h, expected %h",
-                      read_edge, commit_edge, status, expected));
-    end
   endtask
 
   // ====================================================================
@@ -631,9 +815,10 @@ module ptc_tb;
 
   // The resend starts at s = x + 2 after rst_n, s = y + 1 after s_axi_aresetn,
   // whichever is later, and the ready signals rise at the first aclk edge
-  // after s + 33, so the first access completes one aclk cycle later. After
-  // rst_n the ready signals fall at the second aclk edge after its first low
-  // sample, so a handshake can still complete at that edge.
+  // after s + 71 + D, so the first access completes one aclk cycle later. D
+  // is the committed value at s, which a commit can still set until the
+  // ready signals fall. After rst_n they fall at the second aclk edge after
+  // its first low sample, so a handshake can still complete at that edge.
   task automatic apply_reset(input int index,
                              input int first_edge,
                              input bit core, input int core_cycles,
@@ -674,13 +859,16 @@ module ptc_tb;
         resend = axi_release + RESEND_AFTER_Y;
       end
     end
-    ready_edge        = next_aclk_edge_after(resend + RESEND_STROBE);
+    ready_edge        = -1;
     fall_edge         = first_edge;
     for (int n = 0; n < READY_FALL_ACLK; n++) begin
       fall_edge = next_aclk_edge_after(fall_edge);
     end
     release_at[index] = last_edge;
-    ready_at[index]   = ready_edge;
+    if (core) begin
+      core_reset_first[core_reset_count] = first_edge;
+      core_reset_count                   = core_reset_count + 1;
+    end
 
     wait_drive(start_edge);
     forever begin
@@ -693,14 +881,21 @@ module ptc_tb;
       end
 
       @(posedge clk);
+      if (axi && clk_edge == axi_first) begin
+        shadow_delay    = RESET_DELAY;
+        committed_delay = RESET_DELAY;
+      end
+      if (clk_edge == resend) begin
+        ready_edge      = next_aclk_edge_after(resend + RESEND_LAST + committed_delay);
+        ready_at[index] = ready_edge;
+      end
       if (is_aclk_edge(clk_edge)) begin
         in_axi_reset = axi && clk_edge >= axi_first + 4 && clk_edge <= axi_release;
         held         = (clk_edge > last_edge || (core && clk_edge > fall_edge))
-                    && clk_edge <= ready_edge;
+                    && (ready_edge < 0 || clk_edge <= ready_edge);
         idle         = writes_open == 0 && reads_open == 0 && !s_axi_bvalid && !s_axi_rvalid;
         if ((in_axi_reset || held) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-          error($sformatf({"AXI ready high in reset or resend (rst_n low %0d, ready falls %0d, ",
-                           "released %0d, ready due %0d)"},
+          error($sformatf("AXI ready high in reset or resend (rst_n low %0d, ready falls %0d, released %0d, ready due %0d)",
                           core ? first_edge : -1, core ? fall_edge : -1, last_edge, ready_edge));
         end
         if (core && slave_settled && idle && clk_edge <= fall_edge
@@ -711,11 +906,13 @@ module ptc_tb;
         if (in_axi_reset && (s_axi_bvalid || s_axi_rvalid)) begin
           error("BVALID or RVALID high during the AXI reset");
         end
-        if (clk_edge == ready_edge + 2 && !(s_axi_awready && s_axi_wready && s_axi_arready)) begin
-          error($sformatf("AXI ready not high at edge %0d after the resend", ready_edge + 2));
+        if (ready_edge >= 0 && clk_edge == ready_edge + 2
+            && !(s_axi_awready && s_axi_wready && s_axi_arready)) begin
+          error($sformatf("AXI ready not high at edge %0d after the resend from %0d at D = %0d",
+                          ready_edge + 2, resend, committed_delay));
         end
       end
-      if (clk_edge >= ready_edge + 2) begin
+      if (ready_edge >= 0 && clk_edge >= ready_edge + 2) begin
         break;
       end
       @(negedge clk);
@@ -745,15 +942,20 @@ module ptc_tb;
     end
 
     wait (release_at[reset_index] >= 0 && clk_edge >= release_at[reset_index]);
+    if (op[111:104] == OP_WRITE) begin
+      axi_write(0, op[87:76], op[63:32], op[95:92], 0, 0, int'(op[75:64]), op[89:88], 1'b0, seen);
+    end else begin
+      axi_read(0, op[87:76], int'(op[75:64]), op[89:88], op[31:0], '1, 1'b0, seen, data);
+    end
+
+    // The resend has started by now, so its ready edge is known.
+    if (ready_at[reset_index] < 0) begin
+      abort($sformatf("access after the reset of entry %0d ended before the resend began", reset_index));
+    end
     due = ready_at[reset_index] + 2;
     if (int'(op[143:112]) != due) begin
-      abort($sformatf("schedule puts the access after reset at %0d, the contract at %0d",
+      error($sformatf("schedule puts the access after reset at %0d, the interface document at %0d",
                       int'(op[143:112]), due));
-    end
-    if (op[111:104] == OP_WRITE) begin
-      axi_write(due, op[87:76], op[63:32], op[95:92], 0, 0, int'(op[75:64]), op[89:88], 1'b0, seen);
-    end else begin
-      axi_read(due, op[87:76], int'(op[75:64]), op[89:88], op[31:0], '1, 1'b0, seen, data);
     end
     if (seen != due) begin
       error($sformatf("access after reset completed at edge %0d, expected %0d", seen, due));
@@ -915,6 +1117,149 @@ module ptc_tb;
     end
   endtask
 
+  function automatic logic [15:0] sample_of(input logic [511:0] word, input int k);
+    return word[16*k +: 16];
+  endfunction
+
+  function automatic int energy(input logic [15:0] first, input logic [15:0] second);
+    int re;
+    int im;
+
+    re = int'($signed(first[7:0])) - int'($signed(second[7:0]));
+    im = int'($signed(first[15:8])) - int'($signed(second[15:8]));
+    return re * re + im * im;
+  endfunction
+
+  // The two passes differ only in some samples of one vector p, which
+  // reach the outputs of p (and of p + 1 through the history) directly. The
+  // first output that differs in any other sample is the window that meets
+  // the coefficients of p, which gives the coefficient path latency.
+  task automatic measure_coef(input int first_pass, input int second_pass, input int span,
+                              input int delay);
+    int perturbed;
+    int own_edge;
+    int window_vector;
+    int path;
+    int found;
+    bit touched_in  [SAMPLES];
+    bit touched_own [SAMPLES];
+    bit touched_next[SAMPLES];
+    bit differs;
+
+    wait_seen(second_pass + span - 1);
+    wait (block_latency >= 0);
+
+    perturbed = -1;
+    for (int n = 0; n < span; n++) begin
+      if (rows[first_pass + n][1028:516] != rows[second_pass + n][1028:516]) begin
+        if (perturbed >= 0) begin
+          error($sformatf("coefficient passes differ in input vectors %0d and %0d", perturbed, n));
+        end
+        perturbed = n;
+      end
+    end
+    if (perturbed < 0) begin
+      error("the coefficient passes have the same input");
+      return;
+    end
+
+    for (int k = 0; k < SAMPLES; k++) begin
+      touched_in[k]   = sample_of(row_din(first_pass + perturbed), k)
+                     != sample_of(row_din(second_pass + perturbed), k);
+      touched_own[k]  = 1'b0;
+      touched_next[k] = 1'b0;
+    end
+    for (int j = 0; j < SAMPLES; j++) begin
+      for (int i = 0; i < NTAPS && touched_in[j]; i++) begin
+        if (j + i < SAMPLES) begin
+          touched_own[j + i] = 1'b1;
+        end else begin
+          touched_next[j + i - SAMPLES] = 1'b1;
+        end
+      end
+    end
+
+    own_edge = perturbed + block_latency;
+    found    = -1;
+    for (int n = 0; n < span && found < 0; n++) begin
+      differs = seen_valid[first_pass + n] !== seen_valid[second_pass + n];
+      for (int k = 0; k < SAMPLES; k++) begin
+        if (!(n == own_edge && touched_own[k]) && !(n == own_edge + 1 && touched_next[k])
+            && sample_of(seen_dout[first_pass + n], k) !== sample_of(seen_dout[second_pass + n], k)) begin
+          differs = 1'b1;
+        end
+      end
+      if (differs) begin
+        found = n;
+      end
+    end
+    if (found < 0) begin
+      error("the changed coefficients never reach the outputs");
+      return;
+    end
+
+    window_vector = found - block_latency;
+    path          = window_vector + delay + 3 - perturbed;
+    $display("coefficients of vector %0d meet the window of vector %0d at D = %0d",
+             perturbed, window_vector, delay);
+    $display("FIGURE coef_path_cycles %0d", path);
+    if (path != COEF_PATH || window_vector - perturbed != ALIGNED_DELAY - delay) begin
+      error($sformatf("coefficient path %0d cycles, expected %0d: window of vector %0d, expected %0d",
+                      path, COEF_PATH, window_vector, perturbed + ALIGNED_DELAY - delay));
+    end
+  endtask
+
+  // A timing step from vector p on must leave every earlier output alone and
+  // be corrected on the output of p itself.
+  task automatic measure_step(input int first_pass, input int second_pass, input int span);
+    int step_vector;
+    int own_edge;
+    int raw;
+    int residual;
+
+    wait_seen(second_pass + span - 1);
+    wait (block_latency >= 0);
+
+    step_vector = -1;
+    for (int n = 0; n < span && step_vector < 0; n++) begin
+      if (rows[first_pass + n][1028:516] != rows[second_pass + n][1028:516]) begin
+        step_vector = n;
+      end
+    end
+    if (step_vector < 0) begin
+      error("the timing step passes have the same input");
+      return;
+    end
+
+    own_edge = step_vector + block_latency;
+    for (int n = 0; n < own_edge; n++) begin
+      if (seen_valid[first_pass + n] !== seen_valid[second_pass + n]
+          || seen_dout[first_pass + n] !== seen_dout[second_pass + n]) begin
+        error($sformatf("timing step at vector %0d changes the output of vector %0d",
+                        step_vector, n - block_latency));
+        return;
+      end
+    end
+    if (!seen_valid[first_pass + own_edge] || !seen_valid[second_pass + own_edge]) begin
+      error($sformatf("no valid output of the step vector %0d", step_vector));
+      return;
+    end
+
+    raw      = 0;
+    residual = 0;
+    for (int k = 0; k < SAMPLES; k++) begin
+      raw      = raw + energy(sample_of(row_din(first_pass + step_vector), k),
+                              sample_of(row_din(second_pass + step_vector), k));
+      residual = residual + energy(sample_of(seen_dout[first_pass + own_edge], k),
+                                   sample_of(seen_dout[second_pass + own_edge], k));
+    end
+    $display("timing step at vector %0d: input change %0d, output change %0d", step_vector, raw, residual);
+    if (4 * residual >= raw) begin
+      error($sformatf("timing step at vector %0d not corrected on its own output (%0d of %0d)",
+                      step_vector, residual, raw));
+    end
+  endtask
+
   function automatic int magnitude(input logic signed [15:0] value);
     return (value < 0) ? -int'(value) : int'(value);
   endfunction
@@ -988,6 +1333,9 @@ module ptc_tb;
       OP_THROUGHPUT: measure_throughput(int'(op[143:112]), int'(op[63:32]));
       OP_LOOP:       measure_loop(int'(op[143:112]), int'(op[63:32]), int'(op[75:64]));
       OP_SETTLED:    check_settled(int'(op[63:32]), int'(op[31:0]));
+      OP_COEF:       measure_coef(int'(op[143:112]), int'(op[63:32]), int'(op[75:64]), int'(op[31:0]));
+      OP_STEP:       measure_step(int'(op[143:112]), int'(op[63:32]), int'(op[75:64]));
+      OP_SECTION:    ;
       default:       abort($sformatf("unknown schedule entry %0d: %h", i, op));
     endcase
   endtask
@@ -1055,6 +1403,14 @@ module ptc_tb;
 
     wait (stream_done && schedule_done && background == 0);
     $display("%0d cycles checked, %0d errors", checked_rows, errors);
+    for (int i = 0; i < section_count; i++) begin
+      if (section_errors[i] == 0) begin
+        $display("test %s: pass (from edge %0d)", section_name(section_number[i]), section_first[i]);
+      end else begin
+        $display("test %s: MISS, %0d errors, the first at edge %0d", section_name(section_number[i]),
+                 section_errors[i], section_failed[i]);
+      end
+    end
     if (errors != 0 || checked_rows == 0) begin
       $display("BENCH FAIL %s", test_name);
     end else begin

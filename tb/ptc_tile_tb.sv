@@ -98,23 +98,12 @@ module ptc_tile_tb;
   int    in_count;
   int    out_count;
 
-  function automatic int count_rows(input logic end_marks [MAX_ROWS]);
-    for (int row = 0; row < MAX_ROWS; row++) begin
-      if (end_marks[row]) begin
-        return row;
-      end
-    end
-    return MAX_ROWS;
-  endfunction
-
   // ====================================================================
   // Run
   // ====================================================================
 
   logic [OUT_WIDTH-1:0] expected;
   logic [OUT_WIDTH-1:0] observed;
-  logic                 in_marks  [MAX_ROWS];
-  logic                 out_marks [MAX_ROWS];
   int                   mismatches;
   int                   compare_from;
   int                   window_row;
@@ -146,12 +135,17 @@ module ptc_tile_tb;
     $readmemh({case_dir, "/tile_", test_name, "_in.hex"}, in_rows);
     $readmemh({case_dir, "/tile_", test_name, "_out.hex"}, out_rows);
 
-    for (int row = 0; row < MAX_ROWS; row++) begin
-      in_marks[row]  = in_rows[row][IN_WIDTH];
-      out_marks[row] = out_rows[row][OUT_WIDTH];
+    // the first row still marked ends each file
+    in_count  = MAX_ROWS;
+    out_count = MAX_ROWS;
+    for (int row = MAX_ROWS - 1; row >= 0; row--) begin
+      if (in_rows[row][IN_WIDTH]) begin
+        in_count = row;
+      end
+      if (out_rows[row][OUT_WIDTH]) begin
+        out_count = row;
+      end
     end
-    in_count  = count_rows(in_marks);
-    out_count = count_rows(out_marks);
 
     if (in_count == MAX_ROWS) begin
       $sformat(failure, "case %s is longer than %0d rows", test_name, MAX_ROWS - 1);
@@ -211,15 +205,18 @@ module ptc_tile_tb;
 
       // Latency is taken at the first rise of each output, and only from a
       // one-row window with no window after it, so the output can only be
-      // that window's.
-      if (out_valid && !out_seen && window_alone && !win_valid) begin
-        out_cycles = row - window_row;
+      // that window's. Rows before the reset has acted are skipped, because
+      // a four-state simulator holds X there.
+      if (row >= compare_from) begin
+        if (out_valid && !out_seen && window_alone && !win_valid) begin
+          out_cycles = row - window_row;
+        end
+        if (grad_valid && !grad_seen && window_alone && !win_valid) begin
+          grad_cycles = row - window_row;
+        end
+        out_seen  = out_seen | out_valid;
+        grad_seen = grad_seen | grad_valid;
       end
-      if (grad_valid && !grad_seen && window_alone && !win_valid) begin
-        grad_cycles = row - window_row;
-      end
-      out_seen  = out_seen | out_valid;
-      grad_seen = grad_seen | grad_valid;
     end
 
     if (mismatches > 0) begin

@@ -113,6 +113,11 @@ export ACLK_BALANCE_PS       = 15
 export ACLK_BALANCE_BUFFER   = BUFx4f_ASAP7_75t_L
 export ACLK_BALANCE_MAX_BUFFERS = 24
 export SETUP_MARGIN_PS       = 5
+# The routed tile came out 4 ps over the 320 ps slew limit on some 270
+# pins with the estimate's margin at 0.
+export REPAIR_SLEW_MARGIN_PCT = 15
+export ECO_ROUNDS            = 6
+export ECO_PATHS             = 2000
 export HOLD_MARGIN_PS        = 5
 
 # ----------------------------------------------------------------------

@@ -46,7 +46,7 @@ detailed_placement
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
 
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -skip_gate_cloning \

@@ -5,8 +5,9 @@
 source [file dirname [info script]]/load.tcl
 load_stage 5_3_eco.odb 1
 
-# LVT fillers only, so that the SLVT share counts logic alone.
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) *_L]
+# Each row gap takes the filler of its neighbours' threshold voltage,
+# so both flavours are given.
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
