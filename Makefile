@@ -42,7 +42,7 @@ $(2)_RESULTS := $(call results,$(1))
 .PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-place \
         $(2)-clone $(2)-stitch $(2)-resize $(2)-detail $(2)-report \
         $(2)-check $(2)-check-global $(2)-early \
-        $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-fill $(2)-gds
+        $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-fill $(2)-gds $(2)-report-final
 
 $(2)-synth: $$($(2)_RESULTS)/1_synth.odb
 
@@ -117,6 +117,9 @@ $(2)-detail:    $$($(2)_RESULTS)/3_5_detail_place.odb
 
 $(2)-report: $$($(2)_RESULTS)/3_5_detail_place.odb flow/scripts/report_place.tcl
 	$$(call run_stage,$(1),report_place,3_6_report)
+
+$(2)-report-final: $$($(2)_RESULTS)/6_final.odb flow/scripts/report_place.tcl
+	$$(call run_stage,$(1),report_place,6_report_final) REPORT_SOURCE=6_final
 
 $(2)-check: $$($(2)_RESULTS)/3_5_detail_place.odb
 	LEVEL=$(1) DATABASE=$$($(2)_RESULTS)/3_5_detail_place.odb CONFIG=flow/$(1)/config.mk \
@@ -209,14 +212,14 @@ four-state:
 	scripts/four_state.sh
 
 tile-check-final: $(tile_RESULTS)/6_final.odb
-	LEVEL=ptc_tile DATABASE=$< CONFIG=flow/ptc_tile/config.mk \
+	FINAL=1 LEVEL=ptc_tile DATABASE=$< CONFIG=flow/ptc_tile/config.mk \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 top-check-final: $(top_RESULTS)/6_final.odb
-	LEVEL=ptc DATABASE=$< CONFIG=flow/ptc/config.mk \
+	FINAL=1 LEVEL=ptc DATABASE=$< CONFIG=flow/ptc/config.mk \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-PROJECT_CHECKS := tile-check-final top-check-final tile-scan-shift top-scan-shift \
+PROJECT_CHECKS := tile-report-final top-report-final tile-check-final top-check-final tile-scan-shift top-scan-shift \
                   four-state flat-timing shift-timing
 
 # ----------------------------------------------------------------------

@@ -20,72 +20,130 @@ keep-out. It holds the tone tracker, the coefficient generator, the
 weighted phasor, the LMS update and the output stage, and it drives
 ``dout`` on the east edge.
 
+The outline below is the frozen one, derived at ``NTAPS`` = 3 from the
+first routed tile. Coordinates are in um from the southwest corner of
+the die.
+
 ::
 
                   AXI
       y (um)      |
-      289.44  +----------+-------+-------+-------+-------+---+------------+
+      327.24  +----------+-------+-------+-------+-------+---+------------+
               | register | T4    | T5    | T6    | T7    |   |            |
               | file     | MX    | MX    | MX    | MX    |   |  keep-out  |
               |          |       |       |       |       |   |            |
-      179.28  |          +-------+-------+-------+-------+---+------------|
+      197.64  |          +-------+-------+-------+-------+---+------------|
      din ---> | SRAM     |  spine                            |            |
-      110.16  | column,  +-------+-------+-------+-------+   | east block | ---> dout
+      129.60  | column,  +-------+-------+-------+-------+   | east block | ---> dout
               | input,   | T0    | T1    | T2    | T3    |   |            |
               | feeder   |       |       |       |       |   |            |
         0.00  +----------+-------+-------+-------+-------+---+------------+
-              0       79.056             |         416.448 426.762  578.880
-                                         clk, aclk (x = 247.752)
+              0       95.040             |         479.088 489.186  654.480
+                                         clk, aclk (x = 287.064)
 
-Coordinates are in um from the southwest corner of the die. Tile ``t``
-is instance ``u_tile_t``, and column ``c`` holds tiles ``c`` and
-``c + 4``. The main dimensions are listed below.
+Tile ``t`` is instance ``u_tile_t``, and column ``c`` holds tiles ``c``
+and ``c + 4``. The main dimensions are listed below.
 
 ===========================  ======================  =======
 Item                         Size (um)               Section
 ===========================  ======================  =======
-Die, W by H                  578.880 by 289.440      4
-Tile                         76.896 by 110.160       2
-Spine height                 69.120                  3
-Channel between tiles        9.936                   4
-West block  width             79.056                  4
-East block                   152.118 by 179.280      4
-Keep-out                     152.118 by 110.160      4
+Die, W by H                  654.480 by 327.240      4.1
+Tile outline                 88.560 by 129.600       2.2
+Tile core                    86.400 by 127.440       2.2
+Spine height                 68.040                  3.3
+Channel between tiles        9.936                   4.2
+West block width             95.040                  4.2
+East block                   165.294 by 197.640      4.2
+Keep-out                     165.294 by 129.600      4.1
 ===========================  ======================  =======
 
-The sizes are produced by ``scripts/floorplan_numbers.py``, which reads
-the port tables of *Anticline-PTC interface* (sections 1 and 2). It must
-be run again whenever a port width or the tile area changes, and the
-quoted output below is from its run on the current documents.
+The sizes are produced by ``scripts/floorplan_numbers.py``. It reads the
+port tables of *Anticline-PTC interface* (sections 1 and 2), checks the
+tile port widths against the tile RTL, counts the top's nets between the
+west and east blocks from the top RTL, and takes the measured cell areas
+of section 2.1 as inputs. It must be run again whenever a port width,
+the top's block structure or a measured area changes. The output quoted
+below is from its run on the current documents and RTL.
 
 2. Tile outline
 ===============
 
-The tile is sized for 58% utilization on the final placed tile. The
-area is therefore counted after scan insertion, clock tree synthesis and
-repair, which add 8 to 24% to the synthesized area on this kit. Until
-the first tile synthesis gives a figure, the first estimate is used:
-3,900 um2 after synthesis for about 30,000 cells, grown by 25% to
-4,900 um2. This figure is to be replaced by the measured area, and the
-outline is then derived again from the first routed tile and fixed at
-RTL freeze.
+2.1 Measured cell area
+----------------------
+
+The tile is sized for 58% utilization on the final tile. The area is
+therefore taken from the first routed tile, after scan insertion, clock
+tree synthesis, repair and hold fixing. That tile was built from the
+current RTL at ``NTAPS`` = 3 on an outline of 92.934 by 132.300 um, which
+the flow had sized from the synthesized area (section 4.4).
+
+The areas were summed over the instances of the tile's final database
+by cell master. Fillers, tap cells (``TAPCELL``, also used as endcaps)
+and decaps are left out. Everything else is counted, which includes the
+logic, the clock gates, the clock tree buffers and the repair and hold
+buffers. The instances of the final database are listed below by class.
+
+==========================  =========  ===========
+Class                       Instances  Area (um2)
+==========================  =========  ===========
+Standard cells, counted     49,916     6,368.8
+Tap cells and endcaps       1,690      49.3
+Decaps                      26,728     4,863.2
+Fillers                     25,525     532.0
+==========================  =========  ===========
+
+The core of that tile is 90.774 by 130.140 um (11,813.3 um2), inside a
+margin of 1.08 um. The counted cells fill 53.91% of it, or 54.33% with
+the tap cells. The growth of the counted area through the flow is shown
+below against the synthesized netlist.
+
+==========================  ===========  ======
+Stage                       Area (um2)   Growth
+==========================  ===========  ======
+Synthesis                   5,461.1      .
+Detailed placement          6,111.8      11.9%
+Clock tree synthesis        6,315.0      15.6%
+Routed and repaired         6,368.8      16.6%
+==========================  ===========  ======
+
+The flow sized that core for 58% of the synthesized area grown by 25%,
+so the routed tile came out 4.1 points below the target.
+
+2.2 Frozen tile
+---------------
+
+The core is sized at 58% of the routed cell area. Its width is a
+multiple of 0.432 um (eight placement sites, nine M5 tracks), and the
+channels and the west block follow the same grid, so that every tile
+origin lies on both grids. Its height is an even number of 0.27 um rows,
+which keeps the VDD and VSS rails of the MX copies in step with the
+top's rows. The 1.08 um margin is four rows and five grid steps, so the
+outline stays on both grids.
+
+The shape is chosen from the spine. A wider tile gives a shorter die but
+longer runs along the spine, and the tile port budgets of 0.60 ns were
+set for runs of at most 350 um (section 4.3). The core is therefore the
+widest one on the grid whose outline fits the die of section 4 with both
+spine runs within 350 um. A core more than twice as tall as it is wide
+is refused, and so is an area for which no width fits.
 
 ::
 
   Tile
-    cell area (estimate)           4900.0 um2
-    outline area at 58%            8448.3 um2
-    height                         110.16 um  (408 rows)
-    width                          76.896 um
-    utilization                     57.85 %
-    signal pins                       343
-    pin pitch on spine edge         0.224 um
+    routed cell area               6368.8 um2
+    core area at 58%              10980.6 um2
+    core width                     86.400 um  (200 grid steps)
+    core height                    127.44 um  (472 rows)
+    core aspect                     1.475
+    utilization                     57.84 %
+    outline, margin 1.08 um        88.560 x 129.600 um  (480 rows)
+    signal pins                       317
+    pin pitch on spine edge         0.279 um
 
-The height is 408 rows of 0.27 um. An even row count keeps the VDD and
-VSS rails of the MX copies in step with the top's rows. The width is
-rounded up to a multiple of 0.432 um (eight placement sites, nine M5
-tracks), and the channels and the west block follow the same grid, so
-that every tile origin lies on both grids.
+With the tap cells counted, the routed cells would fill 58.29% of the
+frozen core. The next core width on the grid (86.832 um) keeps the
+utilization at 57.80% but puts the broadcast run at 351.4 um, beyond the
+350 um reach.
 
 3. Spine
 ========
@@ -97,10 +155,10 @@ Tiles block M1 to M6, and the top uses only M7 over a tile, which runs
 north-south. Every east-west signal of the top therefore crosses each
 cut between tile columns inside the spine. The spine routes east-west on
 M4 (48 nm pitch) and M6 (64 nm pitch). M2 is left to cell pins, and M3
-and M5 carry the short stubs into the tile pins. The top's M6 supply
-straps are taken as in the kit's stock grid, a VDD and VSS pair of
-0.288 um straps every 5.4 um, which blocks 12 of every 84 M6 tracks. At
-half use this leaves 17.1 tracks per um, and the spine is sized at 17.
+and M5 carry the short stubs into the tile pins. The top's power grid
+has a VDD and VSS pair of 0.288 um M6 straps every 5.4 um, which blocks
+12 of every 84 M6 tracks. At half use this leaves 17.1 tracks per um,
+and the spine is sized at 17.
 
 ::
 
@@ -118,64 +176,89 @@ half use this leaves 17.1 tracks per um, and the spine is sized at 17.
 Signals are counted at five cuts, from the west block's edge (W|0)
 through the three cuts between columns to the east block's edge (3|E).
 The tile port widths are those of *Anticline-PTC interface*, section 2,
-at ``NTAPS`` = 4. The rules are:
+at ``NTAPS`` = 3, and they match the tile RTL. The rules are:
 
-* The window bus is shared. Tile ``t`` takes samples ``4t`` to ``4t+6``
-  of the 35-sample window, so a cut carries every sample that a tile
+* The window bus is shared. Tile ``t`` takes samples ``4t`` to ``4t+5``
+  of the 34-sample window, so a cut carries every sample that a tile
   east of it still needs, and ``win_valid``.
 * The configuration bus (``cfg_we``, ``cfg_apply``, ``cfg_addr``,
   ``cfg_data``) and the tiles' ``rst_n`` run east from the west block to
-  the last column. A second reset line carries the core reset on to the
-  east block.
+  the last column.
 * ``coef`` and ``phasor`` run west from the east block as one net per
   bit. Each of their registers drives eight tile pins, below the cloning
   limit of 24, so no copy is counted.
 * Each tile's ``out_valid``, ``out_data``, ``grad_valid`` and ``grad``
   (112 bits) run east to the east block. The LMS takes all eight
   gradients on one edge, so no partial sum is formed in the spine.
-* The top's own signals between the west and east blocks are counted
-  from the specification, because the top RTL is not yet written. They
-  are the tracker taps (samples 0 and 16 with their valid bit, 33), the
-  running fields used in the east block (``STEP``, ``KP``, ``KI``,
-  ``TAU_GAIN``, ``TRACK_EN``, ``LMS_EN``, ``LMS_STEP`` and ``D``, 63)
-  and the ``WEIGHT`` and ``INTEGRAL`` readback (56).
+* The top's own nets between the blocks are taken from the top RTL. A
+  net counts when it connects an instance of the west block
+  (``u_reset``, ``u_input_stage``, ``u_delay_buffer``, ``u_feeder``,
+  ``u_regfile``, ``u_cfg_bus``, ``u_config``) with one of the east block
+  (``u_tracker``, ``u_coef_gen``, ``u_phasor``, ``u_lms``,
+  ``u_output_stage``), and only the bits that both sides connect are
+  counted. ``clk`` and ``scan_en`` are left to their own rules.
 * Scan takes 17, for ``scan_en`` and one top segment of each of chains
   0 to 15. ``clk`` is routed by the tree, ``tile_id`` is tied beside
   each tile, and the tile scan pins are reached through the channels,
   so none of these is counted.
+
+The top's nets between the blocks are listed below.
+
+======================  ====  ==========================================================
+Group                   Bits  Nets (bits)
+======================  ====  ==========================================================
+Tracker taps (east)     33    ``in_data`` (32, samples 0 and 16), ``in_valid`` (1)
+Running fields (east)   88    ``run_nco_step`` (24), ``run_tap_step`` (24),
+                              ``run_tau_gain`` (16), ``run_phase_delay`` (7),
+                              ``run_kp`` (5), ``run_ki`` (5), ``run_lms_step`` (4),
+                              ``run_track_loop``, ``run_track_tau``, ``run_lms_en`` (1 each)
+Readback (west)         56    ``weight`` (32), ``integral`` (24)
+Core reset (east)       1     ``rst_core_n``
+======================  ====  ==========================================================
 
 The count at each cut is given below.
 
 =============================  ======  ======  ======  ======  ======
 Group                          W|0     0|1     1|2     2|3     3|E
 =============================  ======  ======  ======  ======  ======
-Window (east)                  561     481     353     225     0
+Window (east)                  545     449     321     193     0
 Configuration (east)           32      32      32      32      0
 Resets (east)                  2       2       2       2       1
-Coefficients, phasor (west)    0       72      72      72      72
+Coefficients, phasor (west)    0       62      62      62      62
 Tile outputs (east)            0       224     448     672     896
 Tracker taps (east)            33      33      33      33      33
-Running fields (east)          63      63      63      63      63
+Running fields (east)          88      88      88      88      88
 Readback (west)                56      56      56      56      56
 Scan                           17      17      17      17      17
-Total                          764     980     1076    1172    1138
+Total                          773     963     1059    1155    1153
 =============================  ======  ======  ======  ======  ======
 
 The busiest cut lies between columns 2 and 3, where three columns of
-outputs have joined a window bus that still serves column 3.
+outputs have joined a window bus that still serves column 3. The spine's
+east end carries almost as many, because every tile output and gradient
+arrives there.
+
+3.3 Height
+----------
+
+The spine height is the busiest cut's count over 17 tracks per um,
+rounded up to a pair of rows.
 
 ::
 
-  busiest cut                      1172  (2|3)
-  spine height needed             68.94 um
-  spine height                    69.12 um  (256 rows)
+    busiest cut                      1155  (2|3)
+    spine height needed             67.94 um
+    spine height                    68.04 um  (252 rows)
 
-The spine is 69.12 um high. The top's first global route with placed
-tile abstracts must confirm it, with no overflow at cut 2|3 or at the
-spine's east end, before the outline is frozen.
+The spine is 68.04 um high, 1.08 um lower than the 69.12 um of the
+current build. The top's global route on the frozen outline must show no
+overflow at cut 2|3 or at the spine's east end.
 
 4. Die, keep-out and blocks
 ===========================
+
+4.1 Die and keep-out
+--------------------
 
 The die height is set by the two tile rows and the spine, and the 2:1
 outline then fixes the width. The keep-out is the northeast corner
@@ -187,46 +270,61 @@ With this shape the whole height of the spine opens into the east block.
 ::
 
   Die and keep-out
-    H = 2h + s                     289.44 um
-    W = 2H                         578.88 um
-    die area                       167551 um2
-    keep-out width WH/(10h)       152.098 um
-    keep-out width on site grid   152.118 um
-    keep-out x                    426.762 .. 578.880 um
-    keep-out y                    179.280 .. 289.440 um
-    keep-out share of die          10.001 %
+    H = 2h + s                     327.24 um
+    W = 2H                         654.48 um
+    die area                       214172 um2
+    keep-out width WH/(10h)       165.256 um
+    keep-out width on site grid   165.294 um
+    keep-out x                    489.186 .. 654.480 um
+    keep-out y                    197.640 .. 327.240 um
+    keep-out share of die          10.002 %
 
-The tile field is placed with channels of 9.936 um (23 steps of the
-0.432 um grid, within the 10 um limit) and at least one channel's width
-clear of the east block and the keep-out. The west block takes the width
-that is left.
+The frozen die is 654.480 by 327.240 um. The keep-out covers x = 489.186
+to 654.480 um and y = 197.640 to 327.240 um.
+
+4.2 Tile field and blocks
+-------------------------
+
+The column pitch is the tile width plus the channel limit, rounded down
+to the 0.432 um grid, which leaves channels of 9.936 um. The tile field
+keeps at least one channel's width clear of the east block and the
+keep-out, and the west block takes the width that is left.
 
 ::
 
   Tile field and blocks
     channel                         9.936 um
-    tile field width              337.392 um
-    west block width               79.056 um
-    logic strip beside SRAMs       45.806 um
-    gap, field to east block       10.314 um
-    feeder run to column 3          298.9 um
-    broadcast run to column 0       309.3 um
+    tile field width              384.048 um
+    west block width               95.040 um
+    logic strip beside SRAMs       61.790 um
+    gap, field to east block       10.098 um
+    column 0 x                     95.040 .. 183.600 um
+    column 1 x                    193.536 .. 282.096 um
+    column 2 x                    292.032 .. 380.592 um
+    column 3 x                    390.528 .. 479.088 um
+    south row y                     0.000 .. 129.600 um
+    spine y                       129.600 .. 197.640 um
+    north row y (MX)              197.640 .. 327.240 um
+    east block                    165.294 x 197.640 um
+    clk channel centre x          287.064 um  (die middle 327.240)
+    feeder run to column 3          339.8 um
+    broadcast run to column 0       349.9 um
 
 The regions of the die are listed below.
 
 ============  ==================  ==================  ==============================================
 Region        x (um)              y (um)              Contents
 ============  ==================  ==================  ==============================================
-West block    0 to 79.056         0 to 289.440        SRAMs, input stage, delay buffer control,
+West block    0 to 95.040         0 to 327.240        SRAMs, input stage, delay buffer control,
                                                       feeder, reset registers, register file at the
                                                       north end
-South row     79.056 to 416.448   0 to 110.160        tiles 0 to 3
-Spine         79.056 to 426.762   110.160 to 179.280  buses between the blocks and the tiles,
+South row     95.040 to 479.088   0 to 129.600        tiles 0 to 3
+Spine         95.040 to 489.186   129.600 to 197.640  buses between the blocks and the tiles,
                                                       repeaters, the spine reset register
-North row     79.056 to 416.448   179.280 to 289.440  tiles 4 to 7, mirrored MX
-East block    426.762 to 578.880  0 to 179.280        tracker, coefficient generator, weighted
+North row     95.040 to 479.088   197.640 to 327.240  tiles 4 to 7, mirrored MX
+East block    489.186 to 654.480  0 to 197.640        tracker, coefficient generator, weighted
                                                       phasor, LMS update, output stage
-Keep-out      426.762 to 578.880  179.280 to 289.440  nothing
+Keep-out      489.186 to 654.480  197.640 to 327.240  nothing
 ============  ==================  ==================  ==============================================
 
 The tiles are placed as follows. The origin is the southwest corner of
@@ -235,28 +333,83 @@ the placed outline.
 ==============  ===========  ========  ========
 Instance        Orientation  x (um)    y (um)
 ==============  ===========  ========  ========
-``u_tile_0``    R0           79.056    0.000
-``u_tile_1``    R0           165.888   0.000
-``u_tile_2``    R0           252.720   0.000
-``u_tile_3``    R0           339.552   0.000
-``u_tile_4``    MX           79.056    179.280
-``u_tile_5``    MX           165.888   179.280
-``u_tile_6``    MX           252.720   179.280
-``u_tile_7``    MX           339.552   179.280
+``u_tile_0``    R0           95.040    0.000
+``u_tile_1``    R0           193.536   0.000
+``u_tile_2``    R0           292.032   0.000
+``u_tile_3``    R0           390.528   0.000
+``u_tile_4``    MX           95.040    197.640
+``u_tile_5``    MX           193.536   197.640
+``u_tile_6``    MX           292.032   197.640
+``u_tile_7``    MX           390.528   197.640
 ==============  ===========  ========  ========
 
-The west block is 79.056 um wide. It holds the SRAM column (33.25 um)
-and a 45.8 um strip for the input stage, the feeder and the fan-out of
-the SRAM pins. Outside the tiles, the SRAMs and the keep-out, 76,802 um2
-are left for the top's own cells, against about 2,940 um2 of cells by
-the first estimate (18,000 cells at the tile's area per cell, grown by
-25%). The top's area is not capped, and the surplus follows from the
-outline rather than from the logic.
+The west block is 95.040 um wide. It holds the SRAM column (33.25 um)
+and a 61.8 um strip for the input stage, the feeder and the fan-out of
+the SRAM pins. The areas outside the tiles, the SRAMs and the keep-out
+are compared below with the top's own cells of the current build after
+detailed placement. The top's area is not capped, so the surplus follows
+from the outline rather than from the logic.
 
-The longest one-cycle runs along the spine are 299 um from the west
-block to the centre of column 3 (window bus) and 309 um from the east
+::
+
+  Areas
+    tiles                           91819 um2
+    SRAMs                            6224 um2
+    keep-out                        21422 um2
+    left for the top's cells        94707 um2
+    top cells, placed                7341 um2
+
+4.3 Spine runs
+--------------
+
+The longest one-cycle runs along the spine are 339.8 um from the west
+block to the centre of column 3 (window bus) and 349.9 um from the east
 block to the centre of column 0 (coefficients and phasor). Both lie
 within the 350 um for which the tile port budgets of 0.60 ns were set.
+The broadcast run is the one that fixes the tile width in section 2.2.
+
+4.4 Die as built
+----------------
+
+The current build sized the tile core from the synthesized area, grown
+by 25% and placed at 58% with a height of 1.43 times the width. The top
+outline followed from that tile with a spine of 69.12 um. The script
+derives the same die from the built tile, as shown below.
+
+::
+
+  As built (tile sized from synthesized area)
+    tile                           92.934 x 132.300 um
+    spine                           69.12 um
+    die                           667.440 x 333.720 um
+    keep-out                      168.372 x 132.300 um from x = 499.068
+    channel                         9.882 um
+    west block width               87.696 um
+    feeder run to column 3          354.9 um
+    broadcast run to column 0       364.9 um
+    die area, frozen less built     -8566 um2
+
+The frozen outline is compared with the build below.
+
+===========================  =====================  =====================  ================
+Item                         Frozen (um)            As built (um)          Change (um)
+===========================  =====================  =====================  ================
+Tile outline                 88.560 by 129.600      92.934 by 132.300      -4.374, -2.700
+Tile core                    86.400 by 127.440      90.774 by 130.140      -4.374, -2.700
+Tile utilization, routed     57.84%                 53.91%                 +3.93 points
+Spine height                 68.040                 69.120                 -1.080
+Channel                      9.936                  9.882                  +0.054
+West block width             95.040                 87.696                 +7.344
+Die                          654.480 by 327.240     667.440 by 333.720     -12.960, -6.480
+Keep-out                     165.294 by 129.600     168.372 by 132.300     -3.078, -2.700
+Broadcast run to column 0    349.9                  364.9                  -15.0
+===========================  =====================  =====================  ================
+
+The built die is 8,566 um2 larger than the frozen one, and both of its
+spine runs exceed the 350 um reach. The next build takes the frozen
+outline. The tile is then built on the 86.400 by 127.440 um core with a
+1.08 um margin instead of being sized from its synthesized area, and the
+top on a 68.04 um spine.
 
 5. SRAMs
 ========
@@ -265,7 +418,7 @@ The four ``fakeram7_64x256`` macros (33.25 by 46.8 um) stand abutted in
 one column against the west edge. The kit's LEF puts all their signal
 pins on the left edge on M4, so they are placed MY to face their pins
 east towards the logic. The column is centred on the spine's centre line
-(y = 144.72 um), which gives the read data the shortest run to the
+(y = 163.62 um), which gives the read data the shortest run to the
 feeder at the spine's west end. ``din`` crosses the macros on M6, above
 their M1 to M4 obstruction. Which macro holds which bank and half is
 free.
@@ -273,14 +426,14 @@ free.
 ========  ===========  ========  ========
 Macro     Orientation  x (um)    y (um)
 ========  ===========  ========  ========
-SRAM 0    MY           0.000     51.030
-SRAM 1    MY           0.000     97.830
-SRAM 2    MY           0.000     144.630
-SRAM 3    MY           0.000     191.430
+SRAM 0    MY           0.000     69.930
+SRAM 1    MY           0.000     116.730
+SRAM 2    MY           0.000     163.530
+SRAM 3    MY           0.000     210.330
 ========  ===========  ========  ========
 
-The column ends at y = 238.23 um, and the register file is placed in the
-51 um above it, under the AXI pins.
+The column ends at y = 257.13 um, and the register file is placed in the
+70 um above it, under the AXI pins.
 
 6. Pins
 =======
@@ -296,9 +449,9 @@ the south row, nearest that row.
 =======  ======================================  =====  =====  ========================  ==========
 Edge     Ports                                   Pins   Layer  Span (um)                 Pitch (um)
 =======  ======================================  =====  =====  ========================  ==========
-West     ``din_valid``, ``din``                  513    M6     y = 0 to 289.440          0.564
-East     ``dout_valid``, ``dout``                513    M6     y = 0 to 179.280          0.349
-North    ``s_axi_*`` except ``s_axi_aresetn``    106    M5     x = 0 to 79.056           0.746
+West     ``din_valid``, ``din``                  513    M6     y = 0 to 327.240          0.638
+East     ``dout_valid``, ``dout``                513    M6     y = 0 to 197.640          0.385
+North    ``s_axi_*`` except ``s_axi_aresetn``    106    M5     x = 0 to 95.040           0.897
 South    clocks, resets, scan                    39     M5     groups below              .
 =======  ======================================  =====  =====  ========================  ==========
 
@@ -308,11 +461,11 @@ foot of the channel or block that its signals climb.
 ===========  ===================  ==========================  ===================================================
 Foot of      x (um)               Chains or signals           Ports
 ===========  ===================  ==========================  ===================================================
-West block   0 to 79.056          resets, chain 16            ``rst_n``, ``s_axi_aresetn``, ``scan_in[16]``,
+West block   0 to 95.040          resets, chain 16            ``rst_n``, ``s_axi_aresetn``, ``scan_in[16]``,
                                                               ``scan_out[16]``
-Channel 0|1  155.952 to 165.888   chains 0 to 3, 8 to 11      ``scan_in``, ``scan_out`` of those chains
-Channel 1|2  242.784 to 252.720   clocks, scan enable         ``clk``, ``aclk``, ``scan_en``
-Channel 2|3  329.616 to 339.552   chains 4 to 7, 12 to 15     ``scan_in``, ``scan_out`` of those chains
+Channel 0|1  183.600 to 193.536   chains 0 to 3, 8 to 11      ``scan_in``, ``scan_out`` of those chains
+Channel 1|2  282.096 to 292.032   clocks, scan enable         ``clk``, ``aclk``, ``scan_en``
+Channel 2|3  380.592 to 390.528   chains 4 to 7, 12 to 15     ``scan_in``, ``scan_out`` of those chains
 ===========  ===================  ==========================  ===================================================
 
 Channel 0|1 is the channel between columns 0 and 1, at cut 0|1 of the
@@ -321,8 +474,8 @@ spine, and likewise for the others.
 6.2 Tile
 --------
 
-The tile's 343 signal pins lie on its spine-facing edge (the north edge
-as drawn) on M5, about 0.224 um apart. They are grouped in data-flow
+The tile's 317 signal pins lie on its spine-facing edge (the north edge
+as drawn) on M5, about 0.279 um apart. They are grouped in data-flow
 order: the window, the configuration bus and ``rst_n`` at the west end,
 ``clk`` and the scan pins at the centre, and ``coef``, ``phasor``, the
 outputs and the gradient at the east end. MX keeps the pins' x order, so
@@ -452,15 +605,16 @@ When one changes, the script is run again and this document updated.
 =================================  ==================  ===============================  ================================
 Figure                             Value used          Basis                            Replaced by
 =================================  ==================  ===============================  ================================
-Tile cell area after repair        4,900 um2           first estimate                   first routed tile
-Top cell area                      2,940 um2           18,000 cells, estimated          top synthesis
-Top signals across each cut        169                 counted from the specification   ports of the top RTL
-M6 straps in the spine             0.288 um pair,      kit's stock grid                 top power grid
-                                   5.4 um pitch
+Spine height                       68.04 um            17 tracks per um at half use     top global route on the frozen
+                                                                                        outline
+Top scan segments per cut          17                  one segment per chain            top scan stitching on the
+                                                                                        frozen outline
 Tile clock insertion delay         .                   tile timing model                first routed tile
 SRAM timing                        typical view,       kit's SRAM Liberty               none, stays an estimate
                                    10% derate
 =================================  ==================  ===============================  ================================
 
-The outline is derived again from the first routed tile and the top's
-first global route, and it is fixed at RTL freeze.
+The scan shares of the top are stitched by placed location, so a segment
+can cross a cut more than once. The outline of section 4 is frozen. It
+rests on the measured areas of section 2.1, and its spine height stands
+once the top's global route on it shows no overflow.

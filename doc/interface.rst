@@ -74,6 +74,10 @@ Port              Dir     Width           Function
 ``scan_out``      out     4               scan chain outputs
 ================  ======  ==============  ============================================
 
+In functional operation (``scan_en`` at 0) each ``scan_out`` follows the
+last flip-flop of its chain and carries no specified value, at both
+levels.
+
 3. Registers
 ============
 

@@ -96,6 +96,7 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set core [$block getCoreArea]
@@ -107,6 +108,13 @@ if {$unplaced} {
 set goal [dict get $target utilization_pct]
 if {$goal eq ""} {
   pass [format "utilization %.1f %% (no target at this level)" $utilization]
+} elseif {[info exists ::env(FINAL)]} {
+  # The final layout must meet the target within a point.
+  if {abs($utilization - $goal) > 1.0} {
+    fail [format "utilization %.1f %% on the final layout, target %s %%" $utilization $goal]
+  } else {
+    pass [format "utilization %.1f %% on the final layout, target %s %%" $utilization $goal]
+  }
 } elseif {$utilization > $goal} {
   fail [format "utilization %.1f %% is above the %s %% target, and later stages only add cells" $utilization $goal]
 } else {

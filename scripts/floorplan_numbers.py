@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ======================================================================
-# floorplan_numbers.py : outline, spine and pin figures of the floorplan
+# floorplan_numbers.py : frozen outline, spine and pin figures
 # ======================================================================
 
 import argparse
@@ -17,6 +17,7 @@ ROW_UM             = 0.27
 SITE_UM            = 0.054
 TILE_GRID_UM       = 0.432                # eight sites, nine M5 tracks
 M4_PITCH_UM        = 0.048
+M5_PITCH_UM        = 0.048
 M6_PITCH_UM        = 0.064
 M6_STRAP_PAIR_UM   = 2 * 0.288 + 0.096
 M6_STRAP_PITCH_UM  = 5.4
@@ -32,22 +33,34 @@ TILE_UTILIZATION   = 0.58
 CHANNEL_MAX_UM     = 10.0
 KEEPOUT_FRACTION   = 0.1
 ASPECT             = 2.0
-TILE_ROWS          = 408
 TILE_COLUMNS       = 4
+TILE_MARGIN_UM     = 1.08                 # four rows, five grid steps
+RUN_MAX_UM         = 350.0
+TILE_ASPECT_MAX    = 2.0
 USE_FRACTION       = 0.5
 SAMPLE_BITS        = 16
+SCAN_SPINE_BITS    = 16 + 1               # a segment per chain, scan_en
 
-# Estimates until the first tile synthesis and routing replace them
-TILE_CELL_AREA_UM2 = 4900.0
-TOP_CELLS          = 18000
-UM2_PER_CELL       = 3900.0 / 30000
+# ----------------------------------------------------------------------
+# Measured inputs
+# ----------------------------------------------------------------------
 
-# Top-level signals between the west and east blocks
-TAP_BITS           = 2 * SAMPLE_BITS + 1
-# STEP, KP, KI, TAU_GAIN, TRACK_EN, LMS_EN, LMS_STEP, D
-FIELD_BITS         = 24 + 5 + 5 + 16 + 1 + 1 + 4 + 7
-READBACK_BITS      = 32 + 24                # WEIGHT, INTEGRAL
-SCAN_SPINE_BITS    = 16 + 1                 # a segment per chain, scan_en
+# First routed tile at NTAPS 3, outline 92.934 x 132.300 um. The area is
+# that of its final database without fillers, tap cells and decaps, so
+# logic, clock tree, repair and hold buffers are counted.
+ROUTED_TILE_CELL_AREA_UM2 = 6368.763
+BUILT_TILE_UM             = (92.934, 132.300)
+BUILT_SPINE_UM            = 69.12
+
+# The top of the same build after detailed placement, own cells only.
+PLACED_TOP_CELL_AREA_UM2  = 7340.6
+
+# Top instances by block. Nets that join the two blocks cross every cut.
+WEST_INSTANCES = ("u_reset", "u_input_stage", "u_delay_buffer", "u_feeder",
+                  "u_regfile", "u_cfg_bus", "u_config")
+EAST_INSTANCES = ("u_tracker", "u_coef_gen", "u_phasor", "u_lms",
+                  "u_output_stage")
+NOT_COUNTED    = ("clk", "scan_en")
 
 
 def fail(message):
@@ -63,8 +76,32 @@ def down(value, grid):
     return math.floor(round(value / grid, 6)) * grid
 
 
+def evaluate(expression, names):
+    try:
+        tree = ast.parse(expression.strip(), mode="eval")
+    except SyntaxError:
+        fail(f"unparsed expression '{expression}'")
+    allowed = (ast.Expression, ast.BinOp, ast.UnaryOp, ast.Add, ast.Sub,
+               ast.Mult, ast.USub, ast.Constant, ast.Name, ast.Load)
+    for node in ast.walk(tree):
+        if not isinstance(node, allowed):
+            fail(f"unparsed expression '{expression}'")
+        if isinstance(node, ast.Name) and node.id not in names:
+            fail(f"unknown symbol in '{expression}'")
+        if isinstance(node, ast.Constant) and not isinstance(node.value, int):
+            fail(f"unparsed expression '{expression}'")
+    return int(eval(compile(tree, "expression", "eval"), {}, dict(names)))
+
+
+def read_text(path):
+    path = Path(path)
+    if not path.is_file():
+        fail(f"cannot read {path}")
+    return path.read_text()
+
+
 # ----------------------------------------------------------------------
-# Port tables
+# Interface tables
 # ----------------------------------------------------------------------
 def section_lines(text, title, next_title):
     start = text.find(title)
@@ -88,22 +125,6 @@ def table_rows(lines):
     return rows
 
 
-def width_of(expression, ntaps):
-    text = re.sub(r"(\d|\)|N)\s*(?=[(N])", r"\1*", expression.strip())
-    try:
-        tree = ast.parse(text, mode="eval")
-    except SyntaxError:
-        fail(f"unparsed width '{expression}'")
-    allowed = (ast.Expression, ast.BinOp, ast.Add, ast.Sub, ast.Mult,
-               ast.Constant, ast.Name, ast.Load)
-    for node in ast.walk(tree):
-        if not isinstance(node, allowed):
-            fail(f"unparsed width '{expression}'")
-        if isinstance(node, ast.Name) and node.id != "N":
-            fail(f"unknown symbol in width '{expression}'")
-    return int(eval(compile(tree, "width", "eval"), {"N": ntaps}))
-
-
 def port_name(field):
     match = re.fullmatch(r"``(\w+)``", field)
     if not match:
@@ -113,8 +134,11 @@ def port_name(field):
 
 def tile_ports(text, ntaps):
     lines = section_lines(text, "2. Tile ports", "3. Registers")
-    return {port_name(row[0]): width_of(row[2], ntaps)
-            for row in table_rows(lines)}
+    ports = {}
+    for row in table_rows(lines):
+        width = re.sub(r"(\d|\)|N)\s*(?=[(N])", r"\1*", row[2].strip())
+        ports[port_name(row[0])] = evaluate(width, {"N": ntaps})
+    return ports
 
 
 def top_ports(text):
@@ -142,9 +166,128 @@ def edge_of(port):
 
 
 # ----------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------
+def parameter_default(text, module):
+    match = re.search(r"parameter\s+int\s+NTAPS\s*=\s*(\d+)", text)
+    if not match:
+        fail(f"no NTAPS parameter in {module}")
+    return int(match.group(1))
+
+
+def range_width(ranges, names):
+    width = 1
+    for msb, lsb in re.findall(r"\[([^:\]]+):([^\]]+)\]", ranges):
+        width *= abs(evaluate(msb, names) - evaluate(lsb, names)) + 1
+    return width
+
+
+def rtl_port_widths(text, names):
+    pattern = r"^\s*(?:input|output)\s+logic\s+(?:signed\s+)?((?:\[[^\]]+\])*)\s*(\w+)\s*,?\s*$"
+    return {name: range_width(ranges, names)
+            for ranges, name in re.findall(pattern, text, re.M)}
+
+
+def rtl_declarations(text, ntaps):
+    names = {"NTAPS": ntaps}
+    for name, value in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        names[name] = evaluate(value, names)
+    widths = rtl_port_widths(text, names)
+    pattern = r"^\s*logic\s+(?:signed\s+)?((?:\[[^\]]+\])*)\s*(\w+)\s*;"
+    for ranges, name in re.findall(pattern, text, re.M):
+        widths[name] = range_width(ranges, names)
+    return names, widths
+
+
+def rtl_instances(text):
+    parameters = r"(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?"
+    pattern = r"^\s*(\w+)\s*" + parameters + r"(u_\w+)\s*\((.*?)\);"
+    instances = {}
+    for _, name, body in re.findall(pattern, text, re.M | re.S):
+        instances[name] = re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)
+    if not instances:
+        fail("no instances found in the top RTL")
+    return instances
+
+
+def referenced_bits(expression, names, widths):
+    bits = {}
+    select = r"([A-Za-z_]\w*)\s*((?:\[[^\]]*\]\s*)*)"
+    literals = r"\d*'[sS]?[bBoOdDhH][0-9a-fA-F_xXzZ]+"
+    for name, index in re.findall(select, re.sub(literals, "", expression)):
+        index = index.strip()
+        if name not in widths:
+            fail(f"top net {name} is not declared in the top RTL")
+        if index.count("[") > 1:
+            fail(f"unparsed select {name}{index}")
+        if not index:
+            chosen = set(range(widths[name]))
+        elif "+:" in index:
+            base, size = index[1:-1].split("+:")
+            start = evaluate(base, names)
+            chosen = set(range(start, start + evaluate(size, names)))
+        elif ":" in index:
+            msb, lsb = index[1:-1].split(":")
+            low, high = sorted((evaluate(msb, names), evaluate(lsb, names)))
+            chosen = set(range(low, high + 1))
+        else:
+            chosen = {evaluate(index[1:-1], names)}
+        bits.setdefault(name, set()).update(chosen)
+    return bits
+
+
+def block_crossings(text, ntaps):
+    names, widths = rtl_declarations(text, ntaps)
+    instances = rtl_instances(text)
+    sides = {"west": {}, "east": {}}
+    for instance, connections in instances.items():
+        if instance in WEST_INSTANCES:
+            side = "west"
+        elif instance in EAST_INSTANCES:
+            side = "east"
+        elif re.fullmatch(r"u_tile_\d", instance):
+            continue
+        else:
+            fail(f"top instance {instance} is in neither the west nor the east block")
+        for _, expression in connections:
+            for name, bits in referenced_bits(expression, names, widths).items():
+                sides[side].setdefault(name, set()).update(bits)
+    for instance in WEST_INSTANCES + EAST_INSTANCES:
+        if instance not in instances:
+            fail(f"top instance {instance} is missing from the RTL")
+
+    crossing = {}
+    for name in sorted(set(sides["west"]) & set(sides["east"])):
+        if name in NOT_COUNTED:
+            continue
+        crossing[name] = len(sides["west"][name] & sides["east"][name])
+    return crossing
+
+
+def top_groups(crossing):
+    groups = {"tracker taps (east)": 0, "running fields (east)": 0,
+              "readback (west)": 0, "core reset (east)": 0}
+    members = {group: [] for group in groups}
+    for name, bits in crossing.items():
+        if name in ("in_valid", "in_data"):
+            group = "tracker taps (east)"
+        elif name.startswith("run_"):
+            group = "running fields (east)"
+        elif name in ("weight", "integral"):
+            group = "readback (west)"
+        elif name == "rst_core_n":
+            group = "core reset (east)"
+        else:
+            fail(f"top net {name} crosses the spine and is in no group of the count")
+        groups[group] += bits
+        members[group].append(f"{name} {bits}")
+    return groups, members
+
+
+# ----------------------------------------------------------------------
 # Per-cut signal count
 # ----------------------------------------------------------------------
-def cut_counts(ports, ntaps):
+def cut_counts(ports, ntaps, top):
     eastward_cfg = ("cfg_we", "cfg_apply", "cfg_addr", "cfg_data")
     westward = ("coef", "phasor")
     outputs = ("out_valid", "out_data", "grad_valid", "grad")
@@ -189,16 +332,16 @@ def cut_counts(ports, ntaps):
         if east_tiles:
             window += ports["win_valid"]
         cfg = sum(ports[name] for name in eastward_cfg) if east_tiles else 0
-        resets = (ports["rst_n"] if east_tiles else 0) + 1
+        resets = (ports["rst_n"] if east_tiles else 0) + top["core reset (east)"]
         broadcast = sum(ports[name] for name in westward) if west_tiles else 0
         table["window (east)"].append(window)
         table["configuration (east)"].append(cfg)
         table["resets (east)"].append(resets)
         table["coefficients, phasor (west)"].append(broadcast)
         table["tile outputs (east)"].append(output_bits * len(west_tiles))
-        table["tracker taps (east)"].append(TAP_BITS)
-        table["running fields (east)"].append(FIELD_BITS)
-        table["readback (west)"].append(READBACK_BITS)
+        table["tracker taps (east)"].append(top["tracker taps (east)"])
+        table["running fields (east)"].append(top["running fields (east)"])
+        table["readback (west)"].append(top["readback (west)"])
         table["scan (both)"].append(SCAN_SPINE_BITS)
 
     totals = [sum(table[group][cut] for group in groups)
@@ -207,23 +350,88 @@ def cut_counts(ports, ntaps):
 
 
 # ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Same steps as the top's outline script: 2:1 die from two tile rows and
+# the spine, keep-out on the site grid, column pitch on the tile grid.
+def outline(tile_width, tile_height, spine):
+    height = 2 * tile_height + spine
+    width = ASPECT * height
+    keepout_exact = width * height * KEEPOUT_FRACTION / tile_height
+    keepout = up(keepout_exact, SITE_UM)
+    keepout_x = width - keepout
+    pitch = down(tile_width + CHANNEL_MAX_UM, TILE_GRID_UM)
+    channel = pitch - tile_width
+    field = TILE_COLUMNS * tile_width + (TILE_COLUMNS - 1) * channel
+    west = down(keepout_x - channel - field, TILE_GRID_UM)
+    east_gap = keepout_x - west - field
+    return {
+        "tile_width": tile_width, "tile_height": tile_height, "spine": spine,
+        "height": height, "width": width,
+        "keepout_exact": keepout_exact, "keepout": keepout,
+        "keepout_x": keepout_x, "keepout_y": tile_height + spine,
+        "pitch": pitch, "channel": channel, "field": field,
+        "west": west, "east_gap": east_gap,
+        "feeder_run": (TILE_COLUMNS - 1) * pitch + tile_width / 2,
+        "broadcast_run": keepout_x - west - tile_width / 2,
+        "fits": west >= SRAM_WIDTH_UM and east_gap >= channel,
+    }
+
+
+# The widest core on the tile grid whose outline fits and keeps both
+# spine runs within the reach that the tile port budgets assume. A wider
+# tile shortens the die but lengthens the runs.
+def frozen_tile(cell_area, spine, pins):
+    if not 0 < cell_area < math.inf:
+        fail("the tile cell area must be a positive number")
+    core_area = cell_area / TILE_UTILIZATION
+    core_width = up(math.sqrt(core_area), TILE_GRID_UM)
+    while core_width / pins >= 2 * M5_PITCH_UM:
+        core_height = up(core_area / core_width, 2 * ROW_UM)
+
+        # A core more than twice as tall as wide is taken as a wrong
+        # input rather than stretched further.
+        if core_height > TILE_ASPECT_MAX * core_width:
+            break
+        plan = outline(core_width + 2 * TILE_MARGIN_UM,
+                       core_height + 2 * TILE_MARGIN_UM, spine)
+        if plan["fits"] and max(plan["feeder_run"], plan["broadcast_run"]) <= RUN_MAX_UM:
+            return core_width, core_height, plan
+        core_width -= TILE_GRID_UM
+    fail(f"no tile on the {TILE_GRID_UM} um grid and at most {TILE_ASPECT_MAX:.0f}:1 fits "
+         f"the die with {RUN_MAX_UM:.0f} um spine runs and channels of at most "
+         f"{CHANNEL_MAX_UM} um (cell area {cell_area} um2)")
+
+
+# ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--interface", default="doc/interface.rst")
-    parser.add_argument("--ntaps", type=int, default=4)
-    parser.add_argument("--tile-cell-area", type=float, default=TILE_CELL_AREA_UM2)
+    parser.add_argument("--top-rtl", default="rtl/ptc.sv")
+    parser.add_argument("--tile-rtl", default="rtl/ptc_tile.sv")
+    parser.add_argument("--tile-cell-area", type=float, default=ROUTED_TILE_CELL_AREA_UM2)
+    parser.add_argument("--top-cell-area", type=float, default=PLACED_TOP_CELL_AREA_UM2)
     args = parser.parse_args()
 
-    path = Path(args.interface)
-    if not path.is_file():
-        fail(f"cannot read {path}")
-    text = path.read_text()
-    ntaps = args.ntaps
-    tile = tile_ports(text, ntaps)
-    top = top_ports(text)
-    groups, table, totals = cut_counts(tile, ntaps)
+    interface = read_text(args.interface)
+    top_rtl = read_text(args.top_rtl)
+    tile_rtl = read_text(args.tile_rtl)
+
+    # NTAPS and port widths, interface against RTL
+    ntaps = parameter_default(top_rtl, "the top RTL")
+    if parameter_default(tile_rtl, "the tile RTL") != ntaps:
+        fail("the tile's NTAPS default differs from the top's")
+    tile = tile_ports(interface, ntaps)
+    rtl_tile = rtl_port_widths(tile_rtl, {"NTAPS": ntaps})
+    if set(rtl_tile) != set(tile):
+        fail(f"tile ports differ between interface and RTL: {sorted(set(rtl_tile) ^ set(tile))}")
+    for port, bits in tile.items():
+        if rtl_tile[port] != bits:
+            fail(f"tile port {port} is {bits} bits in the interface and {rtl_tile[port]} in the RTL")
+    top = top_ports(interface)
     edges = {"west": 0, "east": 0, "north": 0, "south": 0}
     for port, bits in top.items():
         edges[edge_of(port)] += bits
@@ -245,7 +453,17 @@ def main():
     print(f"  used for sizing              {sizing_per_um:5d}")
     print()
 
+    # top nets between the blocks
+    top_bits, members = top_groups(block_crossings(top_rtl, ntaps))
+    print("Top nets between west and east blocks")
+    for group, bits in top_bits.items():
+        print(f"  {group:28s} {bits:5d}")
+        for member in members[group]:
+            print(f"    {member}")
+    print()
+
     # spine
+    groups, table, totals = cut_counts(tile, ntaps, top_bits)
     names = ["W|0", "0|1", "1|2", "2|3", "3|E"]
     print(f"Signals per cut (NTAPS = {ntaps})")
     print("  " + f"{'group':30s}" + "".join(f"{name:>7s}" for name in names))
@@ -261,76 +479,85 @@ def main():
     print()
 
     # tile
-    outline_area = args.tile_cell_area / TILE_UTILIZATION
-    tile_height = TILE_ROWS * ROW_UM
-    tile_width = up(outline_area / tile_height, TILE_GRID_UM)
-    utilization = args.tile_cell_area / (tile_width * tile_height)
     tile_pins = sum(tile.values())
+    core_width, core_height, plan = frozen_tile(args.tile_cell_area, spine, tile_pins)
+    tile_width = plan["tile_width"]
+    tile_height = plan["tile_height"]
     print("Tile")
-    print(f"  cell area (estimate)         {args.tile_cell_area:8.1f} um2")
-    print(f"  outline area at 58%          {outline_area:8.1f} um2")
-    print(f"  height                       {tile_height:8.2f} um  ({TILE_ROWS} rows)")
-    print(f"  width                        {tile_width:8.3f} um")
-    print(f"  utilization                  {100 * utilization:8.2f} %")
+    print(f"  routed cell area             {args.tile_cell_area:8.1f} um2")
+    print(f"  core area at 58%             {args.tile_cell_area / TILE_UTILIZATION:8.1f} um2")
+    print(f"  core width                   {core_width:8.3f} um  ({round(core_width / TILE_GRID_UM)} grid steps)")
+    print(f"  core height                  {core_height:8.2f} um  ({round(core_height / ROW_UM)} rows)")
+    print(f"  core aspect                  {core_height / core_width:8.3f}")
+    print(f"  utilization                  {100 * args.tile_cell_area / (core_width * core_height):8.2f} %")
+    print(f"  outline, margin {TILE_MARGIN_UM} um      {tile_width:8.3f} x {tile_height:.3f} um"
+          f"  ({round(tile_height / ROW_UM)} rows)")
     print(f"  signal pins                  {tile_pins:8d}")
     print(f"  pin pitch on spine edge      {tile_width / tile_pins:8.3f} um")
     print()
 
     # die and keep-out
-    height = 2 * tile_height + spine
-    width = ASPECT * height
-    keepout_exact = width * height * KEEPOUT_FRACTION / tile_height
-    keepout = up(keepout_exact, SITE_UM)
-    keepout_x = width - keepout
-    keepout_y = tile_height + spine
+    width = plan["width"]
+    height = plan["height"]
+    keepout = plan["keepout"]
     print("Die and keep-out")
     print(f"  H = 2h + s                   {height:8.2f} um")
     print(f"  W = 2H                       {width:8.2f} um")
     print(f"  die area                     {width * height:8.0f} um2")
-    print(f"  keep-out width WH/(10h)      {keepout_exact:8.3f} um")
+    print(f"  keep-out width WH/(10h)      {plan['keepout_exact']:8.3f} um")
     print(f"  keep-out width on site grid  {keepout:8.3f} um")
-    print(f"  keep-out x                   {keepout_x:8.3f} .. {width:.3f} um")
-    print(f"  keep-out y                   {keepout_y:8.3f} .. {height:.3f} um")
+    print(f"  keep-out x                   {plan['keepout_x']:8.3f} .. {width:.3f} um")
+    print(f"  keep-out y                   {plan['keepout_y']:8.3f} .. {height:.3f} um")
     print(f"  keep-out share of die        {100 * keepout * tile_height / (width * height):8.3f} %")
     print()
 
     # tile field and blocks
-    channel = down(CHANNEL_MAX_UM, TILE_GRID_UM)
-    field = TILE_COLUMNS * tile_width + (TILE_COLUMNS - 1) * channel
-    west = down(keepout_x - channel - field, TILE_GRID_UM)
-    east_gap = keepout_x - west - field
-    if west < SRAM_WIDTH_UM or east_gap < channel:
-        fail("the tile field does not fit between the west block and the keep-out")
+    west = plan["west"]
+    channel = plan["channel"]
     print("Tile field and blocks")
     print(f"  channel                      {channel:8.3f} um")
-    print(f"  tile field width             {field:8.3f} um")
+    print(f"  tile field width             {plan['field']:8.3f} um")
     print(f"  west block width             {west:8.3f} um")
     print(f"  logic strip beside SRAMs     {west - SRAM_WIDTH_UM:8.3f} um")
-    print(f"  gap, field to east block     {east_gap:8.3f} um")
+    print(f"  gap, field to east block     {plan['east_gap']:8.3f} um")
     for col in range(TILE_COLUMNS):
-        x = west + col * (tile_width + channel)
+        x = west + col * plan["pitch"]
         print(f"  column {col} x                   {x:8.3f} .. {x + tile_width:.3f} um")
     print(f"  south row y                  {0:8.3f} .. {tile_height:.3f} um")
-    print(f"  spine y                      {tile_height:8.3f} .. {tile_height + spine:.3f} um")
-    print(f"  north row y (MX)             {tile_height + spine:8.3f} .. {height:.3f} um")
-    print(f"  east block                   {keepout:8.3f} x {tile_height + spine:.3f} um")
+    print(f"  spine y                      {tile_height:8.3f} .. {plan['keepout_y']:.3f} um")
+    print(f"  north row y (MX)             {plan['keepout_y']:8.3f} .. {height:.3f} um")
+    print(f"  east block                   {keepout:8.3f} x {plan['keepout_y']:.3f} um")
     clock_x = west + 2 * tile_width + 1.5 * channel
     print(f"  clk channel centre x         {clock_x:8.3f} um  (die middle {width / 2:.3f})")
-    print(f"  feeder run to column 3       {3 * (tile_width + channel) + tile_width / 2:8.1f} um")
-    print(f"  broadcast run to column 0    {keepout_x - west - tile_width / 2:8.1f} um")
+    print(f"  feeder run to column 3       {plan['feeder_run']:8.1f} um")
+    print(f"  broadcast run to column 0    {plan['broadcast_run']:8.1f} um")
+    print()
+
+    # as built, from the synthesized area
+    built = outline(*BUILT_TILE_UM, BUILT_SPINE_UM)
+    print("As built (tile sized from synthesized area)")
+    print(f"  tile                         {built['tile_width']:8.3f} x {built['tile_height']:.3f} um")
+    print(f"  spine                        {built['spine']:8.2f} um")
+    print(f"  die                          {built['width']:8.3f} x {built['height']:.3f} um")
+    print(f"  keep-out                     {built['keepout']:8.3f} x {built['tile_height']:.3f} um "
+          f"from x = {built['keepout_x']:.3f}")
+    print(f"  channel                      {built['channel']:8.3f} um")
+    print(f"  west block width             {built['west']:8.3f} um")
+    print(f"  feeder run to column 3       {built['feeder_run']:8.1f} um")
+    print(f"  broadcast run to column 0    {built['broadcast_run']:8.1f} um")
+    print(f"  die area, frozen less built  {width * height - built['width'] * built['height']:8.0f} um2")
     print()
 
     # areas
     tiles_area = 2 * TILE_COLUMNS * tile_width * tile_height
     sram_area = SRAM_COUNT * SRAM_WIDTH_UM * SRAM_HEIGHT_UM
     top_area = width * height - tiles_area - keepout * tile_height - sram_area
-    top_cells_area = TOP_CELLS * UM2_PER_CELL * args.tile_cell_area / 3900.0
     print("Areas")
     print(f"  tiles                        {tiles_area:8.0f} um2")
     print(f"  SRAMs                        {sram_area:8.0f} um2")
     print(f"  keep-out                     {keepout * tile_height:8.0f} um2")
     print(f"  left for the top's cells     {top_area:8.0f} um2")
-    print(f"  top cells (estimate)         {top_cells_area:8.0f} um2")
+    print(f"  top cells, placed            {args.top_cell_area:8.0f} um2")
     print()
 
     # SRAM column
@@ -345,12 +572,15 @@ def main():
     print()
 
     # pins
-    lengths = {"west": height, "east": tile_height + spine,
+    lengths = {"west": height, "east": plan["keepout_y"],
                "north": west, "south": width}
     print("Top pins")
     for edge, count in edges.items():
         print(f"  {edge:6s} {count:5d} pins on {lengths[edge]:7.2f} um, "
               f"pitch {lengths[edge] / count:6.3f} um")
+    for col in range(TILE_COLUMNS - 1):
+        x = west + (col + 1) * tile_width + col * channel
+        print(f"  channel {col}|{col + 1} foot              {x:8.3f} .. {x + channel:.3f} um")
 
 
 if __name__ == "__main__":

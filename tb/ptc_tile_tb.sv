@@ -198,10 +198,6 @@ module ptc_tile_tb;
           $display("row %0d: observed %h", row, observed);
         end
       end
-      if (scan_out !== 4'b0000) begin
-        mismatches++;
-        $display("row %0d: scan_out %b in functional mode", row, scan_out);
-      end
 
       // Latency is taken at the first rise of each output, and only from a
       // one-row window with no window after it, so the output can only be

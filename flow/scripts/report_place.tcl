@@ -1,15 +1,34 @@
 # ======================================================================
-# report_place.tcl : area, fanout and stage slack after placement
+# report_place.tcl : area, fanout and stage slack of a stage
 # ======================================================================
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/fanout.tcl
-load_stage 3_5_detail_place.odb
-estimate_parasitics -placement
+# After the tree the clocks are propagated, and the final database is
+# timed on its extracted parasitics.
+set source 3_5_detail_place
+if {[info exists ::env(REPORT_SOURCE)]} {
+  set source $::env(REPORT_SOURCE)
+}
+set placed [expr {$source eq "3_5_detail_place"}]
+load_stage $source.odb [expr {!$placed}]
+set spef $::env(RESULTS_DIR)/$source.spef
+if {[file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set clocks "extracted, propagated clock"
+} elseif {$placed} {
+  estimate_parasitics -placement
+  set clocks "ideal clock"
+} else {
+  estimate_parasitics -placement
+  set clocks "propagated clock"
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set report [open $::env(REPORTS_DIR)/3_6_place_report.txt w]
+set report [open $::env(REPORTS_DIR)/${source}_report.txt w]
 
 proc say {text} {
   puts $text
@@ -31,6 +50,7 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + $area}]
     continue
   }
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt_cells
@@ -41,7 +61,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set die [$block getDieArea]
 
-say "Placed design $::env(DESIGN_NAME)"
+say "Design $::env(DESIGN_NAME) at $source"
 say [format "  die                  %8.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 say [format "  core area            %8.1f um2" $core_area]
 say [format "  cell area            %8.1f um2 (taps %.1f um2 more)" $cell_area $tap_area]
@@ -124,7 +144,7 @@ foreach pin [sta::endpoints] {
 }
 
 say ""
-say "Setup slack at the slow corner by stage (ns, ideal clock)"
+say "Setup slack at the slow corner by stage (ns, $clocks)"
 say [format "  %-24s %10s %10s" stage endpoints "worst"]
 foreach stage [concat [dict keys $pipeline_stages] {"clock gate enables" "output ports" unmatched}] {
   if {![dict exists $worst $stage]} continue
