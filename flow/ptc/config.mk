@@ -113,6 +113,10 @@ export ACLK_BALANCE_PS       = 15
 export ACLK_BALANCE_BUFFER   = BUFx4f_ASAP7_75t_L
 export ACLK_BALANCE_MAX_BUFFERS = 24
 export SETUP_MARGIN_PS       = 5
+# The top's setup misses after the tree are in its structure (tile scan
+# inputs fed straight from ports, east-block logic placed in the spine),
+# and repair at global route made no progress in 35 minutes on them.
+export GRT_SETUP_REPAIR      = 0
 # The routed tile came out 4 ps over the 320 ps slew limit on some 270
 # pins with the estimate's margin at 0.
 export REPAIR_SLEW_MARGIN_PCT = 15

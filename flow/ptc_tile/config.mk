@@ -85,6 +85,7 @@ export CTS_BUFFERS           = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASA
 export CTS_CLUSTER_SIZE      = 16
 export CTS_CLUSTER_DIAMETER  = 40
 export SETUP_MARGIN_PS       = 5
+export GRT_SETUP_REPAIR      = 1
 export REPAIR_SLEW_MARGIN_PCT = 0
 export ECO_ROUNDS            = 6
 export ECO_PATHS             = 2000

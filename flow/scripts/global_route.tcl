@@ -32,8 +32,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -skip_gate_cloning \
-  -setup_margin $::env(SETUP_MARGIN_PS)
+if {$::env(GRT_SETUP_REPAIR)} {
+  repair_timing -setup -skip_last_gasp -skip_gate_cloning \
+    -setup_margin $::env(SETUP_MARGIN_PS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
   -max_buffer_percent 20
 

@@ -1,0 +1,134 @@
+.. ======================================================================
+.. tile_route.rst : tile clock tree, routing and sign-off runs
+.. ======================================================================
+
+===============================
+Tile clock tree and routing
+===============================
+
+1. Run T4: first route of the scripted stages
+=============================================
+
+Run T4 took the committed RTL of the trial netlist (``ad50f81``) through
+the new stages: clock tree, global route with repair, detailed route,
+ECO, fill and the flow's GDS merge. It served to find the faults of the
+stages themselves, and its sign-off run was limited to the layout and
+timing checks (the testbench had moved on to the changed RTL).
+
+The faults it found, and the fix that each received, are listed below.
+
+==================================================  ==========================================================
+Seen                                                Fix
+==================================================  ==========================================================
+``u_gate_stage1.u_icg/SE`` -126 ps after the tree,  sign-off's functional mode holds ``scan_en`` low, and the
+2,221 endpoints, all ``scan_en`` paths              flow drops the setup paths from ``scan_en`` (as the top)
+``[ERROR DRT-0509] -bottom_routing_layer is         layers set by ``set_routing_layers`` alone
+deprecated``
+``[ERROR RSZ-0074] Failed to build tree from        setup ECO by Vt swap only, which keeps every wire
+global routes`` in the ECO's rebuffering
+ECO detailed route stopped: ``checkConnectivity     no detailed route in the ECO
+break, net cfg_data[12]``
+``[ERROR DPL-0050] No fillers found for SLVTN``     fillers of both flavours
+sign-off ``routing``: 13,484 ``Min_Area/M2``, and   extraction in a session of its own, which writes only the
+``drc``: 12,850 ``V1.M2.EN.2``; "no wire has a      list of swaps; the ECO applies it to the routed database
+patch: extract_parasitics drops them"
+==================================================  ==========================================================
+
+Global route at a flat 0.25 adjustment used M2 and M3 at 42.6% and
+51.5% and M4 to M6 below 20%, and the first detailed route pass left
+15,913 violations. Adjustments of 0.5 (M2), 0.4 (M3) and 0.15 above
+moved a quarter of the demand of the lower layers up (M4 from 52,781 to
+86,660, M5 from 61,363 to 107,910 in a global route of the same
+database). Run T4's detailed route converged to 0 violations in 29.9
+minutes. Its Vt ECO took the extracted setup slack from -21.2 to +0.6 ps
+with 82 cells.
+
+2. Run T5: the tile at the changed RTL
+======================================
+
+Run T5 is the tile of commit ``070c695`` (the configuration apply with
+the samples, the gradient copy of the rotations), built from synthesis
+to GDS with the stages of ``5258095``. Its figures are below.
+
+=====================================  ===================================
+Figure                                 Run T5
+=====================================  ===================================
+Cells after synthesis                  45,909
+Die                                    92.934 x 132.300 um
+Cells, final (fillers, decaps aside)   49,916, 6,368.8 um2
+Utilization, final (taps in)           54.3%
+SLVT share of cells                    12.0%
+Registers above 24 loads               none (``rst_q`` at 42 is exempt)
+Scan chains                            872, 872, 872, 873
+Setup at SS, placed (ideal clock)      -0.0086 ns
+Setup at SS, after the tree            +0.0045 ns
+Global route                           0 overflow, setup -0.0020 ns
+Detailed route                         0 violations after 6 iterations,
+                                       27.5 minutes on 8 threads
+Setup and hold, extracted (flow)       +0.0053 ns at SS, +0.0057 ns at FF
+Vt ECO                                 none needed
+Clock insertion delay (timing view)    0.242 ns at SS
+Power (sign-off, TT, workload)         24.9 mW
+=====================================  ===================================
+
+The clock tree took 1,219 hold buffers, most on short scan hops, and
+global route repair 87 more. The skew report of the tree stage names
+the clock gates: a gate's clock pin is reached about 190 ps before its
+registers, which the gates' enable paths carry (worst +0.027 ns).
+
+The per-stage setup slack at SS, on the final database with its
+extracted parasitics (``make tile-report-final``), is below. Every stage
+is positive.
+
+========================  ===========  ============
+Stage                     Endpoints    Worst (ns)
+========================  ===========  ============
+m pin registers           1,376        +0.018
+m+1 partial products      2,028        +0.005
+m+2 products              658          +0.016
+m+3 difference            338          +0.050
+m+4 output                676          +0.138
+m+5 gradient digits       548          +0.022
+m+6 gradient              478          +0.085
+configuration             880          +0.464
+clock gate enables        9            +0.027
+output ports              116          +0.034
+========================  ===========  ============
+
+3. Sign-off of run T5
+=====================
+
+``signoff run signoff/ptc_tile.toml`` on run T5 ended with
+``SIGNOFF FAIL ptc_tile (not signed off): 20 passed; failed: gatesim,
+rtl, power, ir, clocks, electrical, record``. Its lines for the misses
+were:
+
+::
+
+  fail final/test=stream: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1000 rows differ
+  fail registers: 332 of 3520 registers' next states differ from the RTL
+  fail slew/func/TT: 67.455 ps (at most 60), phasor_q[16]$_DFF_P__clone2/CLK; 1 of 3489 pins over
+  fail slew/func/SS: 44 pins over; worst _49777_/B2 0.3244 ns (at most 0.32)
+  error run: runs/signoff.csv has no row for ptc_tile: run once with --record, and commit it
+
+The gate-level runs, and the power and IR runs that replay the workload
+on the final netlist, failed on the bench's check that ``scan_out`` is 0
+in functional operation, which holds in the RTL but not after scan
+insertion. The interface now leaves ``scan_out`` unspecified there and
+the check was removed. ``--only gatesim,power,ir`` then passed (22 of
+22, 24.9 mW at TT on the workload, static IR drop 0.59% on VDD and 0.38%
+on VSS against 1.5%).
+
+The remaining misses stand in ``signoff/pending``:
+
+* ``rtl``: 332 of 3,520 registers differ and 561 are undecided in the
+  comparison of the final netlist with the RTL, while ``equiv`` (final
+  against synthesized netlist) and gate-level simulation pass. The cause
+  is not found yet.
+* ``clocks``: one clock pin at 67.5 ps of slew at TT against 60.
+* ``electrical``: 44 pins up to 4.4 ps over the 320 ps slew limit at SS.
+  Repair in this run had no slew margin. The top's runs use 15%.
+
+DRC passed on the 36 windows the deck ran, LVS (metal traced to the
+cell pins; the kit has no LVS deck) passed, and so did setup and hold in
+both modes at both corners (+0.0053 ns, +0.0022 ns).
