@@ -37,8 +37,10 @@ The top's own logic was planned at 18,000 cells. Its first flow
 synthesis gave 40,960 cells (34,548 without buffers and inverters), most
 of them in the east block: the 128-entry phase line and its read
 multiplexer, three sine and cosine tables, and the full-precision
-products of the weighted phasor and the LMS rotation. The corrected
-estimate for the top is about 41,000 cells after synthesis.
+products of the weighted phasor and the LMS rotation. The committed
+configuration set, the apply marker line and the staged field copies of
+section 5.1 then took the top to 46,029 cells after synthesis, and the
+gradient copy took the tile to 45,909 (run T5).
 
 =======  =================  ===================
 NTAPS    Yosys and ABC      Flow synthesis
@@ -493,3 +495,21 @@ turns off the timing correction. The integrator also has a dead zone:
 ``di`` rounds to 0 for phase errors below ``2^(KI-24)/a`` rad, which
 leaves a standing ``tau`` of 0.036 samples at +100 ppm without noise to
 dither it. Both are open items of the design.
+
+7. RTL freeze and outline
+=========================
+
+The RTL is frozen at the commit that adds this section. The die outline
+fixed with it is 654.480 by 327.240 um (2:1), with tiles of 88.560 by
+129.600 um, a 68.04 um spine, 9.936 um channels and a keep-out of 165.294
+by 129.600 um in the northeast corner. *Anticline-PTC floorplan and
+clocking*, sections 2 to 4, derives it from the routed tile's cell area
+(6,368.8 um2, run T5) at 58% utilization, from the signal count at each
+cut of the spine, and from the west and east blocks and the keep-out. The
+build of run T5 and of the top run that follows it still uses the outline
+sized from the synthesized area (92.934 by 132.300 um tiles, a 667.440 by
+333.720 um die), and the next build takes the frozen one.
+
+From the freeze on, a change to the RTL needs a reason from a report, a
+review finding or a failing test, and the commit that makes it names
+that reason.

@@ -117,10 +117,15 @@ export SETUP_MARGIN_PS       = 5
 # inputs fed straight from ports, east-block logic placed in the spine),
 # and repair at global route made no progress in 35 minutes on them.
 export GRT_SETUP_REPAIR      = 0
+export LEVEL_ROUTE_PREPARE_TCL = $(PROJECT_DIR)/flow/ptc/route_prepare.tcl
+export SRAM_PIN_HALO_UM      = 4
+
 # The routed tile came out 4 ps over the 320 ps slew limit on some 270
 # pins with the estimate's margin at 0.
 export REPAIR_SLEW_MARGIN_PCT = 15
-export ECO_ROUNDS            = 6
+# The Vt ECO cannot reach the top's structural setup misses, and it
+# would spend SLVT cells on them.
+export ECO_ROUNDS            = 0
 export ECO_PATHS             = 2000
 export HOLD_MARGIN_PS        = 5
 

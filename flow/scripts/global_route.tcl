@@ -13,6 +13,10 @@ foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+if {[info exists ::env(LEVEL_ROUTE_PREPARE_TCL)]} {
+  source $::env(LEVEL_ROUTE_PREPARE_TCL)
+}
+
 set congestion $::env(REPORTS_DIR)/5_1_congestion.rpt
 pin_access
 global_route -congestion_report_file $congestion -verbose
