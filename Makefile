@@ -76,10 +76,12 @@ $$($(2)_RESULTS)/3_4_resize.odb: $$($(2)_RESULTS)/3_3_stitch.odb flow/scripts/re
 $$($(2)_RESULTS)/3_5_detail_place.odb: $$($(2)_RESULTS)/3_4_resize.odb flow/scripts/detail_place.tcl
 	$$(call run_stage,$(1),detail_place,3_5_detail_place)
 
-$$($(2)_RESULTS)/4_1_cts.odb: $$($(2)_RESULTS)/3_5_detail_place.odb flow/scripts/clock_tree.tcl
+$$($(2)_RESULTS)/4_1_cts.odb: $$($(2)_RESULTS)/3_5_detail_place.odb flow/scripts/clock_tree.tcl \
+		$(wildcard flow/$(1)/clock_tree.tcl)
 	$$(call run_stage,$(1),clock_tree,4_1_cts)
 
-$$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl
+$$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl \
+		$(wildcard flow/$(1)/route_prepare.tcl)
 	$$(call run_stage,$(1),global_route,5_1_grt)
 
 $$($(2)_RESULTS)/5_2_route.odb: $$($(2)_RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl

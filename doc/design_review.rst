@@ -132,7 +132,7 @@ DR-16   high     The coefficients of vector v reached  One more coefficient regi
                  v+D+3, so only D = 12, which is       tiles at v+16, matched at D = 13,     16 cycles, a timing step
                  even and refused, matched them.       the reset value (Specification 3.1).  corrected on its own vector).
 
-DR-17   medium   In sign-off's shift mode ``scan_en``  A project timing check times shift    ``scripts/shift_timing.tcl`` on   planned
+DR-17   medium   In sign-off's shift mode ``scan_en``  A project timing check times shift    ``scripts/shift_timing.tcl`` on   partly
                  is 1, OpenSTA passes no edge          on the final parasitics at SS and FF  the final netlist and SPEF of
                  through an ICG, and the scan inputs   with ``scan_en`` free and both        each level.
                  of gated registers go untimed.        clocks at 5.0 ns, and fails on any
@@ -202,9 +202,10 @@ DR-16   The testbench run ``test=review`` measures the coefficient path
         0.3-sample timing step from vector 40 changes no earlier output
         and is corrected on vector 40 itself. A copy of the RTL without
         the new register failed both checks.
-DR-17   ``scripts/shift_timing.tcl`` found every scan input of both
-        levels with a clocked setup and hold check on the placed
-        databases (3,449 tile and 6,935 top scan flip-flops before the
-        last RTL change). With ``scan_en`` held at 1 only 32 of the tile's
-        scan inputs had one. The run on the final parasitics is the cover.
+DR-17   ``scripts/shift_timing.tcl`` on the routed tile's sign-off
+        netlist and SPEF (run T5) found every one of the 3,489 scan
+        inputs with a clocked setup and hold check, and passed at SS
+        (hold +14.7 ps) and FF (hold +5.7 ps). With ``scan_en`` held at 1
+        only 32 of the tile's scan inputs had a check. The top has no
+        final parasitics yet.
 ======  ================================================================

@@ -582,18 +582,19 @@ mixes the two clocks. Shift mode runs both clocks at 5.0 ns with
 
 The scan flip-flop has only an inverted output, and the stitching adds
 no inverter, so a chain of odd length returns its input inverted. The
-table below gives the lengths that the scan shift simulation traced on
-the placed and routed databases (``scripts/scan_shift.sh``).
+table below gives the lengths that the scan shift simulation
+(``scripts/scan_shift.sh``) traced on the routed tile of run T5 and on
+the top of run P4 after global route.
 
 ==============================  ==========  ========
 Chain                           Length      Inverts
 ==============================  ==========  ========
-tile chains 0, 1, 2             862         no
-tile chain 3                    863         yes
-top chains 0, 2, 4, ..., 14     2,100       no
-top chains 1, 3, 5, 9 to 15     2,101       yes
-top chain 7                     2,095       yes
-top chain 16                    925         yes
+tile chains 0, 1, 2             872         no
+tile chain 3                    873         yes
+top chains 0, 2, 4, ..., 14     2,132       no
+top chains 1, 3, 5, 9 to 15     2,133       yes
+top chain 7                     2,119       yes
+top chain 16                    1,754       no
 ==============================  ==========  ========
 
 10. Estimates

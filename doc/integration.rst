@@ -148,8 +148,10 @@ gated registers in shift mode would then go unrepaired.
 The scan ports are ``scan_en``, ``scan_in[16:0]`` and
 ``scan_out[16:0]``. Chains 0 to 15 each hold two tile chains and a share
 of the top's ``clk`` flip-flops, and chain 16 holds the ``aclk``
-flip-flops alone. Chain lengths and the inversion of each chain are to
-be measured by the scan shift simulation.
+flip-flops alone. A chain of odd length returns its input inverted,
+because the scan flip-flop has only an inverted output. The lengths and
+the inversion of each chain are tabled in *Anticline-PTC floorplan and
+clocking*, section 9.
 
 8. Estimates
 ============

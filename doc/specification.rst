@@ -467,34 +467,36 @@ Field         Value      Reason
 6.2 Measured behaviour
 ----------------------
 
-The figures below come from ``python3 model/loop_gains.py`` at the
-commit that added this section (21.5 s). The script ends with
-``LOOP GAINS FAIL`` because of the three misses marked below.
+The figures below come from ``python3 model/loop_gains.py`` at commit
+``3b94271`` (17.9 s), after the coefficient register of section 3.1 and
+the apply of section 5.1 entered the model. The script ends with
+``LOOP GAINS FAIL`` because of the two misses marked below.
 
-=============================================  ==========  =========
-Figure                                         Value       Judged
-=============================================  ==========  =========
-tracker largest pole radius                    0.9968      pass
-LMS largest pole radius                        0.9910      pass
-tone rejection at 10, 30, 40, 50, 150 MHz      -42.5, -51.2, -40.9, -41.7, -37.6 dB   pass
-junk in ``din_valid`` gaps reaching w, I, A    0           pass
-1 GHz tone: residual jitter line / injected    0.193       pass
-1 GHz tone, +100 ppm: residual / injected      0.091       pass
-40 MHz tone: residual jitter line / injected   0.488       miss
-40 MHz tone, +100 ppm: residual / injected     0.473       miss
-40 MHz tone, +100 ppm: standing ``tau``        0.0365      miss
-=============================================  ==========  =========
+============================================  ====================================  ======
+Figure                                        Value                                 Judged
+============================================  ====================================  ======
+tracker largest pole radius                   0.9968                                pass
+LMS largest pole radius                       0.9910                                pass
+tone rejection at 10, 30, 40, 50, 150 MHz     -43.9, -52.8, -39.2, -42.1, -39.4 dB  pass
+junk in ``din_valid`` gaps reaching w, I, A   0                                     pass
+1 GHz tone: residual jitter line / injected   0.102                                 pass
+1 GHz tone, +100 ppm: residual / injected     0.073                                 pass
+40 MHz tone: residual jitter line / injected  0.542                                 miss
+40 MHz tone, +100 ppm: residual / injected    0.483                                 miss
+40 MHz tone, +100 ppm: standing ``tau``       0.0131                                pass
+============================================  ====================================  ======
 
 The delay estimate at tones of 30 to 50 MHz is limited by the 10-bit
 table. One phase bin (6.1 mrad) is coarser than the phase step of one
 sample at 40 MHz (7.4 mrad), so ``tau`` carries up to 0.42 samples of
 quantization error and saturates in 57% of vectors. At a 1 GHz tone the
-loop removes four fifths of the jitter line. For tones below about
+loop removes nine tenths of the jitter line. For tones below about
 100 MHz, ``TAU_GAIN`` is best left at 0, which keeps the tone removal and
 turns off the timing correction. The integrator also has a dead zone:
 ``di`` rounds to 0 for phase errors below ``2^(KI-24)/a`` rad, which
-leaves a standing ``tau`` of 0.036 samples at +100 ppm without noise to
-dither it. Both are open items of the design.
+left a standing ``tau`` of 0.036 samples at +100 ppm in the earlier
+model, and 0.013 samples now, within the script's bound. The table
+resolution is an open item of the design.
 
 7. RTL freeze and outline
 =========================

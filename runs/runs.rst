@@ -11,23 +11,33 @@ Anticline-PTC run table
 
 The table below lists every implementation run that decided something.
 Slack is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
-28 ps uncertainty, ideal clocks, after detailed placement. No run has
-reached clock tree synthesis or routing, so hold, overflow after detailed
-routing and DRC counts are not measured yet.
+28 ps uncertainty; hold is at the fast corner (FF). Up to detailed
+placement the clocks are ideal, after it they are propagated, and routed
+runs are timed on extracted parasitics. The DRC column gives the
+violations of the detailed router and the failing rules of sign-off's
+deck.
 
-=====  ========  =======  ======================  =========  =========  ==========  =========  ===========
-Run    Commit    Level    Stage reached           WNS (ns)   TNS (ns)   Hold        Overflow   Cell area
-=====  ========  =======  ======================  =========  =========  ==========  =========  ===========
-T1     0061235   tile     detailed placement      -0.132     -35.858    not run     not run    NTAPS 4
-T2     0061235   tile     detailed placement      -0.007     -0.056     not run     not run    NTAPS 4
-T3     0061235   tile     detailed placement      -0.0085    -0.032     not run     not run    6,266.8 um2
-P1     a0d42af   top      global route            -0.480     -31.8      -0.017      0          45,407 cells
-P2     6a31de3   top      detailed placement      -0.037     see rec.   not run     not run    46,439 cells
-=====  ========  =======  ======================  =========  =========  ==========  =========  ===========
+=====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
+Run    Commit    Level  Stage reached           WNS (ns)  TNS (ns)  Hold      Overflow  DRC                Cell area
+=====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
+T1     0061235   tile   detailed placement      -0.132    -35.858   not run   not run   not run            NTAPS 4
+T2     0061235   tile   detailed placement      -0.007    -0.056    not run   not run   not run            NTAPS 4
+T3     0061235   tile   detailed placement      -0.0085   -0.032    not run   not run   not run            6,266.8 um2
+P1     a0d42af   top    global route            -0.480    -31.8     -0.017    0         not run            45,407 cells
+P2     6a31de3   top    detailed placement      -0.037    see rec.  not run   not run   not run            46,439 cells
+T4     ad50f81   tile   GDS, partial sign-off   +0.0006   0         +0.0032   0         0 router, 5 rules  6,509.9 um2
+T5     070c695   tile   GDS, sign-off           +0.0053   0         +0.0022   0         0 router, 0 rules  6,368.8 um2
+P3     070c695   top    clock tree              -0.159    -1.864    +0.005    not run   not run            50,536 cells
+P4     P4COMMIT  top    P4STAGE
+=====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
 ==========
 
 ``tile_placement.rst`` records runs T1 to T3. ``top_placement.rst``
 records the top's first placement and global route, and run P2 after
-the RTL fixes that P1 called for.
+the RTL fixes that P1 called for. ``tile_route.rst`` records the first
+routed tiles (T4 and T5) and the tile's sign-off, and ``top_route.rst``
+the top's clock tree, route and sign-off (P3 and P4).
+``signoff.csv`` holds the figures that sign-off recorded for run T5, which
+its check ``record`` compares later runs with.

@@ -20,14 +20,13 @@ The faults it found, and the fix that each received, are listed below.
 ==================================================  ==========================================================
 Seen                                                Fix
 ==================================================  ==========================================================
-``u_gate_stage1.u_icg/SE`` -126 ps after the tree,  sign-off's functional mode holds ``scan_en`` low, and the
-2,221 endpoints, all ``scan_en`` paths              flow drops the setup paths from ``scan_en`` (as the top)
-``[ERROR DRT-0509] -bottom_routing_layer is         layers set by ``set_routing_layers`` alone
-deprecated``
-``[ERROR RSZ-0074] Failed to build tree from        setup ECO by Vt swap only, which keeps every wire
-global routes`` in the ECO's rebuffering
-ECO detailed route stopped: ``checkConnectivity     no detailed route in the ECO
-break, net cfg_data[12]``
+``scan_en`` to clock gate SE -126 ps after the      sign-off's functional mode holds ``scan_en`` low, and the
+tree, 2,221 endpoints, all ``scan_en`` paths        flow drops the setup paths from ``scan_en`` (as the top)
+DRT-0509, ``-bottom_routing_layer`` deprecated      layers set by ``set_routing_layers`` alone
+RSZ-0074, no tree from the global routes, in the    setup ECO by Vt swap only, which keeps every wire
+ECO's rebuffering
+ECO detailed route stopped on a connectivity        no detailed route in the ECO
+break (net ``cfg_data[12]``)
 ``[ERROR DPL-0050] No fillers found for SLVTN``     fillers of both flavours
 sign-off ``routing``: 13,484 ``Min_Area/M2``, and   extraction in a session of its own, which writes only the
 ``drc``: 12,850 ``V1.M2.EN.2``; "no wire has a      list of swaps; the ECO applies it to the routed database
