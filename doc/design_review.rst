@@ -152,16 +152,17 @@ ID      Runs and results
 DR-1    The top's global route after placement found no overflow marker
         at the spine's east end or anywhere on the die (run P1). The
         floorplan check of the keep-out is to be added to the top's check.
-DR-2    The same global route (run P1). The per-cut count in the
-        floorplan document is still taken from the interface widths at
-        ``NTAPS = 4``.
-DR-3    ``model/loop_gains.py``: at a 1 GHz tone the residual jitter line
-        is 0.193 of the injected one (0.091 at +100 ppm). At a 40 MHz
-        tone it is 0.488 and 0.473, and a standing ``tau`` of 0.036
-        samples remains at +100 ppm: three misses, caused by the 10-bit
-        table and the integrator's dead zone (Specification 6.2). The
-        testbench run ``test=jitter`` passes bit-exact.
-DR-4    ``model/loop_gains.py`` rejects the tone by 37.6 to 51.2 dB at 10,
+DR-2    The same global route (run P1) and the top's global routes of
+        run P4, with no overflow on any layer. The floorplan document now
+        counts the cuts at ``NTAPS = 3`` from the RTL (busiest 1,155
+        signals) and sizes the frozen spine at 68.04 um, which no route
+        has tried yet.
+DR-3    ``model/loop_gains.py`` at ``3b94271``: at a 1 GHz tone the
+        residual jitter line is 0.102 of the injected one (0.073 at
+        +100 ppm). At a 40 MHz tone it is 0.542 and 0.483: two misses,
+        caused by the 10-bit table (Specification 6.2). The testbench
+        run ``test=jitter`` passes bit-exact.
+DR-4    ``model/loop_gains.py`` rejects the tone by 39.2 to 52.8 dB at 10,
         30, 40, 50 and 150 MHz. The testbench run ``test=tones`` converges
         the weight at 20, 30, 50 and 120 MHz, bit-exact.
 DR-5    The testbench run ``test=gaps`` (D = 127, gaps from the first

@@ -28,7 +28,7 @@ P2     6a31de3   top    detailed placement      -0.037    see rec.  not run   no
 T4     ad50f81   tile   GDS, partial sign-off   +0.0006   0         +0.0032   0         0 router, 5 rules  6,509.9 um2
 T5     070c695   tile   GDS, sign-off           +0.0053   0         +0.0022   0         0 router, 0 rules  6,368.8 um2
 P3     070c695   top    clock tree              -0.159    -1.864    +0.005    not run   not run            50,536 cells
-P4     P4COMMIT  top    P4STAGE
+P4     ca02881   top    global route            -0.155    -9.687    -0.0006   0         2 routes stopped   60,419 cells
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records

@@ -84,7 +84,20 @@ on a 96 nm pitch, and the column's origin on the row grid put each of
 them 18 nm off the M4 tracks (tracks at 12 + 48k nm). The prepare step
 now moves the column onto the tracks before global route.
 
-P4RESULT
+The third global route, with the column moved by 18 nm, had no
+overflow and added 1,260 hold buffers: setup -0.155 ns (TNS -9.687 ns),
+hold +0.0019 ns at SS and -0.0006 ns at FF. Its detailed route got past
+the first pass's point where the earlier two stopped, with no DRT-0255,
+and had not finished when these records were written. The top therefore
+has no GDS, no final parasitics and no sign-off run yet, and the flat
+timing and the top's shift timing wait for them.
+
+The scan shift simulation on the second global-route database (with
+the final tile inside) traced all 7,948 top flip-flops on 17 chains and
+passed 15. Chains 0 and 1, which run through tile 0, read unknown at
+``scan_out`` on every checked cycle. The cause is not found; the same
+check passed on the placed and clock-tree databases of an earlier
+development run.
 
 3. Per-stage table of the tracker
 =================================
