@@ -89,7 +89,8 @@ overflow and added 1,260 hold buffers: setup -0.155 ns (TNS -9.687 ns),
 hold +0.0019 ns at SS and -0.0006 ns at FF. Its detailed route got past
 the first pass's point where the earlier two stopped, with no DRT-0255.
 It left 16,218 violations after the first pass and 1,981 after the
-first optimization iteration (the tile's went from 1,912 to 0 in six),
+first optimization iteration (the tile of run T5 went from 12,334 and
+1,912 to 0 in five more),
 and had not finished when these records were written. The top therefore
 has no GDS, no final parasitics and no sign-off run yet, and the flat
 timing and the top's shift timing wait for them.
