@@ -133,15 +133,23 @@ foreach bterm [$block getBTerms] {
   incr signal_pins
   set name [$bterm getName]
 
+  # A pin named in full wins over a pattern.
   set wanted ""
   dict for {edge patterns} [dict get $target edges] {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set wanted $edge
-        break
-      }
+    if {$name in $patterns} {
+      set wanted $edge
     }
-    if {$wanted ne ""} break
+  }
+  if {$wanted eq ""} {
+    dict for {edge patterns} [dict get $target edges] {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set wanted $edge
+          break
+        }
+      }
+      if {$wanted ne ""} break
+    }
   }
 
   set boxes [list]
@@ -249,6 +257,8 @@ proc next_on_chain {net} {
       }
     } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
+    } elseif {$master eq "ptc_tile" && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+      lappend found [list tile [$inst findITerm "scan_out\[$index\]"]]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -273,8 +283,9 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   set net [$bterm getNet]
   set length 0
+  set segments 0
   set end ""
-  while {$net ne "NULL" && $length <= $flops} {
+  while {$net ne "NULL" && $length <= $flops && $segments <= 32} {
     set next [next_on_chain $net]
     if {[llength $next] != 1} {
       set end "[llength $next] successors after $length flip-flops"
@@ -285,13 +296,19 @@ foreach bterm [$block getBTerms] {
       set end [$object getName]
       break
     }
+    # A tile's chain runs from its scan_in[k] to its scan_out[k].
+    if {$kind eq "tile"} {
+      incr segments
+      set net [$object getNet]
+      continue
+    }
     incr length
     set net [[$object findITerm QN] getNet]
   }
   if {[string match scan_out* $end]} {
     incr chains
     incr chained $length
-    puts [format "      %-14s -> %-14s %6d flip-flops" [$bterm getName] $end $length]
+    puts [format "      %-14s -> %-14s %6d flip-flops, %d tile segments" [$bterm getName] $end $length $segments]
   } else {
     lappend broken "[$bterm getName] ($end)"
   }

@@ -60,7 +60,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/ptc_tile_
 export LEVEL_OUTLINE_TCL   = $(PROJECT_DIR)/flow/ptc/outline.tcl
 export LEVEL_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/ptc/macros.tcl
 export PIN_ORDER_FILE      = $(PROJECT_DIR)/flow/ptc/pin_order.tcl
-export SPINE_UM            = 69.12
+export SPINE_UM            = 68.04
 export CHANNEL_MAX_UM      = 10
 export TILE_GRID_UM        = 0.432
 export TAP_DISTANCE_UM     = 25
@@ -78,6 +78,7 @@ export LEVEL_SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/ptc/scan_chains.tcl
 # ----------------------------------------------------------------------
 
 export PDN_TCL = $(PROJECT_DIR)/flow/ptc/pdn.tcl
+export SUPPLY_PIN_LAYER   = M7
 
 # ----------------------------------------------------------------------
 # Placement
@@ -97,6 +98,7 @@ export CLONE_EXEMPT_REGISTERS = u_reset.*
 export TREE_GROUP_SIZE    = 24
 export TREE_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
 export TREE_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_L
+export TREE_STRAY_BUFFER  = BUFx4f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Clock tree

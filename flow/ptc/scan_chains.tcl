@@ -3,9 +3,10 @@
 # ======================================================================
 
 # Chain j (0 to 15) enters tile j/2 in the RTL and leaves it from tile
-# chain 2(j mod 2) + 1. Its share of the top's clk flip-flops is put
-# between that tile pin and scan_out[j]. Chain 16 holds the aclk
-# flip-flops alone.
+# chain 2(j mod 2) + 1. Its share of the top's clk flip-flops is split
+# around the tile: the part nearest scan_in[j] is put ahead of the tile,
+# and the rest between the tile's last pin and scan_out[j]. Chain 16
+# holds the aclk flip-flops alone.
 
 set tile_chains 16
 
@@ -123,6 +124,43 @@ proc release_port {bterm} {
   return $net
 }
 
+# Detach the tile pin that a scan input port feeds. Buffers that
+# placement put on the way are removed, so the port's own net is left
+# without loads.
+proc release_input {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "[$bterm getName] drives nothing"
+  }
+  set buffers {}
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "[$bterm getName] does not drive exactly one pin"
+    }
+    set load [lindex $loads 0]
+    set master [[[$load getInst] getMaster] getName]
+    if {$master eq "ptc_tile"} break
+    if {![regexp {^BUF} $master]} {
+      error "[$bterm getName] reaches [$master] before a tile"
+    }
+    lappend buffers [$load getInst]
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+  $load disconnect
+  foreach buffer [lreverse $buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  return $load
+}
+
 # ----------------------------------------------------------------------
 # Flip-flops by clock
 # ----------------------------------------------------------------------
@@ -197,18 +235,46 @@ foreach pair [lsort -integer -index 0 $pairs] {
 
 set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
-# Each segment is walked back from its scan output port, so that the
-# last flip-flop stands next to the port, whose 470 ps output budget
-# leaves little wire. Links between flip-flops have the whole cycle.
+# The ports' 470 ps budgets and the tile pins' 600 ps leave no room for
+# a port wired straight to a tile pin, so every tile segment has top
+# flip-flops on both sides. The head is walked out from scan_in[j] and
+# the tail back from scan_out[j], so that the flip-flops next to each
+# port take the short wires. Links between flip-flops have the whole
+# cycle.
+set head_fraction 0.25
+
 for {set j 0} {$j < $tile_chains} {incr j} {
-  set port  [port_centre [$block findBTerm "scan_out\[$j\]"]]
-  set order [lreverse [walk [lindex $shares $j] $port]]
-  stitch $order [lindex $tile_nets $j] [$block findBTerm "scan_out\[$j\]"]
-  puts $listing "chain $j [llength $order] top flip-flops after tile [expr {$j / 2}]"
-  foreach inst $order {
+  set in_port  [$block findBTerm "scan_in\[$j\]"]
+  set out_port [$block findBTerm "scan_out\[$j\]"]
+  set tile_pin [release_input $in_port]
+
+  set nearest {}
+  foreach inst [lindex $shares $j] {
+    lappend nearest [list [distance [$inst getLocation] [port_centre $in_port]] $inst]
+  }
+  set nearest    [lmap entry [lsort -integer -index 0 $nearest] {lindex $entry 1}]
+  set head_count [expr {max(1, int([llength $nearest] * $head_fraction))}]
+  set head [walk [lrange $nearest 0 [expr {$head_count - 1}]] [port_centre $in_port]]
+  set tail [lreverse [walk [lrange $nearest $head_count end] [port_centre $out_port]]]
+
+  set previous [$in_port getNet]
+  foreach inst $head {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+  $tile_pin connect $previous
+  stitch $tail [lindex $tile_nets $j] $out_port
+
+  puts $listing "chain $j [llength $head] top flip-flops, tile [expr {$j / 2}], [llength $tail] top flip-flops"
+  foreach inst $head {
     puts $listing "  [$inst getName]"
   }
-  puts [format "Chain %2d: tile %d, %5d top flip-flops" $j [expr {$j / 2}] [llength $order]]
+  puts $listing "  u_tile_[expr {$j / 2}]"
+  foreach inst $tail {
+    puts $listing "  [$inst getName]"
+  }
+  puts [format "Chain %2d: %4d top flip-flops, tile %d, %4d top flip-flops" \
+    $j [llength $head] [expr {$j / 2}] [llength $tail]]
 }
 
 set scan_in  [$block findBTerm "scan_in\[16\]"]

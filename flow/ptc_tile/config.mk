@@ -39,6 +39,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export TILE_UTILIZATION   = 58
 export TILE_AREA_GROWTH   = 1.25
 export TILE_ASPECT        = 1.43
+# Frozen outline of the floorplan document, section 2.2
+export TILE_CORE_WIDTH_UM = 86.400
+export TILE_CORE_ROWS     = 472
 export CORE_MARGIN_UM     = 1.08
 export PIN_ORDER_FILE     = $(PROJECT_DIR)/flow/ptc_tile/pin_order.tcl
 export TAP_DISTANCE_UM    = 25
@@ -55,6 +58,7 @@ export SCAN_ENABLE_PORT   = scan_en
 # ----------------------------------------------------------------------
 
 export PDN_TCL            = $(PROJECT_DIR)/flow/ptc_tile/pdn.tcl
+export SUPPLY_PIN_LAYER   = M6
 
 # ----------------------------------------------------------------------
 # Placement
@@ -74,6 +78,7 @@ export CLONE_EXEMPT_REGISTERS = *rst*
 export TREE_GROUP_SIZE    = 24
 export TREE_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
 export TREE_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_L
+export TREE_STRAY_BUFFER  = BUFx4f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -86,7 +91,7 @@ export CTS_CLUSTER_SIZE      = 16
 export CTS_CLUSTER_DIAMETER  = 40
 export SETUP_MARGIN_PS       = 5
 export GRT_SETUP_REPAIR      = 1
-export REPAIR_SLEW_MARGIN_PCT = 0
+export REPAIR_SLEW_MARGIN_PCT = 10
 export ECO_ROUNDS            = 6
 export ECO_PATHS             = 2000
 export HOLD_MARGIN_PS        = 10

@@ -27,6 +27,40 @@ if {[info exists ::env(LEVEL_CLOCK_TREE_TCL)]} {
 }
 
 # ----------------------------------------------------------------------
+# Registers left on trunk nets
+# ----------------------------------------------------------------------
+
+# The builder hangs a few stray registers on a trunk net beside its
+# buffers, far from the driver, and their clock slew then breaks the
+# limit. Each gets a leaf buffer of its own at its clock pin.
+set stray_count 0
+foreach net [get_nets -quiet clknet_*] {
+  set buffers   0
+  set registers {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      if {![string match ICG* $master]} { lappend registers $pin }
+    } elseif {[string match BUF* $master]} {
+      incr buffers
+    }
+  }
+  if {$buffers == 0} continue
+
+  foreach pin $registers {
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    set x [expr {double([lindex $location 0]) / 1000}]
+    set y [expr {double([lindex $location 1]) / 1000}]
+    insert_buffer -buffer_cell $::env(TREE_STRAY_BUFFER) -load_pins $pin \
+      -location [list $x $y] -buffer_name clkbuf_stray_$stray_count \
+      -net_name clknet_stray_$stray_count
+    incr stray_count
+  }
+}
+puts "Stray registers given a leaf buffer: $stray_count"
+
+# ----------------------------------------------------------------------
 # Constraints again on the built tree
 # ----------------------------------------------------------------------
 

@@ -37,6 +37,12 @@ if {[info exists ::env(LEVEL_OUTLINE_TCL)] && $::env(LEVEL_OUTLINE_TCL) ne ""} {
   set core_height [expr {$core_size / $core_width}]
   set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 
+  # frozen outline
+  if {[info exists ::env(TILE_CORE_WIDTH_UM)] && $::env(TILE_CORE_WIDTH_UM) ne ""} {
+    set core_width  $::env(TILE_CORE_WIDTH_UM)
+    set core_height [expr {$::env(TILE_CORE_ROWS) * $row_height}]
+  }
+
   set margin     $::env(CORE_MARGIN_UM)
   set die_width  [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
