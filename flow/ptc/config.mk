@@ -21,6 +21,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/ptc_tile.sv,
 export SDC_FILE      = $(PROJECT_DIR)/constraints/ptc.sdc
 
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/register_arrays.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Same mapping as the tile: empty adder map, no inner ABC pass, LVT

@@ -18,6 +18,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
 export SDC_FILE      = $(PROJECT_DIR)/constraints/ptc_tile.sdc
 
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/register_arrays.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # The stock adder map and RVT-first mapping leave 8x8 products about
