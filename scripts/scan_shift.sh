@@ -87,7 +87,7 @@ trace() {
   LEVEL=$name DESIGN=$source OUT=$out TILE_LEF=$tile_lef TILE_CHAINS=$out/ptc_tile_chains.txt \
     openroad -no_init -no_splash -exit scripts/scan_shift.tcl > "$out/${name}_trace.log" 2>&1
   local status=$?
-  grep -E '^(Chain|Traced|FAIL)' "$out/${name}_trace.log"
+  grep -E '^(Chain|Traced|Clock|FAIL)' "$out/${name}_trace.log"
   [ $status -eq 0 ] && ! grep -q '^FAIL' "$out/${name}_trace.log" \
     && [ -s "$out/${name}_chains.txt" ] || fail "chains of $name not traced ($out/${name}_trace.log)"
 }

@@ -237,3 +237,59 @@ if {[llength $missing]} {
   fail "[llength $missing] of $scan_flops flip-flops are on no chain, first [lindex $missing 0]"
 }
 puts "Traced all $scan_flops flip-flops of $level on $chains chains"
+
+# ----------------------------------------------------------------------
+# Clock of every flip-flop and tile
+# ----------------------------------------------------------------------
+
+# An open clock pin reads unknown in simulation, and so does every later
+# flip-flop of its chain. Each clock is walked back through buffers,
+# inverters and clock gates to a port, so that such a pin is named here.
+set clocked [dict create]
+set clock_pins 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+    set pin CLK
+  } elseif {$master eq "ptc_tile"} {
+    set pin clk
+  } else {
+    continue
+  }
+  incr clock_pins
+  set from "[$inst getName]/$pin"
+  set net  [[$inst findITerm $pin] getNet]
+  set path {}
+  while 1 {
+    if {$net eq "NULL"} {
+      fail "clock of [$inst getName]: $from is open"
+    }
+    if {[dict exists $clocked [$net getName]]} break
+    lappend path [$net getName]
+    if {[llength [$net getBTerms]]} break
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      fail "clock of [$inst getName]: net [$net getName] has no driver"
+    }
+    set source [$driver getInst]
+    set source_master [[$source getMaster] getName]
+    if {[string match ICG* $source_master]} {
+      set pin CLK
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $source_master]} {
+      set pin A
+    } else {
+      fail "clock of [$inst getName]: net [$net getName] is driven by $source_master"
+    }
+    set from "[$source getName]/$pin"
+    set net  [[$source findITerm $pin] getNet]
+  }
+  foreach name $path {
+    dict set clocked $name 1
+  }
+}
+puts "Clock of all $clock_pins flip-flops and tiles reaches a port"
