@@ -569,22 +569,26 @@ below.
 =========  ====================================  =======================================================
 Chain j    Ports                                 Contents, in shift order
 =========  ====================================  =======================================================
-0 to 15    ``scan_in[j]``, ``scan_out[j]``       tile ``j/2`` chain ``2(j mod 2)``, then its chain
-                                                 ``2(j mod 2) + 1``, then a share of the top's ``clk``
-                                                 flip-flops
+0 to 15    ``scan_in[j]``, ``scan_out[j]``       a quarter of the chain's share of the top's ``clk``
+                                                 flip-flops, tile ``j/2`` chain ``2(j mod 2)``, its
+                                                 chain ``2(j mod 2) + 1``, then the rest of the share
 16         ``scan_in[16]``, ``scan_out[16]``     the top's ``aclk`` flip-flops alone
 =========  ====================================  =======================================================
 
 The top's ``clk`` flip-flops are shared evenly among chains 0 to 15 and
-stitched by placed location, each share near its chain's tile. No chain
-mixes the two clocks. Shift mode runs both clocks at 5.0 ns with
+stitched by placed location, each share near its chain's tile. The
+quarter of a share nearest ``scan_in[j]`` is shifted ahead of the tile,
+because a port's 0.470 ns budget and a tile pin's 0.60 ns leave no room
+for a port wired straight to a tile pin. No chain mixes the two clocks. Shift mode runs both clocks at 5.0 ns with
 ``scan_en`` at 1.
 
 The scan flip-flop has only an inverted output, and the stitching adds
 no inverter, so a chain of odd length returns its input inverted. The
 table below gives the lengths that the scan shift simulation
 (``scripts/scan_shift.sh``) traced on the routed tile of run T5 and on
-the top of run P4 after global route.
+the top of run P4 after global route, with the clock pin that the tree
+builder had left open in P4 reconnected. The split shares keep these
+lengths, since only the order changes.
 
 ==============================  ==========  ========
 Chain                           Length      Inverts

@@ -54,12 +54,16 @@ foreach inst [$block getInsts] {
 if {[llength $srams] != 4} {
   error "expected four fakeram7_64x256, found [llength $srams]"
 }
-set column_height [expr {[llength $srams] * [lindex $srams 0 1]}]
+# The lowest pins of an SRAM stand 48 nm above its edge. Abutted, their
+# wires met the obstruction of the SRAM below (three M4 spacing
+# violations in run P4), so the SRAMs keep a gap of whole rows.
+set gap [expr {round($::env(SRAM_GAP_UM) / $row_height) * $row_height}]
+set column_height [expr {[llength $srams] * [lindex $srams 0 1] + ([llength $srams] - 1) * $gap}]
 set y [expr {round(($tile_height + $spine / 2 - $column_height / 2) / $row_height) * $row_height}]
 foreach sram [lsort -index 0 $srams] {
   lassign $sram name height
   place_block $name 0.0 $y MY
-  set y [expr {$y + $height}]
+  set y [expr {$y + $height + $gap}]
 }
 
 foreach inst [$block getInsts] {

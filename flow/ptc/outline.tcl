@@ -53,8 +53,14 @@ if {$west_block < $sram_width || $keepout_x - $field_end < $channel} {
 # the die edge loses its vias (PDN-0195) and leaves its row's cells
 # floating, and two rows keep the rails' order of the die's rows.
 set rail_margin [expr {2 * $row_height}]
+
+# The straps end at the core. Reaching the east edge, the M6 straps
+# stood within spacing of the dout pins there, and the router of run P4
+# took some 30 iterations to clear the 28 violations between them.
+set edge_margin $::env(CORE_EDGE_MARGIN_UM)
 set die_area    [list 0 0 $die_width $die_height]
-set core_area   [list 0 $rail_margin $die_width [expr {$die_height - $rail_margin}]]
+set core_area   [list $edge_margin $rail_margin [expr {$die_width - $edge_margin}] \
+  [expr {$die_height - $rail_margin}]]
 
 puts [format "Tile                   %9.3f x %.3f um" $tile_width $tile_height]
 puts [format "Die                    %9.3f x %.3f um" $die_width $die_height]
