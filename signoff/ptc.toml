@@ -7,6 +7,10 @@ design  = "designs/ptc.json"
 # Eight tiles and 46,000 top cells make every tool run long.
 patience = 4
 
+# aclk rises with every second rise of clk from the same source
+# (floorplan document, section 8.3).
+related_clocks = [["aclk", "clk"]]
+
 # ----------------------------------------------------------------------
 # Implementation files
 # ----------------------------------------------------------------------
@@ -53,3 +57,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped to SDFH and stitched by placed location after synthesis"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of both responses is 0 (Anticline-PTC interface, section 1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the registers sit at word-aligned addresses, and no field lies above bit 27 (Anticline-PTC interface, section 3)"

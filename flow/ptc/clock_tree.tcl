@@ -16,7 +16,7 @@ set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set iterm [$inst findITerm clk]
-    lappend sram_clock_pins $iterm
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
@@ -70,12 +70,42 @@ set register_mean [expr {[mean_clock_arrival clk slow]}]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD_PS)}]
 puts [format "clk register mean arrival %.1f ps, SRAM target %.1f ps" $register_mean $target]
 
-foreach iterm $sram_clock_pins {
+# Nets that a clock net reaches through buffers alone, itself included
+proc buffered_nets {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $current
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# An SRAM stays on the tree of its own net. Run P4 hung one on a leaf
+# behind the input stage's clock gate, which the equivalence check of
+# sign-off caught as a changed macro clock.
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root_name
   set sram [$iterm getInst]
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "the clock net $root_name of [$sram getName] is gone after the tree"
+  }
   lassign [$iterm getAvgXY] found x y
   set best {}
   set best_score 1e30
-  foreach net [$block getNets] {
+  foreach net [buffered_nets $root] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver {}
     foreach candidate [$net getITerms] {

@@ -54,9 +54,10 @@ if {$west_block < $sram_width || $keepout_x - $field_end < $channel} {
 # floating, and two rows keep the rails' order of the die's rows.
 set rail_margin [expr {2 * $row_height}]
 
-# The straps end at the core. Reaching the east edge, the M6 straps
-# stood within spacing of the dout pins there, and the router of run P4
-# took some 30 iterations to clear the 28 violations between them.
+# The straps end at the core. In run P4 the M6 straps reached the west
+# and east edges, where sign-off's LVS found six din pins shorted to
+# them, and the router took some 30 iterations to clear 28 spacing
+# violations between the straps and the dout pins.
 set edge_margin $::env(CORE_EDGE_MARGIN_UM)
 set die_area    [list 0 0 $die_width $die_height]
 set core_area   [list $edge_margin $rail_margin [expr {$die_width - $edge_margin}] \
