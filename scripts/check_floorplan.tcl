@@ -12,6 +12,11 @@ set targets {
     supply_layer    M6
     chains          4
     edges           {north {*}}
+    keepout_pct     {}
+    keepout_clear   {}
+    channel_max_um  {}
+    tiles           {}
+    srams           {}
   }
   ptc {
     utilization_pct {}
@@ -19,6 +24,11 @@ set targets {
     supply_layer    M7
     chains          17
     edges           {west {din*} east {dout*} north {s_axi_*} south {clk aclk rst_n s_axi_aresetn scan_*}}
+    keepout_pct     10
+    keepout_clear   M7
+    channel_max_um  10
+    tiles           8
+    srams           4
   }
 }
 
@@ -80,6 +90,11 @@ foreach key {MAX_ROUTING_LAYER SCAN_CHAINS} {
     puts "FAIL  $config does not set $key"
     exit 1
   }
+}
+
+if {[dict get $target channel_max_um] ne "" && ![dict exists $settings CHANNEL_MAX_UM]} {
+  puts "FAIL  $config does not set CHANNEL_MAX_UM"
+  exit 1
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -235,6 +250,313 @@ if {$supply_pins == 0} {
   fail "supply pins off $supply_layer on [lsort -unique $wrong_supply]"
 } else {
   pass "$supply_pins supply pin shapes, all on $supply_layer"
+}
+
+# ----------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------
+
+proc um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc in_keepout {x1 y1 x2 y2} {
+  lassign $::keepout left bottom right top
+  return [expr {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom}]
+}
+
+set keepout_pct [dict get $target keepout_pct]
+if {$keepout_pct ne ""} {
+
+  # The keep-out is the largest hard placement blockage. The SRAM pin
+  # halos added before global route are hard blockages too.
+  set keepout {}
+  set largest 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set area [expr {wide([$box getDX]) * [$box getDY]}]
+    if {$area > $largest} {
+      set largest $area
+      set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  if {$keepout eq ""} {
+    fail "no keep-out: the database holds no hard placement blockage"
+  } else {
+    lassign $keepout left bottom right top
+    set die_area [expr {wide([$die dx]) * [$die dy]}]
+    set share [expr {100.0 * $largest / $die_area}]
+    set text [format "keep-out x %s .. %s, y %s .. %s um, %.3f %% of the die" \
+      [um $left] [um $right] [um $bottom] [um $top] $share]
+    if {$right != [$die xMax] || $top != [$die yMax]} {
+      fail "$text, not at the northeast corner ([um [$die xMax]], [um [$die yMax]])"
+    } elseif {100 * $largest < $keepout_pct * $die_area} {
+      fail "$text, below the specification's $keepout_pct %"
+    } else {
+      pass $text
+    }
+
+    # Routing obstructions
+    set clear_layer  [$tech findLayer [dict get $target keepout_clear]]
+    set clear_number [$clear_layer getNumber]
+    set open_layers {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getRoutingLevel] == 0 || [$layer getNumber] >= $clear_number} continue
+      set covered 0
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $layer &&
+            [$box xMin] <= $left && [$box yMin] <= $bottom &&
+            [$box xMax] >= $right && [$box yMax] >= $top} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        lappend open_layers [$layer getName]
+      }
+    }
+    if {[llength $open_layers]} {
+      fail "keep-out not obstructed on $open_layers"
+    } else {
+      pass "keep-out obstructed on every routing layer below [$clear_layer getName]"
+    }
+
+    # Instances
+    set intruders {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[in_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend intruders "[$inst getName] ([[$inst getMaster] getType])"
+      }
+    }
+    if {[llength $intruders]} {
+      fail "[llength $intruders] instances overlap the keep-out: [lrange $intruders 0 9]"
+    } else {
+      pass "no instance overlaps the keep-out ([llength [$block getInsts]] checked)"
+    }
+
+    # Wires, vias and pins below the clear layer
+    set itr    [odb::dbWirePathItr]
+    set path   [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+    set decoder [odb::dbWireDecoder]
+    set routed_nets 0
+    set unread 0
+    set checked [dict create wire 0 patch 0 via 0 special 0 pin 0]
+    set found   [dict create wire 0 patch 0 via 0 special 0 pin 0]
+    set found_nets {}
+    foreach net [$block getNets] {
+      set shapes {}
+
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        incr routed_nets
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+          while {[$itr getNextShape $pshape]} {
+            set shape [$pshape cget -shape]
+            if {[$shape isVia]} {
+              set via [$shape getTechVia]
+              if {$via eq "NULL"} {
+                set via [$shape getVia]
+              }
+              dict incr checked via
+              lappend shapes via [$via getBottomLayer] \
+                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            } else {
+              dict incr checked wire
+              lappend shapes wire [$shape getTechLayer] \
+                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+          }
+        }
+
+        # The path iterator skips the router's patches, so they are read
+        # from the wire's encoding: opcode 14, then four offsets from the
+        # current point.
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+          if {$opcode != $::odb::dbWireDecoder_RECT} continue
+          set index [$decoder getJunctionId]
+          if {([$wire getOpcode $index] & 31) != 14} {
+            incr unread
+            continue
+          }
+          lassign [$decoder getPoint] x y
+          set offsets {}
+          for {set i 0} {$i < 4} {incr i} {
+            lappend offsets [$wire getData [expr {$index + $i}]]
+          }
+          lassign $offsets x1 y1 x2 y2
+          dict incr checked patch
+          lappend shapes patch [$decoder getLayer] \
+            [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
+            [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]
+        }
+      }
+
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          dict incr checked special
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
+            }
+            set layer [$via getBottomLayer]
+          } else {
+            set layer [$box getTechLayer]
+          }
+          lappend shapes special $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+
+      foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+          foreach box [$pin getBoxes] {
+            dict incr checked pin
+            lappend shapes pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+        }
+      }
+
+      foreach {kind layer x1 y1 x2 y2} $shapes {
+        if {[in_keepout $x1 $y1 $x2 $y2] && [$layer getNumber] < $clear_number} {
+          dict incr found $kind
+          lappend found_nets [$net getName]
+        }
+      }
+    }
+
+    set counts [format "%d wire, %d patch, %d via, %d special, %d pin shapes" \
+      [dict get $found wire] [dict get $found patch] [dict get $found via] \
+      [dict get $found special] [dict get $found pin]]
+    set totals [format "%d wire, %d patch, %d via, %d special, %d pin shapes on %d routed nets" \
+      [dict get $checked wire] [dict get $checked patch] [dict get $checked via] \
+      [dict get $checked special] [dict get $checked pin] $routed_nets]
+    if {$unread} {
+      fail "$unread wire patches could not be read"
+    }
+    if {[llength $found_nets]} {
+      set found_nets [lsort -unique $found_nets]
+      fail "keep-out holds $counts below [$clear_layer getName] on [llength $found_nets] nets: [lrange $found_nets 0 9]"
+    } elseif {[info exists ::env(FINAL)] && $routed_nets == 0} {
+      fail "the final database holds no signal routing"
+    } elseif {!$unread} {
+      pass "nothing below [$clear_layer getName] in the keep-out ($totals checked)"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------
+
+# Tiles stand in the south row when their centre is below the die's.
+set tiles {}
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ptc_tile"} continue
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] + [$box yMax] < 2 * $die_middle ? "south" : "north"}]
+  lappend tiles [list $inst $row [$box xMin] [$box xMax]]
+}
+
+set tile_count [dict get $target tiles]
+if {$tile_count ne ""} {
+  if {[llength $tiles] != $tile_count} {
+    fail "[llength $tiles] ptc_tile instances, the target is $tile_count"
+  }
+
+  set channel_max [dict get $target channel_max_um]
+  if {[dict get $settings CHANNEL_MAX_UM] > $channel_max} {
+    fail "CHANNEL_MAX_UM is [dict get $settings CHANNEL_MAX_UM], above the specification's $channel_max um"
+  }
+
+  set widths [dict create]
+  foreach row {south north} {
+    set columns [lsort -integer -index 2 [lsearch -all -inline -index 1 $tiles $row]]
+    if {[llength $columns] < 2} {
+      fail "[llength $columns] tiles in the $row row, no channel to measure"
+      continue
+    }
+    for {set column 0} {$column < [llength $columns] - 1} {incr column} {
+      set gap [expr {[lindex $columns $column+1 2] - [lindex $columns $column 3]}]
+      dict lappend widths $column $row $gap
+    }
+  }
+
+  dict for {column row_widths} $widths {
+    set text [format "channel %d|%d" $column [expr {$column + 1}]]
+    set over 0
+    foreach {row gap} $row_widths {
+      append text [format "  %s %8s um" $row [um $gap]]
+      if {$gap < 0 || $gap > round($channel_max * $dbu)} {
+        set over 1
+      }
+    }
+    if {$over} {
+      fail "$text, outside 0 .. $channel_max um"
+    } else {
+      pass $text
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Macro orientation
+# ----------------------------------------------------------------------
+
+set sram_count [dict get $target srams]
+if {$sram_count ne ""} {
+  set wrong {}
+  set tally [dict create]
+  set srams 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set box [$inst getBBox]
+    switch [$master getName] {
+      ptc_tile {
+        set row [expr {[$box yMin] + [$box yMax] < 2 * $die_middle ? "south" : "north"}]
+        set wanted [dict get {south R0 north MX} $row]
+        set label "$row tiles"
+      }
+      fakeram7_64x256 {
+        incr srams
+        set wanted MY
+        set label SRAMs
+      }
+      default {
+        lappend wrong "[$inst getName] ([$master getName] has no orientation target)"
+        continue
+      }
+    }
+    if {$orient ne $wanted || $status ni {FIRM LOCKED}} {
+      lappend wrong "[$inst getName] ($orient $status, wanted $wanted FIRM or LOCKED)"
+    } else {
+      dict incr tally "$label $wanted"
+    }
+  }
+
+  if {$srams != $sram_count} {
+    fail "$srams fakeram7_64x256 instances, the target is $sram_count"
+  }
+  if {[llength $wrong]} {
+    fail "[llength $wrong] macros in the wrong orientation or status: [lrange $wrong 0 9]"
+  } elseif {[dict size $tally] == 0} {
+    fail "no macros"
+  } else {
+    set text {}
+    dict for {label count} $tally {
+      lappend text "$count $label"
+    }
+    pass "macros FIRM or LOCKED in orientation: [join $text {, }]"
+  }
 }
 
 # ----------------------------------------------------------------------
