@@ -585,16 +585,17 @@ for a port wired straight to a tile pin. No chain mixes the two clocks. Shift mo
 The scan flip-flop has only an inverted output, and the stitching adds
 no inverter, so a chain of odd length returns its input inverted. The
 table below gives the lengths that the scan shift simulation
-(``scripts/scan_shift.sh``) traced on the routed tile of run T5 and on
-the top of run P4 after global route, with the clock pin that the tree
-builder had left open in P4 reconnected. The split shares keep these
-lengths, since only the order changes.
+(``scripts/scan_shift.sh``) traced on the routed tile of run T6, and on
+the top of run P4 after global route with the tile of run T5 inside (872
+and 873 flip-flops a chain) and with the clock pin that the tree builder
+had left open in P4 reconnected. The split shares keep the top's share
+of each chain, since only the order changes.
 
 ==============================  ==========  ========
 Chain                           Length      Inverts
 ==============================  ==========  ========
-tile chains 0, 1, 2             872         no
-tile chain 3                    873         yes
+tile chains 0, 1, 2             879         yes
+tile chain 3                    880         no
 top chains 0, 2, 4, ..., 14     2,132       no
 top chains 1, 3, 5, 9 to 15     2,133       yes
 top chain 7                     2,119       yes

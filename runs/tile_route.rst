@@ -131,3 +131,92 @@ The remaining misses stand in ``signoff/pending``:
 DRC passed on the 36 windows the deck ran, LVS (metal traced to the
 cell pins; the kit has no LVS deck) passed, and so did setup and hold in
 both modes at both corners (+0.0053 ns, +0.0022 ns).
+
+4. Run T6: the frozen outline
+=============================
+
+Run T6 built the tile of commit ``b7adeaa`` from synthesis to GDS on
+the frozen outline (core 86.400 by 127.44 um, specification section 7).
+Against T5 it carries four flow changes, each with its cause from T5's
+sign-off:
+
+* Register arrays are mapped to flip-flops before synthesis
+  (``flow/scripts/register_arrays.tcl``). The memory passes had paired
+  the words of ``tap_digit_q``, ``tone_digits_q`` and
+  ``interpolated_q``, so that the flip-flop of RTL word 2 carried the
+  name of word 1, and ``rtl`` compared the wrong registers.
+* Repair after the tree and at global route keeps a 10% slew and
+  capacitance margin.
+* After the tree, a register that the builder left on a trunk net gets
+  a leaf buffer of its own. None was found in T6.
+* The tree stage records every clock sink before the tree, reconnects
+  one that the builder drops and stops if any is still open.
+
+A first build without the register step reached global route at
++3.8 ps and was stopped. A second, with the stray-register step still
+applied to leaf nets, buffered 99 registers on ordinary leaves, and was
+stopped after its tree. The figures of the final build are below.
+
+=====================================  ==========================  ==========================
+Figure                                 T5                          T6
+=====================================  ==========================  ==========================
+Outline                                92.934 x 132.300 um         88.560 x 129.600 um
+Cells after synthesis                  45,909                      46,805
+Registers (scan flip-flops)            3,489                       3,517
+Final cells, SLVT share                49,916, 12.0%               52,095, 9.1%
+Cell area, utilization with taps       6,368.8 um2, 54.3%          6,573.9 um2, 60.1%
+Setup, hold (flow, extracted)          +0.005 ns, +0.002 ns        +0.0016 ns, +0.0046 ns
+Worst stage (per-stage table)          m+1 +0.005 ns               m+1 +0.002 ns
+Detailed route                         0 violations                0 violations
+=====================================  ==========================  ==========================
+
+The utilization misses its target by 2.1 points. The outline was sized
+from T5's routed area, and T6's cell area is 3.2% larger: 1.7% from the
+register step, which synthesizes the arrays as plain flip-flops, and
+the rest from the slew margin's buffers. ``scripts/floorplan_numbers.py
+--tile-cell-area 6573.9`` gives the outline at 58% of T6's area as a
+core of 85.968 by 132.30 um (88.128 by 134.460 um outline, 673.92 by
+336.96 um die). The frozen outline was kept for this run's top builds.
+
+The project's checks on T6: the floorplan check passes all but the
+utilization (``make tile-check-final``), the scan shift simulation
+passes all four chains (879, 879, 879 and 880 flip-flops), and the
+per-stage table is positive in every stage.
+
+5. Sign-off of run T6
+=====================
+
+The first ``signoff run signoff/ptc_tile.toml`` on T6 passed every check
+that judges the layout, and failed only on the pending rows of T5's
+misses, which no longer failed (``nothing fails under the pending row
+ptc_tile:rtl:registers: remove the row``, and the same for the clock and
+signal slew rows), and on ``record``, since the outline and the area had
+moved. With those rows removed, the run with ``--record`` ended:
+
+::
+
+  SIGNOFF PASS ptc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  figures: bench_tile_latency_cycles=6 synth_cells=46805 die_area_um2=11477 core_area_um2=11011
+           cell_area_um2=6573.9 wire_length_um=2.5794e+05 power_mw=25.397 period_ns=0.941
+           setup_slack_ns=0.001602 hold_slack_ns=0.004588 timed_endpoints=14326
+
+Its figures are the new rows of ``signoff.csv``. The checks that T5
+missed now read as below.
+
+==========================  ==============================  ==================================
+Check                       T5                              T6
+==========================  ==============================  ==================================
+rtl                         332 registers differ            6 of 6; 120 of 10,690 points rest
+                                                            on 20,000 random cycles
+clocks, slew at TT          67.5 ps against 60              37.0 ps
+electrical, slew at SS      44 pins up to 4.4 ps over       13 of 13 pass
+setup, hold (both modes)    +0.0053 ns, +0.0022 ns          +0.0016 ns, +0.0046 ns
+power at TT, workload       24.9 mW                         25.4 mW
+static IR drop, VDD, VSS    0.59%, 0.38%                    0.49%, 0.47%
+==========================  ==============================  ==================================
+
+DRC ran 258 rules on 36 of the die's 117 windows (the deck's own
+sampling), LVS traced the metal to the cell pins, and coverage (100% of
+lines and branches) and mutants (30 of 30, 20 of 20) passed. The shift
+timing check (``scripts/shift_timing.tcl``) on the same parasitics passed
+at SS (hold +16.7 ps) and FF (+4.6 ps) on all 3,517 scan inputs.

@@ -89,18 +89,14 @@ overflow and added 1,260 hold buffers: setup -0.155 ns (TNS -9.687 ns),
 hold +0.0019 ns at SS and -0.0006 ns at FF. Its detailed route got past
 the first pass's point where the earlier two stopped, with no DRT-0255.
 It left 16,218 violations after the first pass and 1,981 after the
-first optimization iteration (the tile of run T5 went from 12,334 and
-1,912 to 0 in five more),
-and had not finished when these records were written. The top therefore
-has no GDS, no final parasitics and no sign-off run yet, and the flat
-timing and the top's shift timing wait for them.
+first optimization iteration. That route was stopped when the session
+ended; it was run again from the same database and is recorded in
+section 4.
 
 The scan shift simulation on the second global-route database (with
 the final tile inside) traced all 7,948 top flip-flops on 17 chains and
 passed 15. Chains 0 and 1, which run through tile 0, read unknown at
-``scan_out`` on every checked cycle. The cause is not found; the same
-check passed on the placed and clock-tree databases of an earlier
-development run.
+``scan_out`` on every checked cycle. Section 4 gives the cause.
 
 3. Per-stage table of the tracker
 =================================
