@@ -2,7 +2,8 @@
 # layout_picture.tcl : PNG picture of a placed or routed database
 # ======================================================================
 # usage: openroad -no_splash -exit scripts/layout_picture.tcl
-#        with ODB, PNG and optionally RESOLUTION (um per pixel) set
+#        with ODB, PNG and optionally RESOLUTION (um per pixel), LAYERS
+#        and NETS set
 
 read_db $::env(ODB)
 
@@ -11,7 +12,7 @@ set picture_commands [join [list \
   {gui::set_display_controls "*" visible false} \
   {gui::set_display_controls "Layers/*" visible [expr {[info exists ::env(LAYERS)] ? "true" : "false"}]} \
   {gui::set_display_controls "Instances/*" visible true} \
-  {gui::set_display_controls "Nets/*" visible false} \
+  {gui::set_display_controls "Nets/*" visible [expr {[info exists ::env(NETS)] ? "true" : "false"}]} \
   {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
   {gui::fit} \
