@@ -28,7 +28,9 @@ P2     6a31de3   top    detailed placement      -0.037    see rec.  not run   no
 T4     ad50f81   tile   GDS, partial sign-off   +0.0006   0         +0.0032   0         0 router, 5 rules  6,509.9 um2
 T5     070c695   tile   GDS, sign-off           +0.0053   0         +0.0022   0         0 router, 0 rules  6,368.8 um2
 P3     070c695   top    clock tree              -0.159    -1.864    +0.005    not run   not run            50,536 cells
-P4     ca02881   top    global route            -0.155    -9.687    -0.0006   0         2 routes stopped   60,419 cells
+P4     ca02881   top    GDS, sign-off           -0.065    -2.769    -0.016    0         3 router, see rec. 60,581 cells
+T6     b7adeaa   tile   GDS, SIGNOFF PASS       +0.0016   0         +0.0046   0         0 router, 0 rules  6,573.9 um2
+P5     b7adeaa   top    global route            -0.080    -2.971    see rec.  0         not run            61,508 cells
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -36,8 +38,15 @@ P4     ca02881   top    global route            -0.155    -9.687    -0.0006   0 
 
 ``tile_placement.rst`` records runs T1 to T3. ``top_placement.rst``
 records the top's first placement and global route, and run P2 after
-the RTL fixes that P1 called for. ``tile_route.rst`` records the first
-routed tiles (T4 and T5) and the tile's sign-off, and ``top_route.rst``
-the top's clock tree, route and sign-off (P3 and P4).
-``signoff.csv`` holds the figures that sign-off recorded for run T5, which
-its check ``record`` compares later runs with.
+the RTL fixes that P1 called for. ``tile_route.rst`` records the routed
+tiles (T4, T5 and T6) and their sign-off runs, and ``top_route.rst`` the
+top's clock tree, route and sign-off (P3 and P4) and the frozen outline
+up to global route (P5). ``flat_timing.rst`` compares flat timing across
+the hierarchy with the levels' own runs. ``signoff.csv`` holds the
+figures that sign-off recorded for run T6, which its check ``record``
+compares later runs with.
+
+Run P4's slack and hold are sign-off's (func, SS and FF); its DRC column
+gives the detailed router's count, and sign-off's own deck is in the
+record. Run P5's slack and TNS are the global-route report's, with placement
+estimates of the wires.

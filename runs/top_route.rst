@@ -91,32 +91,143 @@ the first pass's point where the earlier two stopped, with no DRT-0255.
 It left 16,218 violations after the first pass and 1,981 after the
 first optimization iteration. That route was stopped when the session
 ended; it was run again from the same database and is recorded in
-section 4.
+section 3.
 
 The scan shift simulation on the second global-route database (with
 the final tile inside) traced all 7,948 top flip-flops on 17 chains and
 passed 15. Chains 0 and 1, which run through tile 0, read unknown at
-``scan_out`` on every checked cycle. Section 4 gives the cause.
+``scan_out`` on every checked cycle. Section 3 gives the cause.
 
-3. Per-stage table of the tracker
-=================================
+3. Run P4: detailed route, GDS and sign-off
+============================================
 
-The tracker's stages, timed after global route with propagated clocks
-and placement estimates of the wires (``report_place.tcl`` on
-``5_1_grt``), are below. Three stages are negative, because the tree
-reaches the tracker's registers with the east block's skew.
+The detailed route of P4 was run again from the third global-route
+database, with the flow of commit ``ca02881``. It took 1 h 45 min on
+eight threads (peak 27.3 GB) and ended after the router's 64 iterations
+with three violations:
 
-========================  ===========  ============
-Stage                     Endpoints    Worst (ns)
-========================  ===========  ============
-tracker v+1 taps          66           +0.565
-tracker v+2 tables        218          -0.091
-tracker v+3 partials      306          +0.202
-tracker v+4 products      82           +0.403
-tracker v+5 detector      94           +0.018
-tracker v+6 gains         242          +0.136
-tracker v+7 filter        174          -0.053
-tracker v+8 NCO, tau      282          -0.086
-tile pins                 1,568        -0.146
-output ports              569          -0.073
-========================  ===========  ============
+::
+
+  iteration   0      1      2     3    ...   10    ...   30    ...   63
+  violations  16,218 1,981  1,223 98         31          3           3
+
+  violation type: Metal Spacing
+  srcs: inst:u_delay_buffer.u_sram_0.u_macro net:u_delay_buffer.u_sram_1.read_data\[0\]
+  bbox = (33.2140, 119.9520) - (33.2500, 120.0000) on Layer M4
+
+The three are alike: the lowest ``read_data`` pin of each upper SRAM
+stands 48 nm above its edge, and its wire meets the obstruction of the
+SRAM below, which abuts it. Twenty-eight spacing violations between the
+M6 straps and the ``dout`` pins at the east edge took about 30
+iterations to clear. The flow now leaves 2.16 um between the SRAMs and
+ends the straps 1.08 um short of the west and east edges.
+
+Extracted after the route, the top read setup -0.067 ns at
+``u_tile_4/scan_in[2]`` (TNS -2.975 ns) and hold -0.016 ns at FF. An
+ECO stage that reconnected the clock pin below on the routed database
+stopped in the router's first pass:
+
+::
+
+  [ERROR DRT-1231] Pin u_config.tau_gain\[14\]$_SDFF_PN0_/SE does not have access point
+
+That is a pin on a net the ECO did not touch. The step was dropped, and
+P4 went to fill and GDS with the pin open.
+
+The open pin is the cause of the unknown values in chains 0 and 1. The
+tree builder of the clock tree stage left
+``u_phasor.g_entry[37].u_gate.u_icg/CLK`` unconnected (156 macro sinks
+reported, 155 placed), so the ten registers of phasor entry 37 have no
+clock in any mode. Rerunning the builder alone on the placed top gives
+the same result. The clock tree stage now records every clock sink,
+puts a dropped one on the nearest leaf of its own tree and stops if any
+is still open, and the scan shift check walks every register's clock
+back to a port. On a copy of P4's global-route database with the pin
+reconnected, all 17 chains passed the flush. On P4's final database the
+check fails in 10 s with:
+
+::
+
+  FAIL  clock of u_phasor.g_entry\[37\].stored\[0\]$_DFF_P_: u_phasor.g_entry\[37\].u_gate.u_icg/CLK is open
+
+The final report of P4 (``make top-report-final``, extracted parasitics)
+gives 60,581 cells, SLVT 4.9% (11.0% over the whole block with the
+tiles of T5), 51.1% utilization and no register above 24 loads. Its
+per-stage table is in section 4.
+
+4. Per-stage tables of the top
+==============================
+
+The table below gives the worst setup slack of each stage at SS
+(``report_place.tcl``). P4 is listed after global route, with placement
+estimates of the wires, and on its final database with extracted
+parasitics. P5 (section 5) is listed after global route, timed like
+P4's first column.
+
+========================  ===========  ============  ============  ============
+Stage                     Endpoints    P4, global    P4, final     P5, global
+                          (P4)         route (ns)    (ns)          route (ns)
+========================  ===========  ============  ============  ============
+tracker v+1 taps          66           +0.565        +0.579        +0.568
+tracker v+2 tables        218          -0.091        -0.065        -0.026
+tracker v+3 partials      306          +0.202        +0.193        +0.137
+tracker v+4 products      82           +0.403        +0.410        +0.400
+tracker v+5 detector      94           +0.018        +0.017        +0.127
+tracker v+6 gains         242          +0.136        +0.129        +0.100
+tracker v+7 filter        174          -0.053        -0.046        +0.017
+tracker v+8 NCO, tau      282          -0.086        -0.048        -0.014
+coefficient generator     410          +0.037        +0.050        +0.097
+weighted phasor           3,460        -0.008        -0.006        +0.014
+LMS update                2,804        -0.060        -0.046        -0.042
+input stage               1,037        +0.054        +0.061        +0.074
+SRAM pins                 1,056        +0.054        +0.055        +0.076
+delay buffer              622          +0.156        +0.124        +0.138
+feeder                    1,093        +0.412        +0.393        +0.332
+tile pins                 1,568        -0.146        -0.067        +0.025
+output stage              1,027        +0.062        +0.032        -0.003
+register file             4,240        -0.034        -0.065        +0.036
+resets                    8            +0.091        +0.099        +0.071
+clock gate enables        8            +0.029        +0.065        +0.031
+output ports              569          -0.073        -0.057        -0.080
+========================  ===========  ============  ============  ============
+
+The tile pins' miss of P4 was the scan inputs fed straight from the
+ports. P5 shifts a quarter of each chain's top share ahead of its tile,
+and the stage is positive there. The tracker stages v+2 and v+8, the LMS
+update and the output ports stay negative at global route in P5; the
+setup repair of the global route stage is off at the top.
+
+5. Run P5: the frozen outline to global route
+=============================================
+
+Run P5 built the top of commit ``b7adeaa`` on the frozen outline (die
+654.480 by 327.240 um, spine 68.04 um) with the tile of run T6, up to
+global route. It carries the split chains, the register step of
+synthesis and the clock tree stage's sink check. Its tile views were
+written from T6's global-route database, one corner a session, so its
+clock figures are estimates.
+
+A first attempt took the views from T6's placed database. With ideal
+clocks there, the view gave the tile pin a ``max_clock_tree_path`` of
+2,370 ps, the builder balanced the top to it, and repair after the tree
+started from -2.236 ns at ``u_tile_3/phasor[16]``. It was stopped; the
+top's tree needs views written after the tile's own tree.
+
+=====================================  ==========================  ==========================
+Figure                                 P4 (old outline)            P5
+=====================================  ==========================  ==========================
+Die                                    667.440 x 333.720 um        654.480 x 327.240 um
+clk register mean arrival (SS)         634.2 ps                    703.6 ps
+Setup after the tree (flow)            -0.159 ns, TNS -1.864 ns    -0.024 ns, TNS -0.058 ns
+Hold buffers after the tree            6,475                       8,077
+Global route overflow                  0                           0 (after 11 extra passes)
+Cells after global route               60,419                      61,508
+Utilization, SLVT share                51.1%, 4.9%                 50.1%, 3.6%
+Setup after global route (report)      -0.155 ns                   -0.080 ns (output ports)
+=====================================  ==========================  ==========================
+
+The clock tree stage hung the SRAMs with the lead of the floorplan,
+but on nets behind clock gates (``clknet_2_1_0_u_input_stage.data_clk``
+for ``u_sram_0``, ``clknet_0_u_tracker.table_clk`` for ``u_sram_1``), as in
+P4, where sign-off's ``equiv`` caught it. Commit ``99e3a8b`` keeps each
+SRAM on the tree of its own net. P5 was not routed in detail.
