@@ -150,6 +150,48 @@ check fails in 10 s with:
 
   FAIL  clock of u_phasor.g_entry\[37\].stored\[0\]$_DFF_P_: u_phasor.g_entry\[37\].u_gate.u_icg/CLK is open
 
+``signoff run signoff/ptc.toml`` on P4 (both modes, 456 DRC windows,
+1 h 52 min at four jobs) ended:
+
+::
+
+  SIGNOFF FAIL ptc (not signed off): 13 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, macros, routing, power, ir, drc, lvs, slack, clocks, electrical,
+    constrained, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The misses group by cause as below. Every item stands in
+``signoff/pending`` with its figure.
+
+==========================================  ==============================================  ===========================
+Cause                                       Items                                           Fix
+==========================================  ==============================================  ===========================
+Clock pin of phasor entry 37's gate open    gatesim (12 tests), equiv, rtl, structure,      clock tree stage, b7adeaa
+                                            crossings, power, ir, constrained
+SRAM clocks hung behind clock gates         equiv, rtl (3 macro inputs)                     99e3a8b
+Register arrays renamed by synthesis        rtl (145 of 8,003 registers)                    59da03b
+din pins against M6 straps at the edges     routing (121 shorts), lvs (2), drc (16)         41d5170
+Abutted SRAMs                               routing (3 M4 spacing)                          41d5170
+aclk and clk not declared related           crossings (3,818 paths)                         99e3a8b
+Constant and unread AXI bits                structure                                       99e3a8b (allowed)
+Earlier tile abstract at the floorplan      macros (10 LEF differences)                     built in order from clean
+Tile of run T5 failed its sign-off          levels                                          tile run T6 passes
+Timing                                      slack: setup -0.065 ns (103 endpoints), output  open
+                                            setup -0.064 ns, hold -0.016 ns at FF (101);
+                                            electrical: 56 pins up to 0.464 ns; clocks:
+                                            port skew 0.057 ns, clock slew 105 ps
+==========================================  ==============================================  ===========================
+
+Lock, size, design, placement, grid, parasitics, corners, bench,
+coverage, exceptions, sdc, mutants (30 of 30 and 19 of 20, survivor 90
+in ``u_tile_5.rotation_write``) and goals passed. DRC judged 456 of the
+die's 2,278 windows. The project's own checks on P4: the floorplan check
+passes all but the supply pin layer (2,737 pin shapes that pdngen made on
+M1, M2 and M6 at the die edges, removed by the grid stage since
+eb089d0), the scan shift simulation fails on the open clock pin, and the
+shift timing check (``make shift-timing``) finds 38 scan inputs without a
+clocked path and 9 hold misses at FF up to -8.9 ps. Hand-off views of
+P4 and T6 were written (``make top-handoff``, ``make tile-handoff``).
+
 The final report of P4 (``make top-report-final``, extracted parasitics)
 gives 60,581 cells, SLVT 4.9% (11.0% over the whole block with the
 tiles of T5), 51.1% utilization and no register above 24 loads. Its
