@@ -1,0 +1,69 @@
+.. ======================================================================
+.. flat_timing.rst : flat timing across the hierarchy, run P4
+.. ======================================================================
+
+==================================
+Flat timing across the hierarchy
+==================================
+
+1. Run
+======
+
+``make flat-timing`` (``scripts/flat_timing.sh``) links the final netlist
+of the top of run P4 with eight copies of the final netlist of tile run
+T5, reads each level's sign-off SPEF at its corner (one copy a tile
+instance), applies the top's SDC and reports setup at SS and hold at SS
+and FF in both modes, one corner a session. It compares each figure
+with the worst slack of the two levels' own sign-off runs. The four
+sessions took 230 to 500 s each. P4 is the only top with final
+parasitics; T6, the tile that signs off, has not been timed flat.
+
+2. Results
+==========
+
+The script printed the table below and ended with ``FLAT TIMING FAIL
+(3 of 4 sessions)``.
+
+::
+
+  mode   corner check    flat ns    top ns   tile ns  flat-min  endpoint
+  func   SS     setup     -0.085    -0.065     0.005    -0.020  dout[21]
+  func   SS     hold      -0.018     0.002     0.015    -0.020  u_input_stage.in_data[142]$_DFF_P_/D
+  func   FF     hold      -0.016    -0.016     0.002     0.000  u_cfg_bus.pending_apply$_DFF_P_/D
+  shift  SS     setup      1.708     1.706     4.064     0.002  u_regfile.s_axi_rdata[21]$_DFFE_PP_/D
+  shift  SS     hold       0.010     0.002     0.015     0.008  u_regfile.aw_word[4]$_DFFE_PP_/D
+  shift  FF     hold      -0.016    -0.016     0.002     0.000  u_cfg_bus.pending_apply$_DFF_P_/D
+
+The worst paths that cross a tile boundary were:
+
+==========  ===========  ========  ==================================================
+Session     Check        Slack     Path
+==========  ===========  ========  ==================================================
+func SS     setup        -0.079    ``scan_in[9]`` to ``u_tile_4/phasor_q[29]/SI``
+func SS     hold         +0.006    ``u_tile_1/grad[22]`` to ``u_lms.input_grad[68]/D``
+func FF     hold         -0.002    ``u_tile_2/grad[43]`` to ``u_lms.input_grad[135]/D``
+shift SS    hold         +0.030    ``u_tile_2/grad_valid`` to ``u_lms.input_valid[2]/D``
+shift FF    hold         +0.011    ``u_tile_2/grad_valid`` to ``u_lms.input_valid[2]/D``
+==========  ===========  ========  ==================================================
+
+3. Diagnosis
+============
+
+The setup miss across the boundary is the scan input path of P4, where
+the ``scan_in`` port feeds the tile pin directly. It reads 12 ps worse
+flat than through the tile's view. The split chains of run P5 put top
+flip-flops ahead of each tile, so that path no longer exists.
+
+Two figures differ from the levels' own runs by 20 ps: setup at
+``dout[21]`` and hold at the input stage, both on top paths between a
+port and a register, with no tile on them. The SDC sets the port budgets
+from the mean clock arrival of the registers, and in flat timing that
+mean takes in the tiles' registers too. That is the likely cause of the
+shift; it has not been confirmed by a flat run with the top's own mean.
+
+The hold paths from the tiles' ``grad`` outputs into the LMS update are
+1 to 8 ps worse flat than in the top's own run, which reads the tile
+through its view. This matches the margin of 4 to 6 ps that the tile
+keeps for the top (``HOLD_MARGIN_PS`` = 10 in the tile's settings), but
+at FF on tile 2 it was not enough (-0.002 ns). The tile's views were
+written from its final database without the clock port's driving cell.
