@@ -14,27 +14,27 @@ level `ptc` holds the input stage, a delay buffer of four
 `fakeram7_64x256` SRAMs, the tracker, the coefficient generator, the LMS
 update and an AXI4-Lite register file.
 
-![Routed tile](runs/tile_routed.png)
+![Routed top](runs/top_routed.png)
 
-The picture is the routed tile of run T5 (`runs/runs.rst`, 92.9 x 132.3 um,
-pins on the north edge, which faces the spine).
+The picture is the GDS of the routed top of run P4 (`runs/runs.rst`,
+667.4 x 333.7 um): the SRAM column on the west edge, the eight tiles in
+two rows about the spine, the keep-out in the northeast corner and the
+`dout` pins on the east edge.
 
 ## Status
 
-The design is **not signed off**. The tile has been through the whole
-scripted flow, and the RTL is frozen (specification section 7)
-with the outline derived from the routed tile. The tile is routed to GDS
-and its sign-off run passes 23 checks and fails three (run T5). The top
-is placed, has its clock trees and is globally routed without overflow
-(run P4). Its detailed route stopped twice at the SRAM pin edge, whose
-pins stood off the routing tracks; the third route, with the SRAM column
-moved onto the tracks, got past that point, and the top has no GDS and
-no full sign-off run yet.
+The design is **not signed off**. The tile is: run T6 gives
+`SIGNOFF PASS ptc_tile: 27 passed` on the frozen outline. The top of run
+P4 is routed to GDS and its `signoff` run fails (see Closed and open). The RTL
+is frozen (specification section 7).
 
-The figures below come from run T5 (tile, RTL and flow of commit
-`070c695`, stages as in `5258095`), run P4 (top, commit `ca02881`) and the
-testbenches at `3b94271`. Commits after `ca02881` add records and
-documents only.
+The figures below come from run T6 (tile, commit `b7adeaa`), run P4
+(top, flow of commit `ca02881`, built with the tile of run T5), run P5
+(top on the frozen outline up to global route, commit `b7adeaa`) and the
+testbenches at `3b94271`. The commits after `b7adeaa` change only the
+top's flow (SRAM gap, core edge margin, SRAM clock domain), the top's
+sign-off settings, the project's checks and the records; no tile or top
+built in them has been signed off.
 
 The table below sets the targets of the requirements against what has
 been measured.
@@ -46,52 +46,69 @@ been measured.
 | Tracker loop latency | at most 11 cycles | 7 | top bench `test=loop` |
 | Block latency | D + constant, same in every tile | D + 8 in all eight tiles (21 at D = 13) | top bench |
 | Coefficient path | matches an odd D | 16 cycles, matched at D = 13 | top bench `test=review` |
-| Tile setup and hold, SS and FF | met | +0.0053 ns, +0.0022 ns (sign-off, both modes) | T5 |
-| Tile per-stage setup table at SS | every stage positive | worst +0.005 ns (m+1), all positive | T5, `make tile-report-final` |
-| Tracker per-stage table at SS | every stage positive | placed: all at or above 0; after global route: v+2 -0.091, v+7 -0.053, v+8 -0.086 ns | P3, P4 |
-| Top setup and hold | met | after global route: setup -0.155 ns (tile scan inputs), hold +0.002 ns SS, -0.001 ns FF | P4 |
-| Tile cells | about 30,000 | 45,909 after synthesis, 49,916 final | T5 |
-| Top cells (own logic) | about 18,000 | 46,029 after synthesis, 60,419 after global route | P4 |
-| Registers above 24 loads | none, resets and scan enable aside | none at either level | T5, P4 placement report |
-| SLVT share | at most 25% | tile 12.0%, top 4.9%, whole block 11.0% | T5, P4 |
-| Tile utilization | 58% | 54.3% (outline sized before the freeze) | T5, `make tile-check-final` |
-| Static IR drop | 3% per rail, 1.5% per level | tile 0.59% (VDD), 0.38% (VSS) | T5 sign-off |
-| DRC, LVS | pass | tile pass (LVS traces metal to cell pins) | T5 sign-off |
-| Die | 2:1, keep-out a tenth | built 667.440 x 333.720 um; frozen 654.480 x 327.240 um, keep-out 10.002% | P4, floorplan section 4 |
+| Tile setup and hold, SS and FF | met | +0.0016 ns, +0.0046 ns (sign-off, both modes) | T6 |
+| Tile per-stage setup table at SS | every stage positive | worst +0.002 ns (m+1), all positive | T6, `make tile-report-final` |
+| Tracker per-stage table at SS | every stage positive | final: v+2 -0.065, v+7 -0.046, v+8 -0.048 ns; global route on the frozen outline: v+2 -0.026, v+8 -0.014 ns | P4, P5 |
+| Top setup and hold | met | setup -0.065 ns (103 endpoints), hold -0.016 ns at FF (101 endpoints) | P4 sign-off |
+| Tile cells | about 30,000 | 46,805 after synthesis, 52,095 final | T6 |
+| Top cells (own logic) | about 18,000 | 46,029 after synthesis, 60,581 final | P4 |
+| Registers above 24 loads | none, resets and scan enable aside | none at either level | T6, P4 final report |
+| SLVT share | at most 25% | tile 9.1%, top 4.9% | T6, P4 |
+| Tile utilization | 58% | 60.1% on the frozen outline | T6, `make tile-check-final` |
+| Static IR drop | 3% per rail, 1.5% per level | tile 0.49% (VDD), 0.47% (VSS); top not measured | T6 sign-off |
+| DRC, LVS | pass | tile pass; top: 3 M4 spacing violations, 121 pin shorts to the M6 straps | T6, P4 sign-off |
+| Die | 2:1, keep-out a tenth | frozen 654.480 x 327.240 um, keep-out 10.002% (P5); P4 built 667.440 x 333.720 um, 10.001% | P5, P4 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 85% and 70% | tile 100% and 100%; top 30 of 30 and 19 of 20 | sign-off `mutants` |
 
 ## Closed and open
 
-Closed: the review cases of the plan that the design did not yet meet
-(commit alignment with the samples, the resend after a core reset, the
-coefficient path's odd match), each with a test that failed before
-(`doc/design_review.rst`, DR-13 to DR-17); the scripted stages from
-the clock tree to GDS with a Vt-swap ECO on the routed database; the
-tile's sign-off apart from the items below; the four-state reset
-simulation (Icarus), the scan shift simulation through every chain, and
-shift timing of the scan inputs behind clock gates on the tile's final
-parasitics, all passing; coverage in CI.
+Closed:
 
-Open, each with its figure in `signoff/pending` (the top's items under
-keys of the project's own, since the top has no sign-off run yet):
+- The tile signs off on the frozen outline (run T6, `runs/tile_route.rst`).
+  The three misses of T5 have their causes fixed in the flow: synthesis
+  had widened register arrays so that flip-flops carried the names of
+  other RTL words (`rtl`), the tree builder had left a register on a
+  trunk net (clock slew), and repair ran without a slew margin.
+- The top's scan chains 0 and 1 read unknown because the tree builder
+  dropped one clock gate's clock pin. The clock tree stage now
+  reconnects and checks every sink, and the scan shift check names an
+  open clock pin.
+- The tile scan inputs of the top no longer come straight from the
+  `scan_in` ports: a quarter of each chain's top share is shifted ahead
+  of the tile (tile pins +0.025 ns at global route in P5, against
+  -0.146 ns in P4).
+- The project's floorplan check follows chains through the tiles and
+  checks the top's keep-out, channels and macro orientations; the top of
+  P4 passes all of them but the supply pin layer.
+- Flat timing and the top's shift timing have run on P4
+  (`runs/flat_timing.rst`).
 
-- The top: detailed route, GDS, its `signoff` run, flat timing across
-  the hierarchy and the top's shift timing are not done
-  (`runs/top_route.rst`). Its setup misses are structural: the tile scan
-  inputs come straight from the `scan_in` ports (-0.155 ns), and the
-  placer still puts east-block logic into the spine.
-- The top's scan shift simulation passes 15 of 17 chains on the
-  global-route database; chains 0 and 1, through tile 0, read unknown
-  at `scan_out`, and the cause is not found.
-- Tile: `rtl` (332 of 3,520 registers differ from the RTL and 561 are
-  undecided, while `equiv` and gate-level simulation pass; cause not
-  found), `clocks` (one clock pin at 67.5 ps of slew at TT against 60),
-  `electrical` (44 pins up to 4.4 ps over the 320 ps slew limit).
-- Tile utilization is 54.3% against 58%: the built outline was sized
-  from synthesized area. The frozen outline (654.480 x 327.240 um die,
-  `doc/floorplan.rst` section 4) is not built yet, and its 68.04 um spine
-  has not been routed.
+Open, each with its figure and cause in `signoff/pending`:
+
+- The top of P4 fails sign-off. Most of its misses have causes that are
+  fixed in the flow but not yet built: the dropped clock pin of phasor
+  entry 37 (`structure`, `constrained`, `crossings`, `equiv`, `rtl`,
+  `gatesim`, `power`, `ir`), SRAM clocks hung behind clock gates
+  (`equiv`, `rtl`), the register arrays' names (`rtl`), `din` pins
+  shorted to M6 straps at the west edge (`routing`, `lvs`), abutted SRAMs
+  (`routing`), aclk and clk not declared related (`crossings`) and the
+  allowed constant and unread AXI bits (`structure`). Setup (-0.065 ns),
+  hold at FF (-0.016 ns), signal slew (56 pins), clock slew and port
+  skew at the input stage, and the tile LEF that P4 was floorplanned
+  with are open.
+- Flat timing of P4 with the tile of T5 fails: setup -0.085 ns and hold
+  -0.018 ns at SS on top port paths, 20 ps worse than the top's own run,
+  and hold -0.002 ns at FF from tile 2's `grad` outputs into the LMS
+  update (`runs/flat_timing.rst`). The top's shift timing finds 38 scan
+  inputs without a clock (the dropped pin) and 9 hold misses at FF up
+  to -8.9 ps.
+- The top has not been built since those fixes. Run P5 took the frozen
+  outline to global route; the next build is the top with every fix,
+  then its detailed route and sign-off.
+- Tile utilization is 60.1% against 58% on the frozen outline: the
+  register step and the slew margin added 3.2% of area. At T6's area the
+  outline would be 88.128 x 134.460 um (`scripts/floorplan_numbers.py`).
 - The fractional delay estimate is quantization-limited at 30 to 50 MHz
   tones: `model/loop_gains.py` ends with `LOOP GAINS FAIL` on two items
   (specification 6.2).
@@ -103,7 +120,8 @@ keys of the project's own, since the top has no sign-off run yet):
 The project needs the installed `signoff` command, which is its sign-off,
 together with OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, OpenSTA (`sta`, for flat and shift timing), KLayout (the
-flow's GDS merge), Verilator, Icarus Verilog and Python 3 with NumPy. Only
+flow's GDS merge, and its Python module for `scripts/gds_picture.py`),
+Verilator, Icarus Verilog and Python 3 with NumPy. Only
 SIGNOFF PASS counts as signed off.
 
 ## Test command
@@ -117,7 +135,8 @@ levels, the model's self-check, the four-state reset simulation, the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`.
+`N passed, N failed`; a run on a clean clone of `7cdd48d` passed all 10
+in about 30 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
