@@ -207,6 +207,9 @@ DR-17   ``scripts/shift_timing.tcl`` on the routed tile's sign-off
         netlist and SPEF (run T5) found every one of the 3,489 scan
         inputs with a clocked setup and hold check, and passed at SS
         (hold +14.7 ps) and FF (hold +5.7 ps). With ``scan_en`` held at 1
-        only 32 of the tile's scan inputs had a check. The top has no
-        final parasitics yet.
+        only 32 of the tile's scan inputs had a check. On tile run T6 all
+        3,517 passed (SS +16.7 ps, FF +4.6 ps). On the top of run P4 the
+        check failed: 38 scan inputs had no clocked path, because the
+        tree builder had left one clock gate's clock pin open, and 9
+        missed hold at FF by up to 8.9 ps.
 ======  ================================================================

@@ -145,6 +145,13 @@ frozen core. The next core width on the grid (86.832 um) keeps the
 utilization at 57.80% but puts the broadcast run at 351.4 um, beyond the
 350 um reach.
 
+Tile run T6, built on this outline, came out at 60.1% with its tap
+cells. Mapping the register arrays to flip-flops before synthesis and a
+10% slew margin in repair had added 3.2% of cell area (6,573.9 um2). At
+that area the same rules give a core of 85.968 by 132.30 um (88.128 by
+134.460 um outline) and a die of 673.92 by 336.96 um. The outline above
+is kept until the top has been built on it.
+
 3. Spine
 ========
 
