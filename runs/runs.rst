@@ -31,6 +31,7 @@ P3     070c695   top    clock tree              -0.159    -1.864    +0.005    no
 P4     ca02881   top    GDS, sign-off           -0.065    -2.769    -0.016    0         3 router, see rec. 60,581 cells
 T6     b7adeaa   tile   GDS, SIGNOFF PASS       +0.0016   0         +0.0046   0         0 router, 0 rules  6,573.9 um2
 P5     b7adeaa   top    global route            -0.080    -2.971    see rec.  0         not run            61,508 cells
+P6     544534e   top    global route, stopped   -0.052    -0.133    +0.005    0         not run            see rec.
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -41,7 +42,7 @@ records the top's first placement and global route, and run P2 after
 the RTL fixes that P1 called for. ``tile_route.rst`` records the routed
 tiles (T4, T5 and T6) and their sign-off runs, and ``top_route.rst`` the
 top's clock tree, route and sign-off (P3 and P4) and the frozen outline
-up to global route (P5). ``flat_timing.rst`` compares flat timing across
+up to global route (P5 and P6). ``flat_timing.rst`` compares flat timing across
 the hierarchy with the levels' own runs. ``signoff.csv`` holds the
 figures that sign-off recorded for run T6, which its check ``record``
 compares later runs with.
@@ -49,4 +50,5 @@ compares later runs with.
 Run P4's slack and hold are sign-off's (func, SS and FF); its DRC column
 gives the detailed router's count, and sign-off's own deck is in the
 record. Run P5's slack and TNS are the global-route report's, with placement
-estimates of the wires.
+estimates of the wires. Run P6's are the clock tree stage's, since its
+global route stage stopped.

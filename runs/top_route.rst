@@ -273,3 +273,33 @@ but on nets behind clock gates (``clknet_2_1_0_u_input_stage.data_clk``
 for ``u_sram_0``, ``clknet_0_u_tracker.table_clk`` for ``u_sram_1``), as in
 P4, where sign-off's ``equiv`` caught it. Commit ``99e3a8b`` keeps each
 SRAM on the tree of its own net. P5 was not routed in detail.
+
+6. Run P6: every fix, stopped at global route
+=============================================
+
+Run P6 built the top of commit ``544534e`` with the tile of run T6 and
+its final views: the frozen outline, the SRAM gap, the core edge margin,
+the SRAM clocks kept on their own tree and the split chains. The tree
+stage hung the SRAMs on ``clknet_3_0_0_clk_regs`` and ``delaynet_14_clk``,
+both on the tree of their own net, 51 to 91 um from the pins:
+
+::
+
+  clk register mean arrival 643.7 ps, SRAM target 573.7 ps
+  u_delay_buffer.u_sram_0.u_macro clock on clknet_3_0_0_clk_regs, driver arrival 577.3 ps, 91.0 um away
+
+Setup after the tree was -0.052 ns at ``scan_out[14]`` (TNS -0.133 ns),
+hold +0.005 ns at both corners, with 12,233 hold buffers (P5: 8,077).
+The global route stage routed without overflow, added 2,354 more hold
+buffers and then stopped:
+
+::
+
+  [INFO DPL-0034] Detailed placement failed on the following 74 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+All 74 are hold buffers of that repair. The stage saves no database on
+an error, so where they stood was not looked at. The growth in hold
+buffers over P5 and the failure are not diagnosed; the SRAM clocks' new
+nets and the SRAM gaps, which the placer cannot use, are the changes to
+check first.

@@ -103,9 +103,12 @@ Open, each with its figure and cause in `signoff/pending`:
   update (`runs/flat_timing.rst`). The top's shift timing finds 38 scan
   inputs without a clock (the dropped pin) and 9 hold misses at FF up
   to -8.9 ps.
-- The top has not been built since those fixes. Run P5 took the frozen
-  outline to global route; the next build is the top with every fix,
-  then its detailed route and sign-off.
+- The top has not been routed since those fixes. Run P5 took the frozen
+  outline to global route. Run P6, the top with every fix, stopped in
+  its global route stage when 74 of the hold buffers added there could
+  not be legalized (DPL-0036); its tree stage had already added 12,233
+  hold buffers against P5's 8,077. The cause is not found
+  (`runs/top_route.rst`, section 6).
 - Tile utilization is 60.1% against 58% on the frozen outline: the
   register step and the slew margin added 3.2% of area. At T6's area the
   outline would be 88.128 x 134.460 um (`scripts/floorplan_numbers.py`).
