@@ -300,10 +300,9 @@ buffers and then stopped:
 
 All 74 are hold buffers of that repair. The stage saves no database on
 an error, so where they stood was not looked at. The tree stage's hold
-buffers, counted on the two clock-tree databases in squares of 50 um,
-show where the growth lies. The strip west of x = 50 um, which holds
-the SRAM column, the input stage and the register file, has
-8,170 of them in P6 against 3,697 in P5, while the rest of the die
-holds 4,063 against 4,380. The SRAM clocks' new nets, with their longer wires,
-and the SRAM gaps, which the placer cannot use, are the changes to
+buffers, counted on the two clock-tree databases, show where the
+growth lies. The strip west of x = 50 um, which holds the SRAM column,
+the input stage and the register file, has 8,170 of them in P6 against
+3,697 in P5, while the rest of the die holds 4,063 against 4,380. The
+SRAM clocks' new nets, with their longer wires, and the SRAM gaps, which the placer cannot use, are the changes to
 check first; neither has been confirmed as the cause.
