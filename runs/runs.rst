@@ -28,7 +28,7 @@ P2     6a31de3   top    detailed placement      -0.037    see rec.  not run   no
 T4     ad50f81   tile   GDS, partial sign-off   +0.0006   0         +0.0032   0         0 router, 5 rules  6,509.9 um2
 T5     070c695   tile   GDS, sign-off           +0.0053   0         +0.0022   0         0 router, 0 rules  6,368.8 um2
 P3     070c695   top    clock tree              -0.159    -1.864    +0.005    not run   not run            50,536 cells
-P4     ca02881   top    GDS, sign-off           -0.065    -2.769    -0.016    0         3 router, see rec. 60,581 cells
+P4     ca02881   top    GDS, sign-off           -0.065    -2.769    -0.016    0         3 router, 2 rules  60,581 cells
 T6     b7adeaa   tile   GDS, SIGNOFF PASS       +0.0016   0         +0.0046   0         0 router, 0 rules  6,573.9 um2
 P5     b7adeaa   top    global route            -0.080    -2.971    see rec.  0         not run            61,508 cells
 P6     544534e   top    global route, stopped   -0.052    -0.133    +0.005    0         not run            see rec.
