@@ -501,25 +501,34 @@ with a picture of the placed top in which every unit has its own colour
 5. SRAMs
 ========
 
-The four ``fakeram7_64x256`` macros (33.25 by 46.8 um) stand abutted in
-one column against the west edge. The kit's LEF puts all their signal
-pins on the left edge on M4, so they are placed MY to face their pins
-east towards the logic. The column is centred on the spine's centre line
-(y = 163.62 um), which gives the read data the shortest run to the
-feeder at the spine's west end. ``din`` crosses the macros on M6, above
-their M1 to M4 obstruction. Which macro holds which bank and half is
-free.
+The four ``fakeram7_64x256`` macros (33.25 by 46.8 um) stand in one
+column against the west edge, 2.16 um apart. The kit's
+LEF puts all their signal pins on the left edge on M4, the read data in
+the lowest 12.3 um and the write data 19.5 to 31.8 um up, so every
+macro is turned to face its pins east towards the logic. The column is
+centred on the spine's centre line (y = 163.62 um), which gives the read
+data the shortest run to the feeder at the spine's west end. ``din``
+crosses the macros on M6, above their M1 to M4 obstruction.
+
+The two SRAMs that hold one half of the sample word (SRAM 0 and 2, SRAM
+1 and 3) share their write data, and the feeder's read mux takes one bit
+from each, so they are stacked as a pair. The lower one is turned R180
+and the upper one mirrored MY, so that the pair's read ports face each
+other across the gap and each write port lies on the pair's outer side.
+Stacked in name order and all MY, one pair's read mux stood on SRAM 1's
+read port and the write data's hold buffers, and the detailed route left
+173 markers in that window (run P11, runs/top_route.rst section 11.1).
 
 ========  ===========  ========  ========
 Macro     Orientation  x (um)    y (um)
 ========  ===========  ========  ========
-SRAM 0    MY           0.000     69.930
-SRAM 1    MY           0.000     116.730
-SRAM 2    MY           0.000     163.530
-SRAM 3    MY           0.000     210.330
+SRAM 0    R180         0.000     66.690
+SRAM 2    MY           0.000     115.650
+SRAM 1    R180         0.000     164.610
+SRAM 3    MY           0.000     213.570
 ========  ===========  ========  ========
 
-The column ends at y = 257.13 um, and the register file is placed in the
+The column ends at y = 260.37 um, and the register file is placed in the
 70 um above it, under the AXI pins.
 
 6. Pins
@@ -634,16 +643,25 @@ stage, with the tile and SRAM clock pins taken off the net first.
    (``flow/ptc/clock_reach.tcl``). In run P10 the builder had hung the
    reset synchronizer's first stage, beside the ``rst_n`` pin, on a
    cluster 185 um away behind three long-wire buffers, and the register
-   missed hold at FF by 88.6 ps on the global route.
+   missed hold at FF by 88.6 ps on the global route. A register leaf of
+   the ungated tree that arrives more than 30 ps after the register mean
+   at SS (``TREE_LATE_BRANCH_PS``) has the chain of single-load buffers
+   above it moved up the tree, one buffer at a time, while that makes
+   it earlier, and delay buffers then take up what it gained beyond
+   10 ps. In run P11 the ``dout_valid`` register, the only ungated
+   register at the southeast corner, hung on a branch that ran from the
+   middle of the die through three long-wire buffers and was clocked
+   134 ps after the port registers' mean at sign-off. On P11's tree the
+   step brought that leaf from +149.0 to +8.4 ps.
 3. Trunk. The spine buffer also drives a BUFx12f for the tiles' branch,
    which drives a BUFx12f junction midway between the clock pins of
    columns 0 and 1 and another between columns 2 and 3, and each
    junction drives a BUFx6f leaf beside each of its four tiles' clock
    pins. The trunk nets are routed with a rule of twice the spacing on
-   M4 to M7 and twice the width on M6 and M7 only
-   (``TRUNK_RULE_WIDTH_LAYERS``). At twice the width on M4 and M5 as
-   well, run P9's detailed route left 27 Rect Only markers where the
-   trunk's vias land on those layers.
+   M4 to M7 at the layers' own width. At twice the width, the detailed
+   route left Rect Only markers where the trunk's vias land: 27 on M4
+   and M5 in run P9, and 6 on M6 in run P11 with the width doubled on
+   M6 and M7 alone.
 4. Balance. Delay buffers ahead of the tiles' branch (or ahead of the
    register tree's head buffer, if the trunk is late) bring the tiles'
    registers, at the pin plus the insertion delay of the tile's timing
@@ -652,8 +670,8 @@ stage, with the tile and SRAM clock pins taken off the net first.
 5. Route balance. The global route stage measures the same balance on
    its own parasitics and adds delay buffers to the early branch before
    any hold repair (``flow/ptc/route_balance.tcl``), because the router
-   puts the trunk mostly on M6 and M7 at twice the width while the tree
-   stage estimates every clock wire on M5.
+   puts the trunk mostly on M6 and M7 while the tree stage estimates
+   every clock wire on M5.
 
 The tile port budgets of 0.60 ns count from the balanced arrival. Paths
 between a tile and the top's registers share the clock path up to the
@@ -728,17 +746,20 @@ below.
 =========  ====================================  =======================================================
 Chain j    Ports                                 Contents, in shift order
 =========  ====================================  =======================================================
-0 to 15    ``scan_in[j]``, ``scan_out[j]``       a quarter of the chain's share of the top's ``clk``
-                                                 flip-flops, tile ``j/2`` chain ``2(j mod 2)``, its
-                                                 chain ``2(j mod 2) + 1``, then the rest of the share
+0 to 15    ``scan_in[j]``, ``scan_out[j]``       tile ``j/2`` chain ``2(j mod 2)``, its chain
+                                                 ``2(j mod 2) + 1``, then the chain's share of the
+                                                 top's ``clk`` flip-flops
 16         ``scan_in[16]``, ``scan_out[16]``     the top's ``aclk`` flip-flops alone
 =========  ====================================  =======================================================
 
 The top's ``clk`` flip-flops are shared evenly among chains 0 to 15 and
-stitched by placed location, each share near its chain's tile. The
-quarter of a share nearest ``scan_in[j]`` is shifted ahead of the tile,
-because a port's 0.470 ns budget and a tile pin's 0.60 ns leave no room
-for a port wired straight to a tile pin. No chain mixes the two clocks. Shift mode runs both clocks at 5.0 ns with
+stitched by placed location, each share near its chain's tile. Each
+``scan_in[j]`` drives its tile's scan input directly, as in the RTL, so
+that equivalence sees the same macro inputs. The tile's view asks for
+its scan inputs 37 ps before its clock pin at SS, and the port's 0.470 ns
+budget leaves about 260 ps of wire to reach it. The share follows the
+tile and ends at the flip-flop nearest ``scan_out[j]``. No chain mixes
+the two clocks. Shift mode runs both clocks at 5.0 ns with
 ``scan_en`` at 1.
 
 The scan flip-flop has only an inverted output, and the stitching adds

@@ -412,9 +412,9 @@ edge through an ASAP7 clock gate whose test enable is held at 1, and
 the hold of gated registers in shift mode would then go unrepaired.
 
 The scan ports are ``scan_en``, ``scan_in[16:0]`` and
-``scan_out[16:0]``. Chains 0 to 15 are on ``clk``. Each holds two tile
-chains and a share of the top's ``clk`` flip-flops, and a quarter of
-that share is shifted ahead of the tile. Chain 16 holds the ``aclk``
+``scan_out[16:0]``. Chains 0 to 15 are on ``clk``. Each enters a tile
+at its port, holds two tile chains and then a share of the top's
+``clk`` flip-flops. Chain 16 holds the ``aclk``
 flip-flops alone. The scan flip-flop has only an inverted output, so a
 chain of odd length returns its input inverted. The chain lengths below
 were traced by the scan shift simulation on the routed tile of run T6

@@ -510,6 +510,20 @@ if {$tile_count ne ""} {
 # ----------------------------------------------------------------------
 
 set sram_count [dict get $target srams]
+
+# The column is stacked in pairs, each lower SRAM R180 and each upper
+# one MY, so that a pair's read ports face each other.
+proc sram_position {inst} {
+  set below 0
+  set y [[$inst getBBox] yMin]
+  foreach other [[$inst getBlock] getInsts] {
+    if {[[$other getMaster] getName] eq [[$inst getMaster] getName] && [[$other getBBox] yMin] < $y} {
+      incr below
+    }
+  }
+  return $below
+}
+
 if {$sram_count ne ""} {
   set wrong {}
   set tally [dict create]
@@ -528,8 +542,8 @@ if {$sram_count ne ""} {
       }
       fakeram7_64x256 {
         incr srams
-        set wanted MY
-        set label SRAMs
+        set wanted [expr {[sram_position $inst] % 2 ? "MY" : "R180"}]
+        set label "SRAMs"
       }
       default {
         lappend wrong "[$inst getName] ([$master getName] has no orientation target)"

@@ -58,6 +58,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped to SDFH and stitched by placed location after synthesis"
 
+# Synthesis removes these carry-save register bits, and the proof then
+# leaves the registers that they feed (u_lms.rotated_re and rotated_im
+# bit 37, u_tracker.product[0] bit 20) unmatched (run P11). The random
+# runs judge those.
+[[retimed]]
+registers = ["u_lms.rotate_k2[0][37]", "u_lms.rotate_k3[0][37]",
+             "u_tracker.partial[0][19]", "u_tracker.partial[4][19]",
+             "u_tracker.partial[0][20]", "u_tracker.partial[2][20]",
+             "u_tracker.partial[4][20]", "u_tracker.partial[6][20]"]
+reason    = "synthesis removes these bits of the Booth products' carry-save registers"
+
 # ----------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------

@@ -170,7 +170,13 @@ proc hang_far_sinks {reach_um} {
     incr moved
   }
 
-  # Buffers left without a load go, up the chain.
+  set removed [remove_idle_clock_buffers]
+  puts "Far clock sinks moved: $moved, buffers left without a load removed: $removed"
+  return $moved
+}
+
+# Clock buffers left without a load go, up the chain.
+proc remove_idle_clock_buffers {} {
   set removed 0
   while 1 {
     set idle {}
@@ -196,6 +202,121 @@ proc hang_far_sinks {reach_um} {
       incr removed
     }
   }
-  puts "Far clock sinks moved: $moved, buffers left without a load removed: $removed"
+  return $removed
+}
+
+# ----------------------------------------------------------------------
+# Late branches
+# ----------------------------------------------------------------------
+
+# The builder can hang a few registers far from the rest, such as the
+# dout_valid register at the southeast corner, on a branch that it runs
+# from the middle of the die through long-wire buffers. In run P11 that
+# register was clocked 134 ps after the register mean at SS, beyond the
+# port skew limit, while it stood 20 um from its leaf buffer.
+#
+# move_late_branches takes each register leaf of the ungated tree that
+# is more than late_ps after the register mean at SS, and moves the
+# chain of single-load buffers above it up the tree, one buffer at a
+# time, while it is late and each move makes it earlier. Delay buffers
+# (delay_ahead in clock_tree.tcl) then take up what it gained beyond
+# tolerance_ps.
+
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc register_clock_pins {leaf} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [sink_kind [$iterm getInst]] eq "register" &&
+        ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc branch_late_ps {pins} {
+  estimate_parasitics -placement
+  return [expr {[mean_arrival_ps $pins slow] - [mean_clock_arrival clk slow]}]
+}
+
+proc move_late_branches {late_ps tolerance_ps stop_net} {
+  set leaves [leaf_buffers]
+  if {![dict exists $leaves {port:clk register}]} {
+    error "no register leaves under the clk port"
+  }
+  estimate_parasitics -placement
+  set target [mean_clock_arrival clk slow]
+  set late_leaves {}
+  foreach leaf [dict get $leaves {port:clk register}] {
+    set pins [register_clock_pins $leaf]
+    set late [expr {[mean_arrival_ps $pins slow] - $target}]
+    if {$late > $late_ps} {
+      lappend late_leaves [list $leaf $pins $late]
+    }
+  }
+  puts [format "Register leaves more than %s ps after the mean (%.1f ps at SS): %d" \
+    $late_ps $target [llength $late_leaves]]
+
+  set moved 0
+  foreach item $late_leaves {
+    lassign $item leaf pins late
+    set first $late
+    set top $leaf
+    while 1 {
+      set driver [net_driver_inst [[$top findITerm A] getNet]]
+      if {$driver eq {} || ![regexp {^BUF} [[$driver getMaster] getName]] ||
+          [input_count [[$top findITerm A] getNet]] != 1} break
+      set top $driver
+    }
+
+    set steps 0
+    while {$late > $tolerance_ps} {
+      set parent [net_driver_inst [[$top findITerm A] getNet]]
+      if {$parent eq {} || ![regexp {^BUF} [[$parent getMaster] getName]]} break
+      set up_net [[$parent findITerm A] getNet]
+      if {$up_net eq $stop_net} break
+      set down_net [[$top findITerm A] getNet]
+      [$top findITerm A] disconnect
+      [$top findITerm A] connect $up_net
+      set now [branch_late_ps $pins]
+      if {$now >= $late} {
+        [$top findITerm A] disconnect
+        [$top findITerm A] connect $down_net
+        estimate_parasitics -placement
+        break
+      }
+      set late $now
+      incr steps
+    }
+
+    set delays 0
+    while {$late < -$tolerance_ps && $delays < $::env(TREE_BALANCE_MAX_BUFFERS)} {
+      set top [delay_ahead $top]
+      set late [branch_late_ps $pins]
+      incr delays
+    }
+    puts [format "  %s (%d registers): %+.1f ps, moved up %d buffers, %d delay buffers, now %+.1f ps" \
+      [$leaf getName] [llength $pins] $first $steps $delays $late]
+    incr moved
+  }
+  puts "Clock buffers left without a load removed: [remove_idle_clock_buffers]"
   return $moved
 }

@@ -308,6 +308,10 @@ set_wire_rc -clock -layer M5
 
 source [file dirname [info script]]/clock_arrivals.tcl
 
+# Register branches that the builder left late, moved up the tree
+# (clock_reach.tcl)
+move_late_branches $::env(TREE_LATE_BRANCH_PS) $::env(TREE_BALANCE_PS) $spine_net
+
 # ----------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------
@@ -379,10 +383,10 @@ foreach iterm $sram_pins {
 }
 
 # Trunk nets at twice the spacing from M4 up, so that their delay is
-# less sensitive to neighbours, and twice the width on the layers of
-# TRUNK_RULE_WIDTH_LAYERS. Doubled on M4 and M5 as well, the width left
-# 27 Rect Only markers where the trunk's vias land (run P9).
-create_ndr -name clock_trunk -width [list $::env(TRUNK_RULE_WIDTH_LAYERS) *2] -spacing {M4:M7 *2}
+# less sensitive to neighbours, at the layers' own width. Twice the width
+# left Rect Only markers where the trunk's vias land, on M4 and M5 in
+# run P9 and on M6 once the width was kept to M6 and M7 (run P11).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set ndr [$block findNonDefaultRule clock_trunk]
 foreach inst [list $trunk_spine $register_root $tile_head $junction(west) $junction(east) $sram_feed $sram_head] {
   [[$inst findITerm A] getNet] setNonDefaultRule $ndr

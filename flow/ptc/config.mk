@@ -136,6 +136,9 @@ export CTS_GATE_CLUSTER_DIAMETER = 40
 # A sink farther than this from its driving buffer is hung on the
 # nearest leaf of its own tree (run P10: a reset register 185 um away).
 export CTS_SINK_REACH_UM         = 60
+# A register leaf this late against the register mean at SS is moved up
+# the tree (run P11: dout_valid's register 134 ps late at sign-off).
+export TREE_LATE_BRANCH_PS       = 30
 # SRAM lead at SS, and its bounds at both corners (floorplan 8.2)
 export SRAM_CLOCK_LEAD_PS     = 110
 export SRAM_CLOCK_LEAD_MIN_PS = 58
@@ -157,6 +160,16 @@ export GRT_SETUP_REPAIR      = 0
 # The tile data and enable runs to the east edge (480 um) missed setup
 # by up to 109 ps on the global route of run P10.
 export GRT_RESISTANCE_AWARE  = 1
+# Run P11's extracted wires left 68 pins over the slew limit, all on nets
+# of some 200 um or more (the feeder's window data to the tiles, up to
+# 68 fF with 55 fF of it coupling to the bus's own neighbours), which the
+# global route's estimate had under the limit. Such nets are buffered at
+# this length.
+export GRT_MAX_WIRE_UM       = 150
+# Hold on the extracted wires of run P11 was 18.6 ps below the global
+# route's at u_reset.rst_core_n (FF), so the global route repairs it with
+# that much more margin.
+export GRT_HOLD_MARGIN_PS    = 25
 export LEVEL_ROUTE_PREPARE_TCL = $(PROJECT_DIR)/flow/ptc/route_prepare.tcl
 # The detailed router left 27 Rect Only markers on the clock trunk's
 # wide M4 and M5 junctions after its fifth iteration (run P9), and each
@@ -165,9 +178,6 @@ export ROUTE_END_ITERATION   = 5
 # Tile and register clocks balanced again on the routed wires
 export LEVEL_ROUTE_BALANCE_TCL = $(PROJECT_DIR)/flow/ptc/route_balance.tcl
 export SRAM_PIN_HALO_UM      = 4
-# The trunk's double width stays on the top two layers (clock_tree.tcl);
-# the ECO narrows an older database's rule to the same layers.
-export TRUNK_RULE_WIDTH_LAYERS = M6:M7
 
 # The routed tile came out 4 ps over the 320 ps slew limit on some 270
 # pins with the estimate's margin at 0.

@@ -43,12 +43,22 @@ for {set t 0} {$t < 8} {incr t} {
 # SRAM column
 # ----------------------------------------------------------------------
 
-# One column against the west edge, mirrored so that the pins on the
-# LEF's left edge face east, and centred on the spine.
+# One column against the west edge, centred on the spine, with the pins
+# on the LEF's left edge facing east.
+#
+# The two SRAMs that take one slice of the write data also feed one read
+# mux in the feeder, one from each bank, so they are stacked side by
+# side, the lower one turned R180 and the upper one mirrored MY. Their
+# read ports (the LEF's lowest 12.3 um) then face each other across the
+# gap, and each write port lies on the pair's outer side. Stacked in name
+# order and all MY, one pair's read mux stood on SRAM 1's read port and
+# write-data hold buffers, and the router left 173 markers there (run
+# P11).
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
-    lappend srams [list [$inst getName] [expr {double([[$inst getMaster] getHeight]) / $dbu}]]
+    set slice [[[$inst findITerm {wd_in[0]}] getNet] getName]
+    lappend srams [list [$inst getName] [expr {double([[$inst getMaster] getHeight]) / $dbu}] $slice]
   }
 }
 if {[llength $srams] != 4} {
@@ -60,10 +70,12 @@ if {[llength $srams] != 4} {
 set gap [expr {round($::env(SRAM_GAP_UM) / $row_height) * $row_height}]
 set column_height [expr {[llength $srams] * [lindex $srams 0 1] + ([llength $srams] - 1) * $gap}]
 set y [expr {round(($tile_height + $spine / 2 - $column_height / 2) / $row_height) * $row_height}]
-foreach sram [lsort -index 0 $srams] {
+set position 0
+foreach sram [lsort -index 2 [lsort -index 0 $srams]] {
   lassign $sram name height
-  place_block $name 0.0 $y MY
+  place_block $name 0.0 $y [expr {$position % 2 ? "MY" : "R180"}]
   set y [expr {$y + $height + $gap}]
+  incr position
 }
 
 foreach inst [$block getInsts] {

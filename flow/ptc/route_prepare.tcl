@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   set box [$inst getBBox]
-  # Mirrored MY, the LEF's left pin edge faces east.
+  # Mirrored MY or turned R180, the LEF's left pin edge faces east.
   set start [$box xMax]
   foreach cell $fixed {
     if {[$cell xMin] >= [$box xMax] && [$cell xMin] < [$box xMax] + $halo &&

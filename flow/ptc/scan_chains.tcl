@@ -2,11 +2,10 @@
 # scan_chains.tcl : top chains through the tile chains
 # ======================================================================
 
-# Chain j (0 to 15) enters tile j/2 in the RTL and leaves it from tile
-# chain 2(j mod 2) + 1. Its share of the top's clk flip-flops is split
-# around the tile: the part nearest scan_in[j] is put ahead of the tile,
-# and the rest between the tile's last pin and scan_out[j]. Chain 16
-# holds the aclk flip-flops alone.
+# Chain j (0 to 15) enters tile j/2 from scan_in[j], as in the RTL, and
+# leaves it from tile chain 2(j mod 2) + 1. Its share of the top's clk
+# flip-flops follows the tile, from the tile's last pin to scan_out[j].
+# Chain 16 holds the aclk flip-flops alone.
 
 set tile_chains 16
 
@@ -124,43 +123,6 @@ proc release_port {bterm} {
   return $net
 }
 
-# Detach the tile pin that a scan input port feeds. Buffers that
-# placement put on the way are removed, so the port's own net is left
-# without loads.
-proc release_input {bterm} {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    error "[$bterm getName] drives nothing"
-  }
-  set buffers {}
-  while 1 {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      error "[$bterm getName] does not drive exactly one pin"
-    }
-    set load [lindex $loads 0]
-    set master [[[$load getInst] getMaster] getName]
-    if {$master eq "ptc_tile"} break
-    if {![regexp {^BUF} $master]} {
-      error "[$bterm getName] reaches [$master] before a tile"
-    }
-    lappend buffers [$load getInst]
-    set net [[[$load getInst] findITerm Y] getNet]
-  }
-  $load disconnect
-  foreach buffer [lreverse $buffers] {
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
-  return $load
-}
-
 # ----------------------------------------------------------------------
 # Flip-flops by clock
 # ----------------------------------------------------------------------
@@ -207,9 +169,8 @@ for {set j 0} {$j < $tile_chains} {incr j} {
 # Shares of the clk flip-flops
 # ----------------------------------------------------------------------
 
-# The flip-flops nearest each chain's two ports are taken first, so that
-# every chain starts and ends beside its ports. Filled by nearness alone,
-# chain 14 began 340 ps of wire away from scan_in[14] (run P8).
+# The flip-flop nearest each chain's output port is taken first, so that
+# every chain ends beside its port.
 set reserved [dict create]
 proc nearest_free {registers point} {
   set best NULL
@@ -226,13 +187,12 @@ proc nearest_free {registers point} {
   return $best
 }
 for {set j 0} {$j < $tile_chains} {incr j} {
-  set chain_start($j) [nearest_free $core_registers [port_centre [$block findBTerm "scan_in\[$j\]"]]]
   set chain_end($j)   [nearest_free $core_registers [port_centre [$block findBTerm "scan_out\[$j\]"]]]
 }
 
 # Each other flip-flop goes to the nearest chain end that still has
 # room, and the shares differ by one at most.
-set capacity [expr {int(ceil(double([llength $core_registers]) / $tile_chains)) - 2}]
+set capacity [expr {int(ceil(double([llength $core_registers]) / $tile_chains)) - 1}]
 set pairs {}
 foreach inst $core_registers {
   if {[dict exists $reserved $inst]} continue
@@ -259,48 +219,21 @@ foreach pair [lsort -integer -index 0 $pairs] {
 
 set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
-# The ports' 470 ps budgets and the tile pins' 600 ps leave no room for
-# a port wired straight to a tile pin, so every tile segment has top
-# flip-flops on both sides. The head is walked out from scan_in[j] and
-# the tail back from scan_out[j], so that the flip-flops next to each
-# port take the short wires. Links between flip-flops have the whole
-# cycle.
-set head_fraction 0.25
-
+# The tile's scan inputs stay on their ports, as the RTL has them, so
+# that equivalence sees the same macro inputs. The top's share is walked
+# out from the tile's last pin and ends beside scan_out[j]. Links between
+# flip-flops have the whole cycle.
 for {set j 0} {$j < $tile_chains} {incr j} {
-  set in_port  [$block findBTerm "scan_in\[$j\]"]
   set out_port [$block findBTerm "scan_out\[$j\]"]
-  set tile_pin [release_input $in_port]
-
-  set nearest {}
-  foreach inst [lindex $shares $j] {
-    lappend nearest [list [distance [$inst getLocation] [port_centre $in_port]] $inst]
-  }
-  set nearest    [lmap entry [lsort -integer -index 0 $nearest] {lindex $entry 1}]
-  set head_count [expr {max(1, int([llength $nearest] * $head_fraction))}]
-  set head [concat [list $chain_start($j)] \
-    [walk [lrange $nearest 0 [expr {$head_count - 1}]] [$chain_start($j) getLocation]]]
-  set tail [concat [lreverse [walk [lrange $nearest $head_count end] [$chain_end($j) getLocation]]] \
-    [list $chain_end($j)]]
-
-  set previous [$in_port getNet]
-  foreach inst $head {
-    [$inst findITerm SI] connect $previous
-    set previous [output_net $inst]
-  }
-  $tile_pin connect $previous
+  set tail [concat [walk [lindex $shares $j] [lindex $starts $j]] [list $chain_end($j)]]
   stitch $tail [lindex $tile_nets $j] $out_port
 
-  puts $listing "chain $j [llength $head] top flip-flops, tile [expr {$j / 2}], [llength $tail] top flip-flops"
-  foreach inst $head {
-    puts $listing "  [$inst getName]"
-  }
+  puts $listing "chain $j tile [expr {$j / 2}], [llength $tail] top flip-flops"
   puts $listing "  u_tile_[expr {$j / 2}]"
   foreach inst $tail {
     puts $listing "  [$inst getName]"
   }
-  puts [format "Chain %2d: %4d top flip-flops, tile %d, %4d top flip-flops" \
-    $j [llength $head] [expr {$j / 2}] [llength $tail]]
+  puts [format "Chain %2d: tile %d, %4d top flip-flops" $j [expr {$j / 2}] [llength $tail]]
 }
 
 set scan_in  [$block findBTerm "scan_in\[16\]"]

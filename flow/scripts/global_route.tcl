@@ -39,7 +39,15 @@ if {[info exists ::env(LEVEL_ROUTE_BALANCE_TCL)]} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
+# Long parallel runs pick up coupling that the global route's estimate
+# leaves out, so a level may also cap the length of a net
+# (GRT_MAX_WIRE_UM).
+set design_options {}
+if {[info exists ::env(GRT_MAX_WIRE_UM)]} {
+  lappend design_options -max_wire_length $::env(GRT_MAX_WIRE_UM)
+}
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT) \
+  {*}$design_options
 
 global_route -start_incremental
 detailed_placement
@@ -50,8 +58,13 @@ if {$::env(GRT_SETUP_REPAIR)} {
   repair_timing -setup -skip_last_gasp -skip_gate_cloning \
     -setup_margin $::env(SETUP_MARGIN_PS)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
-  -max_buffer_percent 20
+# Hold moves between these parasitics and the extracted ones, so a
+# level may repair it here with a margin of its own (GRT_HOLD_MARGIN_PS).
+set hold_margin $::env(HOLD_MARGIN_PS)
+if {[info exists ::env(GRT_HOLD_MARGIN_PS)]} {
+  set hold_margin $::env(GRT_HOLD_MARGIN_PS)
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
 global_route -start_incremental
 detailed_placement
