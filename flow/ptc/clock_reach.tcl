@@ -216,11 +216,16 @@ proc remove_idle_clock_buffers {} {
 # port skew limit, while it stood 20 um from its leaf buffer.
 #
 # move_late_branches takes each register leaf of the ungated tree that
-# is more than late_ps after the register mean at SS, and moves the
-# chain of single-load buffers above it up the tree, one buffer at a
-# time, while it is late and each move makes it earlier. Delay buffers
-# (delay_ahead in clock_tree.tcl) then take up what it gained beyond
-# tolerance_ps.
+# is more than late_ps after the register mean at SS, and hangs the
+# chain of single-load buffers above it on the input of one of its
+# ancestors instead: each ancestor in turn is tried and measured, and the
+# one that brings the leaf nearest the mean wins, a late result counting
+# against it more than an early one. Delay buffers (delay_ahead in
+# clock_tree.tcl) then take up what it gained beyond tolerance_ps. A
+# greedy climb that stopped at the first ancestor that made the leaf
+# later left the dout_valid register's leaf 115.7 ps late, since the
+# builder's branch turns back on itself before it leaves the middle of
+# the die.
 
 proc net_driver_inst {net} {
   foreach iterm [$net getITerms] {
@@ -257,6 +262,18 @@ proc branch_late_ps {pins} {
   return [expr {[mean_arrival_ps $pins slow] - [mean_clock_arrival clk slow]}]
 }
 
+# Late time counts in full, early time beyond the tolerance at a third,
+# because delay buffers take it up.
+proc lateness_cost {late tolerance} {
+  if {$late > $tolerance} {
+    return $late
+  }
+  if {$late >= -$tolerance} {
+    return 0.0
+  }
+  return [expr {(-$late - $tolerance) / 3.0}]
+}
+
 proc move_late_branches {late_ps tolerance_ps stop_net} {
   set leaves [leaf_buffers]
   if {![dict exists $leaves {port:clk register}]} {
@@ -287,25 +304,37 @@ proc move_late_branches {late_ps tolerance_ps stop_net} {
       set top $driver
     }
 
-    set steps 0
-    while {$late > $tolerance_ps} {
-      set parent [net_driver_inst [[$top findITerm A] getNet]]
-      if {$parent eq {} || ![regexp {^BUF} [[$parent getMaster] getName]]} break
-      set up_net [[$parent findITerm A] getNet]
+    set candidates {}
+    set driver [net_driver_inst [[$top findITerm A] getNet]]
+    while {$driver ne {} && [regexp {^BUF} [[$driver getMaster] getName]] && [llength $candidates] < 12} {
+      set up_net [[$driver findITerm A] getNet]
       if {$up_net eq $stop_net} break
-      set down_net [[$top findITerm A] getNet]
-      [$top findITerm A] disconnect
-      [$top findITerm A] connect $up_net
-      set now [branch_late_ps $pins]
-      if {$now >= $late} {
-        [$top findITerm A] disconnect
-        [$top findITerm A] connect $down_net
-        estimate_parasitics -placement
-        break
-      }
-      set late $now
-      incr steps
+      lappend candidates $up_net
+      set driver [net_driver_inst $up_net]
     }
+
+    set best_net [[$top findITerm A] getNet]
+    set best $late
+    set steps 0
+    set level 0
+    foreach net $candidates {
+      incr level
+      [$top findITerm A] disconnect
+      [$top findITerm A] connect $net
+      set now [branch_late_ps $pins]
+      if {[lateness_cost $now $tolerance_ps] < [lateness_cost $best $tolerance_ps]} {
+        set best $now
+        set best_net $net
+        set steps $level
+      }
+      if {$now < -$tolerance_ps} break
+    }
+    if {[[$top findITerm A] getNet] ne $best_net} {
+      [$top findITerm A] disconnect
+      [$top findITerm A] connect $best_net
+      set best [branch_late_ps $pins]
+    }
+    set late $best
 
     set delays 0
     while {$late < -$tolerance_ps && $delays < $::env(TREE_BALANCE_MAX_BUFFERS)} {
@@ -313,8 +342,8 @@ proc move_late_branches {late_ps tolerance_ps stop_net} {
       set late [branch_late_ps $pins]
       incr delays
     }
-    puts [format "  %s (%d registers): %+.1f ps, moved up %d buffers, %d delay buffers, now %+.1f ps" \
-      [$leaf getName] [llength $pins] $first $steps $delays $late]
+    puts [format "  %s (%d registers): %+.1f ps, moved up %d of %d levels tried, %d delay buffers, now %+.1f ps" \
+      [$leaf getName] [llength $pins] $first $steps $level $delays $late]
     incr moved
   }
   puts "Clock buffers left without a load removed: [remove_idle_clock_buffers]"
