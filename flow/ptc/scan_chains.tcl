@@ -190,8 +190,8 @@ for {set j 0} {$j < $tile_chains} {incr j} {
   set chain_end($j)   [nearest_free $core_registers [port_centre [$block findBTerm "scan_out\[$j\]"]]]
 }
 
-# Each other flip-flop goes to the nearest chain end that still has
-# room, and the shares differ by one at most.
+# Each other flip-flop goes to the nearest tile chain end that still has
+# room, up to an even split.
 set capacity [expr {int(ceil(double([llength $core_registers]) / $tile_chains)) - 1}]
 set pairs {}
 foreach inst $core_registers {
