@@ -84,7 +84,7 @@ $$($(2)_RESULTS)/3_5_detail_place.odb: $$($(2)_RESULTS)/3_4_resize.odb flow/scri
 	$$(call run_stage,$(1),detail_place,3_5_detail_place)
 
 $$($(2)_RESULTS)/4_1_cts.odb: $$($(2)_RESULTS)/3_5_detail_place.odb flow/scripts/clock_tree.tcl \
-		$(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/clock_arrivals.tcl)
+		$(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/clock_arrivals.tcl flow/$(1)/clock_reach.tcl)
 	$$(call run_stage,$(1),clock_tree,4_1_cts)
 
 $$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl \
@@ -291,8 +291,14 @@ top-check-final: $(top_RESULTS)/6_final.odb
 	FINAL=1 LEVEL=ptc DATABASE=$< CONFIG=flow/ptc/config.mk \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# The top's setup false path from scan_in[0:15] to the tiles' scan inputs
+# in functional mode rests on this trace of the tile's netlist.
+.PHONY: scan-input-proof
+scan-input-proof: $(tile_RESULTS)/6_final.odb
+	DATABASE=$< openroad -no_init -no_splash -exit scripts/scan_input_proof.tcl
+
 PROJECT_CHECKS := tile-report-final top-report-final tile-check-final top-check-final tile-scan-shift top-scan-shift \
-                  four-state flat-timing shift-timing
+                  four-state flat-timing shift-timing scan-input-proof
 
 # ----------------------------------------------------------------------
 # Flat and shift timing on both levels' sign-off runs

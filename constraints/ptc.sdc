@@ -138,6 +138,17 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 set_output_delay {*}$clk_side -max $control_delay $control_out
 set_output_delay {*}$clk_side -min 0              $control_out
 
+# Chains 0 to 15 enter the tiles straight from their ports, as the RTL
+# has them. With scan_en at 0 a tile's scan inputs reach only the SI pins
+# of scan flip-flops that take D (scripts/scan_input_proof.tcl traces
+# this on the tile's netlist), so their setup from the ports is not timed
+# in functional mode. The port's budget and the trunk leave about 100 ps
+# for the 290 um to a north-row tile. Shift mode times it at 5 ns, and
+# hold stays timed in both modes.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports $core_scan_in] -through [get_pins {u_tile_*/scan_in[*]}]
+}
+
 # Chain 16 holds the aclk flip-flops, so its ports are timed against
 # aclk at the general budget.
 set_input_delay  {*}$aclk_side -max $control_delay [get_ports {scan_in[16]}]

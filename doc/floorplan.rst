@@ -643,16 +643,21 @@ stage, with the tile and SRAM clock pins taken off the net first.
    (``flow/ptc/clock_reach.tcl``). In run P10 the builder had hung the
    reset synchronizer's first stage, beside the ``rst_n`` pin, on a
    cluster 185 um away behind three long-wire buffers, and the register
-   missed hold at FF by 88.6 ps on the global route. A register leaf of
-   the ungated tree that arrives more than 30 ps after the register mean
-   at SS (``TREE_LATE_BRANCH_PS``) has the chain of single-load buffers
-   above it moved up the tree, one buffer at a time, while that makes
-   it earlier, and delay buffers then take up what it gained beyond
-   10 ps. In run P11 the ``dout_valid`` register, the only ungated
+   missed hold at FF by 88.6 ps on the global route. A leaf of the
+   ungated tree that drives a port register and arrives more than 30 ps
+   after the register mean at SS (``TREE_LATE_BRANCH_PS``) has the chain
+   of single-load buffers above it hung on the input of whichever
+   ancestor brings it nearest the mean, and delay buffers then take up
+   what it gained beyond 10 ps. Other leaves are left to timing repair,
+   since a late capture register helps its setup. Moved on every leaf,
+   the step also took six leaves about 60 ps forward, among them the
+   tracker's ``loop_out``, ``nco_phase`` and ``integral`` registers, and
+   setup after the tree was -117 ps at ``u_tracker.loop_out[16]`` (run
+   P11: -43 ps). In run P11 the ``dout_valid`` register, the only ungated
    register at the southeast corner, hung on a branch that ran from the
    middle of the die through three long-wire buffers and was clocked
-   134 ps after the port registers' mean at sign-off. On P11's tree the
-   step brought that leaf from +149.0 to +8.4 ps.
+   134 ps after the port registers' mean at sign-off. On P12's first
+   tree the step brought that leaf from +136.6 to +1.9 ps.
 3. Trunk. The spine buffer also drives a BUFx12f for the tiles' branch,
    which drives a BUFx12f junction midway between the clock pins of
    columns 0 and 1 and another between columns 2 and 3, and each

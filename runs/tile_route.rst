@@ -330,3 +330,24 @@ The output registers (orange) are spread through it, because they feed
 its multipliers. The synthesized tile keeps names on its registers only,
 so registers are coloured by name and every other cell by the nearest
 register that it feeds. Only the output pin buffers stay grey.
+
+6.3 Sign-off again on the build that the top uses
+-------------------------------------------------
+
+The top of run P12 reads T7's views and GDS, so T7's full sign-off was
+run again at commit ``73f839a`` with four jobs beside P12's placement
+(45 minutes), from the same databases. The flow's later changes touch
+the tile only through the clone stage, whose repeated passes were run on
+T7's global placement and gave the same cells, places and connections
+(pass 2 cloned nothing). The run ended:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1520 s
+        note: the deck ran on 36 of the die's 130 windows; --seed draws others
+  PASS  rtl          6 of 6 items passed, 1664 s
+  PASS  record       15 of 15 items passed, 0 s
+  figures: bench_tile_latency_cycles=6 synth_cells=46805 die_area_um2=11869 core_area_um2=11396
+           cell_area_um2=6605.4 wire_length_um=2.6075e+05 power_mw=25.408 period_ns=0.941
+           setup_slack_ns=0.007805 hold_slack_ns=0.0053 timed_endpoints=14326
+  SIGNOFF PASS ptc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -216,16 +216,20 @@ proc remove_idle_clock_buffers {} {
 # port skew limit, while it stood 20 um from its leaf buffer.
 #
 # move_late_branches takes each register leaf of the ungated tree that
-# is more than late_ps after the register mean at SS, and hangs the
-# chain of single-load buffers above it on the input of one of its
-# ancestors instead: each ancestor in turn is tried and measured, and the
-# one that brings the leaf nearest the mean wins, a late result counting
-# against it more than an early one. Delay buffers (delay_ahead in
-# clock_tree.tcl) then take up what it gained beyond tolerance_ps. A
-# greedy climb that stopped at the first ancestor that made the leaf
-# later left the dout_valid register's leaf 115.7 ps late, since the
-# builder's branch turns back on itself before it leaves the middle of
-# the die.
+# drives a port register and is more than late_ps after the register
+# mean at SS, and hangs the chain of single-load buffers above it on the
+# input of one of its ancestors instead: each ancestor in turn is tried
+# and measured, and the one that brings the leaf nearest the mean wins,
+# a late result counting against it more than an early one. Delay
+# buffers (delay_ahead in clock_tree.tcl) then take up what it gained
+# beyond tolerance_ps. A greedy climb that stopped at the first ancestor
+# that made the leaf later left the dout_valid register's leaf 115.7 ps
+# late, since the builder's branch turns back on itself before it leaves
+# the middle of the die. Run on every late leaf, the step also moved six
+# leaves about 60 ps forward, among them the tracker's loop_out,
+# nco_phase and integral registers, and setup after the tree was
+# -117 ps at u_tracker.loop_out[16] (P11: -43 ps), so other leaves are
+# left to timing repair.
 
 proc net_driver_inst {net} {
   foreach iterm [$net getITerms] {
@@ -257,6 +261,35 @@ proc register_clock_pins {leaf} {
   return $pins
 }
 
+# A register whose D is driven from a port, or whose output reaches a
+# port, through buffers and inverters
+proc port_register {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [net_driver_inst $net]
+    if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set pending [list [[$inst findITerm QN] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 proc branch_late_ps {pins} {
   estimate_parasitics -placement
   return [expr {[mean_arrival_ps $pins slow] - [mean_clock_arrival clk slow]}]
@@ -284,12 +317,17 @@ proc move_late_branches {late_ps tolerance_ps stop_net} {
   set late_leaves {}
   foreach leaf [dict get $leaves {port:clk register}] {
     set pins [register_clock_pins $leaf]
+    set ports 0
+    foreach pin $pins {
+      incr ports [port_register [$pin getInst]]
+    }
+    if {!$ports} continue
     set late [expr {[mean_arrival_ps $pins slow] - $target}]
     if {$late > $late_ps} {
       lappend late_leaves [list $leaf $pins $late]
     }
   }
-  puts [format "Register leaves more than %s ps after the mean (%.1f ps at SS): %d" \
+  puts [format "Port register leaves more than %s ps after the mean (%.1f ps at SS): %d" \
     $late_ps $target [llength $late_leaves]]
 
   set moved 0

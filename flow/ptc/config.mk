@@ -136,8 +136,9 @@ export CTS_GATE_CLUSTER_DIAMETER = 40
 # A sink farther than this from its driving buffer is hung on the
 # nearest leaf of its own tree (run P10: a reset register 185 um away).
 export CTS_SINK_REACH_UM         = 60
-# A register leaf this late against the register mean at SS is moved up
-# the tree (run P11: dout_valid's register 134 ps late at sign-off).
+# A port register's leaf this late against the register mean at SS is
+# moved up the tree (run P11: dout_valid's register 134 ps late at
+# sign-off).
 export TREE_LATE_BRANCH_PS       = 30
 # SRAM lead at SS, and its bounds at both corners (floorplan 8.2)
 export SRAM_CLOCK_LEAD_PS     = 110
