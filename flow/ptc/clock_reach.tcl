@@ -264,7 +264,12 @@ proc register_clock_pins {leaf} {
 # A register whose D is driven from a port, or whose output reaches a
 # port, through buffers and inverters
 proc port_register {inst} {
-  set net [[$inst findITerm D] getNet]
+  set data   [$inst findITerm D]
+  set output [$inst findITerm QN]
+  if {$data eq "NULL" || $output eq "NULL"} {
+    return 0
+  }
+  set net [$data getNet]
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
       return 1
@@ -273,7 +278,7 @@ proc port_register {inst} {
     if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
     set net [[$driver findITerm A] getNet]
   }
-  set pending [list [[$inst findITerm QN] getNet]]
+  set pending [list [$output getNet]]
   while {[llength $pending]} {
     set pending [lassign $pending net]
     if {$net eq "NULL"} continue
