@@ -50,7 +50,40 @@ routed build of each level. **The design is not signed off.**
   routed database and again on P11's (specification 8.3).
 - `make signoff` has not been run from a clean clone for this release.
 
-## Since release 1.0: run P11
+## Since release 1.0: run P12, in progress
+
+Run P12 rebuilds the top from synthesis on the current tile views with
+a fix at the cause of each of P11's misses that had been read
+(`runs/top_route.rst` section 12). It has reached global route; its
+detailed route, ECO, GDS and sign-off have not run yet, so none of its
+fixes has been judged by sign-off, and P11 below stays the best routed
+top.
+
+- SRAM pairs: the two SRAMs that feed one bit of the feeder's read mux
+  stand together, the lower turned R180 and the upper mirrored MY, so
+  that their read ports face each other. In P11 that mux stood on SRAM
+  1's read port, where 173 of the router's 183 markers lay.
+- The tiles' scan inputs are driven from the `scan_in` ports as in the
+  RTL, so `equiv` and `rtl` see the RTL's macro inputs. Their setup in
+  functional mode is dropped in the SDC, on the proof that they reach
+  only SI pins selected by `scan_en` (`make scan-input-proof`: PASS on
+  T7, FAIL on a functional input); hold stays timed.
+- Cloning repeats until no register is over 24 loads (P11: a clone at
+  25 on the placed database).
+- A clock leaf that drives a port register and is late is hung higher in
+  the tree: `dout_valid`'s went from +136.6 to +1.9 ps against the
+  register mean (P11: 134 ps of port skew at sign-off).
+- The trunk rule keeps double spacing at single width; global route
+  buffers nets longer than 150 um and repairs hold with 12 ps of margin.
+- `rtl` takes the carry-save bits that synthesis removes as retimed.
+- After the tree, setup is -61.5 ps at the output gates' enable (P11
+  -43.3 ps) and the register mean is 705.7 ps at SS (P11 635.7 ps), a
+  rise whose cause has not been read.
+
+The tile's full sign-off was run again on T7, the build that P12 uses:
+`SIGNOFF PASS ptc_tile` (28 checks, `runs/tile_route.rst` section 6.3).
+
+## Run P11, the best routed top
 
 Run P11 is the best top so far, and the first routed top of the frozen
 outline to reach GDS and sign-off (`runs/top_route.rst` section 11,
