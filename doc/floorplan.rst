@@ -760,11 +760,19 @@ Chain j    Ports                                 Contents, in shift order
 The top's ``clk`` flip-flops are shared evenly among chains 0 to 15 and
 stitched by placed location, each share near its chain's tile. Each
 ``scan_in[j]`` drives its tile's scan input directly, as in the RTL, so
-that equivalence sees the same macro inputs. The tile's view asks for
-its scan inputs 37 ps before its clock pin at SS, and the port's 0.470 ns
-budget leaves about 260 ps of wire to reach it. The share follows the
-tile and ends at the flip-flop nearest ``scan_out[j]``. No chain mixes
-the two clocks. Shift mode runs both clocks at 5.0 ns with
+that equivalence sees the same macro inputs. The share follows the tile
+and ends at the flip-flop nearest ``scan_out[j]``. No chain mixes the
+two clocks.
+
+At the core clock the port's 0.470 ns budget, its driver and the
+tile's clock pin, some 210 ps ahead of the register mean, leave about
+100 ps for the 290 um from ``scan_in[14]`` to a north-row tile, and run
+P12's tree missed it by 99 ps. With ``scan_en`` at 0 a tile's scan
+inputs reach only the SI pins of scan flip-flops that take D, which
+``make scan-input-proof`` traces on the tile's netlist, so the
+functional SDC drops the setup check alone on the paths from
+``scan_in[0:15]`` through the tiles' scan inputs. Hold stays timed in
+both modes, and shift mode times setup at 5.0 ns. Shift mode runs both clocks at 5.0 ns with
 ``scan_en`` at 1.
 
 The scan flip-flop has only an inverted output, and the stitching adds

@@ -38,6 +38,7 @@ P8     346c29e   top    global route            -0.170    -26.364   -0.002    0 
 P9     107ede3   top    detailed route          -0.272    -5.720    -0.007    0         27 router          see rec.
 P10    2b8b4fa   top    global route            -0.243    -4.861    -0.089    0         not run            see rec.
 P11    76759d6   top    GDS, sign-off           +0.0005   0         -0.020    0         183 router         see rec.
+P12    8c3d47f   top    global route            -0.059    -1.253    +0.011    0         not run            see rec.
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -77,4 +78,8 @@ GDS follow (section 11 of ``top_route.rst``). Its slack, TNS and hold
 are the ECO stage's on the extracted wires in the flow's mode after the
 swaps (hold at FF; -0.0325 ns at SS); at global route it read -0.042 ns,
 TNS -0.627 ns and hold +0.005 ns. P9's ECO stage (section 9.4) was
-stopped in its reroute.
+stopped in its reroute. Run P12 rebuilds the top from synthesis on
+P11's causes (section 12 of ``top_route.rst``): synthesis to placement
+with the flow of ``73f839a``, the tree with that of ``2022fde`` and the
+global route with that of ``8c3d47f``. Its slack, TNS and hold are the
+global route stage's after its repair (hold at FF).

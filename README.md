@@ -55,9 +55,9 @@ routed build of each level. **The design is not signed off.**
 Run P12 rebuilds the top from synthesis on the current tile views with
 a fix at the cause of each of P11's misses that had been read
 (`runs/top_route.rst` section 12). It has reached global route; its
-detailed route, ECO, GDS and sign-off have not run yet, so none of its
-fixes has been judged by sign-off, and P11 below stays the best routed
-top.
+detailed route was started, and its ECO, GDS and sign-off have not run,
+so none of its fixes has been judged by sign-off, and P11 below stays
+the best routed top.
 
 - SRAM pairs: the two SRAMs that feed one bit of the feeder's read mux
   stand together, the lower turned R180 and the upper mirrored MY, so
@@ -79,6 +79,14 @@ top.
 - After the tree, setup is -61.5 ps at the output gates' enable (P11
   -43.3 ps) and the register mean is 705.7 ps at SS (P11 635.7 ps), a
   rise whose cause has not been read.
+- Global route (run P12 in `runs/runs.rst`, picture
+  `runs/top_p12_global_route.png`): no overflow, setup -59.4 ps at SRAM
+  0's address (TNS -1.25 ns; P11 -41.7 ps), hold +13.3 ps at SS and
+  +10.8 ps at FF after 2,633 hold buffers, tiles within 10.6 ps of the
+  register mean. The read mux now stands at each pair's read ports, but
+  denser than P11's window (1,060 cells, 48% of a 14 x 20 um window,
+  against 850 and 33%); the detailed route, started from this database,
+  shows whether it routes.
 
 The tile's full sign-off was run again on T7, the build that P12 uses:
 `SIGNOFF PASS ptc_tile` (28 checks, `runs/tile_route.rst` section 6.3).
@@ -212,29 +220,44 @@ Closed:
 Open, each with its figure and cause in `signoff/pending`:
 
 - The top is not signed off. P11's sign-off misses are listed above and
-  in `signoff/pending` (rows of run P11); P4's rows are gone.
-- Hold at the scan inputs fed from ports and at the reset synchronizer,
-  and 68 slew pins, wait for a rerouting ECO (`ECO_REROUTE = 1`), which
-  on the top reworks the whole die: P9's was stopped after a first
-  iteration of 51.5 minutes (`runs/top_route.rst` section 9.4). That
-  ECO has not completed on either level.
-- P11's route leaves 183 markers, 173 in one window beside SRAM 1's pin
-  face whose cause has not been read, and 6 Rect Only markers on the
-  trunk's double-width M6: the trunk rule keeps its double width on no
-  layer in the next build (section 11.1).
-- The tiles' scan inputs are rewired onto the top's chains, which
-  `equiv` compares as macro inputs in functional mode, and `[[inserted]]`
-  names ports only. The top was floorplanned with a tile LEF written
-  before the views were rewritten (`macros`).
-- The register mean (635.7 ps at SS after the tree) is above the 520 ps
-  that the tiles' own arrival would allow, because the stock builder
-  pads the free registers to meet the gated ones.
-- `rtl` finds three registers unmatched against the RTL
-  (`u_lms.rotated_im[37]`, `rotated_re[37]`, `u_tracker.product[0][20]`),
-  with top bits of `u_tracker.partial` and `u_lms.rotate_k2`/`k3` listed
-  as only in the RTL; the cause has not been read.
-- Two top registers drive 25 and 26 loads (limit 24).
-- `drc` has not judged the top: it was stopped for time. The
+  in `signoff/pending` (rows of run P11). P12 carries a fix at the cause
+  of each, below, none yet judged by sign-off.
+- Hold at the scan inputs fed from ports is gone from P12's structure,
+  since the tiles' scan inputs are on their ports. P12's global route
+  repairs hold with 12 ps of margin and buffers nets longer than 150 um,
+  against the reset synchronizer's hold and P11's 68 slew pins; whether
+  that holds on extracted wires is not known yet. What remains after
+  P12's route needs a rerouting ECO (`ECO_REROUTE = 1`), which on the
+  top reworks the whole die: P9's was stopped after a first iteration of
+  51.5 minutes (`runs/top_route.rst` section 9.4). That ECO has not
+  completed on either level.
+- P11's route left 183 markers, 173 in one window where the read mux of
+  SRAMs 0 and 2 stood on SRAM 1's read port, and 6 Rect Only markers on
+  the trunk's double-width M6. P12 pairs the SRAMs and drops the double
+  width, but its read mux stands denser at the pairs' read ports
+  (runs/top_route.rst section 12.2); its detailed route was started.
+- The tiles' scan inputs of P11 are rewired onto the top's chains, which
+  `equiv` and `rtl` compare as macro inputs, and P11 was floorplanned
+  with an older tile LEF (`macros`). P12 drives the tiles' scan inputs
+  from the ports and was built from synthesis on the current views.
+- `rtl` found three registers of P11 unmatched against the RTL, fed by
+  carry-save bits that synthesis removes. `signoff/ptc.toml` now lists
+  those bits as retimed, which has not yet run.
+- The register mean is above the 520 ps that the tiles' own arrival
+  would allow: 635.7 ps at SS after P11's tree, and 705.7 ps after P12's
+  on its new placement, a rise whose cause has not been read.
+- P11's `dout_valid` register was clocked 134 ps after the port
+  registers' mean; P12's tree brings its leaf to +1.9 ps.
+- Two top registers of P11 drive 25 and 26 loads (limit 24). The one
+  on the placed database (a `u_tracker.detector[20]` clone, which the
+  requirement counts) came from a clone's D pin after the first pass,
+  and cloning now repeats. The other, `u_delay_buffer.rd_valid`, has 3
+  loads when placed and 26 after the tree stage clones the feeder's
+  clock gate into 24 groups, each of whose enables it drives; that is
+  not fixed.
+- `drc` has not judged the top: it was stopped for time. Run alone on
+  P11's GDS with four jobs, it judged about two of the 436 windows a
+  minute, so a full run takes about 3.5 hours at that rate. The
   integration notes give P11's IR drop and power; its `aclk` balance at
   FF is not measured.
 - The fractional delay estimate is quantization-limited at 30 to 50 MHz
@@ -265,17 +288,17 @@ levels, the model's self-check, the four-state reset simulation, the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`; a run of `.ci/run` on a clean clone of `5405d5f`
-(the last commit that changes code) with an empty HOME passed all 10 in
-28 minutes.
+`N passed, N failed`; a run of `.ci/run` on a clean clone of `62f2b0f`
+with an empty HOME passed all 10 in 34 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
 into `build/handoff/`, runs `signoff` on the tile and the top, and then
 the project's own checks: the final stage reports, the floorplan and
 scan check on the final databases, the scan shift simulation of both
-levels, the four-state simulation, flat timing and shift timing
-(`scripts/`). It takes several hours.
+levels, the four-state simulation, flat timing, shift timing and the
+proof that the tiles' scan inputs reach only SI pins (`scripts/`). It
+takes several hours.
 
 ## Layout
 
