@@ -176,8 +176,13 @@ the boundary. Inside the block the clock tree stage delays the ``aclk``
 tree at its root until its register mean at SS lies within 15 ps of
 the ``clk`` register mean. Run P9 measured 653.6 ps for ``aclk``
 against 649.5 ps for ``clk`` at SS after its tree, with 16 balance
-buffers (P10: 635.8 against 636.4 ps, 15 buffers). No run has measured
-the two at FF. The block assumes that its two clock pins rise together, so
+buffers (P10: 635.8 against 636.4 ps, 15 buffers). On sign-off's
+extraction of run P11 (``scripts/clock_means.tcl``) the means are
+552.6 ps for ``clk`` and 582.1 ps for ``aclk`` at SS, and 345.0 and
+361.8 ps at FF, so ``aclk`` arrives 29.5 ps late at SS and 16.9 ps at
+FF: the tree stage's balance on placement estimates does not hold on
+routed wires, and the global route stage balances the tiles alone. The
+block assumes that its two clock pins rise together, so
 the chip must drive them from one point of its tree with equal
 insertion delay, and balance its own ``aclk`` registers to the same
 mean as its ``clk`` registers.
@@ -502,7 +507,8 @@ inputs fed from ports (-26.8 ps at SS) and at the reset synchronizer
 every view of the top from P11 (its LEF and Liberty read back in a
 fresh OpenROAD session: 1,171 signal pins, 569 clock-to-output arcs,
 longest 929.5 ps at SS and 547.9 ps at FF). Since P11 is not signed
-off, those views describe a block with known misses. The ``aclk``
-balance at FF is not yet measured on it. Every timing figure of the top that
+off, those views describe a block with known misses. Its ``aclk``
+tree arrives 29.5 ps after ``clk`` at SS and 16.9 ps at FF (section
+3.3). Every timing figure of the top that
 involves the SRAMs, and the SRAM lead's bounds, rest on the SRAM's
 typical view and are estimates.

@@ -257,9 +257,12 @@ Open, each with its figure and cause in `signoff/pending`:
   not fixed.
 - `drc` has not judged the top: it was stopped for time. Run alone on
   P11's GDS with four jobs, it judged about two of the 436 windows a
-  minute, so a full run takes about 3.5 hours at that rate. The
-  integration notes give P11's IR drop and power; its `aclk` balance at
-  FF is not measured.
+  minute, so a full run takes about 3.5 hours at that rate.
+- On sign-off's extraction of P11 the `aclk` registers arrive 29.5 ps
+  after the `clk` registers at SS and 16.9 ps at FF
+  (`scripts/clock_means.tcl`, integration notes 3.3): the tree stage
+  balances them on placement estimates, and the global route stage
+  measures the tiles alone.
 - The fractional delay estimate is quantization-limited at 30 to 50 MHz
   tones: `model/loop_gains.py` ends with `LOOP GAINS FAIL` on two items
   (specification 6.2).
