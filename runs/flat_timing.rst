@@ -91,5 +91,10 @@ flat timing reads them 0 to 12 ps better than the top's own run. The
 paths across the tile boundary hold: the worst setup is +0.032 ns from
 ``u_tile_0/out_valid`` to the output gates' enables (func, SS), and the
 worst hold +0.027 ns from ``u_tile_1/grad`` to the LMS inputs (func, SS)
-and +0.010 ns from ``u_tile_5/grad_valid`` (shift, FF).
+and +0.010 ns from ``u_tile_5/grad_valid`` (shift, FF). In functional
+mode at FF one boundary path misses hold: -0.011 ns from
+``u_tile_5/grad[6]`` to ``u_lms.input_grad[236]``. It is not among the
+session's worst endpoints, which are the top's own, and an earlier
+version of this record left it out; a second run with the SDC of
+``15253b6`` gave the same figure. Its cause has not been read.
 

@@ -131,10 +131,12 @@ swaps only) and GDS, with tile T7. **It is not signed off.**
   its detailed route (section 9.4).
 - The project's checks on P11: the scan shift simulation passes all 17
   chains, the floorplan and scan check passes, shift timing fails hold
-  at the same scan inputs (9 at SS, worst -28.1 ps; 7 at FF), and flat timing across the
-  hierarchy meets setup and misses hold only at the same top endpoints
-  (-15 ps at SS, -14 ps at FF); across the tile boundary its worst
-  paths hold +32 ps of setup and +10 ps of hold.
+  at the same scan inputs (9 at SS, worst -28.1 ps; 7 at FF), and flat
+  timing across the hierarchy meets setup, with its worst hold at the
+  same top endpoints (-15 ps at SS, -14 ps at FF). Across the tile
+  boundary the worst setup is +32 ps and the worst hold -11 ps
+  (`u_tile_5/grad[6]` to the LMS inputs, functional mode at FF, cause
+  not read).
 
 The RTL is frozen (specification section 7). The figures below come
 from run T7 (tile, flow of commit `aa0c54e`, signed off at `0fe5f54`,
