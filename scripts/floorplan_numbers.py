@@ -25,6 +25,10 @@ M6_CLEARANCE_UM    = 0.032 / 2 + 0.032    # half a wire and one spacing
 SRAM_WIDTH_UM      = 33.25
 SRAM_HEIGHT_UM     = 46.8
 SRAM_COUNT         = 4
+SRAM_GAP_UM        = 2.16
+# Stacking order from the south: each pair that feeds one read mux
+# stands together, the lower turned R180 and the upper mirrored MY.
+SRAM_STACK         = ((0, "R180"), (2, "MY"), (1, "R180"), (3, "MY"))
 
 # ----------------------------------------------------------------------
 # Targets and choices
@@ -608,13 +612,14 @@ def main():
     print()
 
     # SRAM column
-    column_height = SRAM_COUNT * SRAM_HEIGHT_UM
+    gap = round(SRAM_GAP_UM / ROW_UM) * ROW_UM
+    column_height = SRAM_COUNT * SRAM_HEIGHT_UM + (SRAM_COUNT - 1) * gap
     centre = tile_height + spine / 2
     bottom = round((centre - column_height / 2) / ROW_UM) * ROW_UM
-    print("SRAM column (MY, pins east)")
-    for index in range(SRAM_COUNT):
-        y = bottom + index * SRAM_HEIGHT_UM
-        print(f"  SRAM {index} origin                {0:8.3f}, {y:.3f} um")
+    print("SRAM column (pins east)")
+    for position, (index, orient) in enumerate(SRAM_STACK):
+        y = bottom + position * (SRAM_HEIGHT_UM + gap)
+        print(f"  SRAM {index} origin, {orient:<4}          {0:8.3f}, {y:.3f} um")
     print(f"  column top                   {bottom + column_height:8.3f} um")
     print()
 
