@@ -57,7 +57,9 @@ a fix at the cause of each of P11's misses that had been read
 (`runs/top_route.rst` section 12). It has reached global route; its
 detailed route was started, and its ECO, GDS and sign-off have not run,
 so none of its fixes has been judged by sign-off, and P11 below stays
-the best routed top.
+the best routed top. Its figures come from the flow of `73f839a`
+(synthesis to placement), `2022fde` (tree) and `8c3d47f` (global
+route).
 
 - SRAM pairs: the two SRAMs that feed one bit of the feeder's read mux
   stand together, the lower turned R180 and the upper mirrored MY, so
