@@ -181,7 +181,10 @@ extraction of run P11 (``scripts/clock_means.tcl``) the means are
 552.6 ps for ``clk`` and 582.1 ps for ``aclk`` at SS, and 345.0 and
 361.8 ps at FF, so ``aclk`` arrives 29.5 ps late at SS and 16.9 ps at
 FF: the tree stage's balance on placement estimates does not hold on
-routed wires, and the global route stage balances the tiles alone. The
+routed wires, and the global route stage balances the tiles alone. On
+run P12's extraction the means are 635.2 ps for ``clk`` and 652.2 ps
+for ``aclk`` at SS, and 393.4 and 402.5 ps at FF: ``aclk`` 16.9 ps late
+at SS and 9.1 ps at FF. The
 block assumes that its two clock pins rise together, so
 the chip must drive them from one point of its tree with equal
 insertion delay, and balance its own ``aclk`` registers to the same
@@ -385,13 +388,13 @@ specification's value. The shares are listed below.
 Level, measured from                                Share  Measured                      Run
 ==================================================  =====  ============================  ==============================
 Tile, from its M6 supply pins                       1.5%   0.354% (VDD), 0.358% (VSS)    T7 sign-off
-Top, from its M7 pins to every cell and tile pin    1.5%   0.96% (VDD), 1.05% (VSS)      P11 sign-off (not signed off)
+Top, from its M7 pins to every cell and tile pin    1.5%   0.96% (VDD), 0.90% (VSS)      P12 sign-off (not signed off)
 ==================================================  =====  ============================  ==============================
 
 The top's figure is static, with ideal supplies over its 61 pin shapes
-on M7 for each rail, from sign-off's run on P11 (worst at the SRAM
-column's clock leaf and a placement buffer beside it, at about (35.6,
-114.3) um). It counts each tile at its own run's power and the SRAMs
+on M7 for each rail, from sign-off's run on P12 (worst for VDD at a
+cell at (35.5, 163.4) um beside the SRAM column, for VSS at tile 6; P11
+read 0.96% and 1.05%). It counts each tile at its own run's power and the SRAMs
 at what their views state, so it is an estimate.
 
 7. Test
@@ -451,10 +454,11 @@ taken past global route.
 ========================
 
 Tile run T7 uses 25.41 mW at TT on the tile testbench's workload, from
-its sign-off. The top of run P11 uses 276.8 mW at TT on the top's
-workload, from sign-off's run (not signed off): 235.6 mW in the tiles
-(each at its own run's 25.41 mW) and the SRAMs, 32.6 mW internal and
-20.3 mW switching in the top's own cells, 9.0 mW of it in the clock.
+its sign-off. The top of run P12 uses 277.0 mW at TT on the top's
+workload, from sign-off's run (not signed off), each tile counted at
+its own run's 25.41 mW. Run P11 read 276.8 mW: 235.6 mW in the tiles
+and the SRAMs, 32.6 mW internal and 20.3 mW switching in the top's own
+cells, 9.0 mW of it in the clock.
 The SRAMs have a typical view only, so the figure is an estimate.
 
 The chip carries eight copies. The figures of one block and of eight
@@ -469,7 +473,7 @@ Tiles, SRAMs                     8, 4                   64, 32                 .
 Signal pins                      1,171                  9,368                  section 5.2
 Scan chains                      17                     136                    section 7
 Tile power, TT                   203.3 mW               1,626.1 mW             T7, eight per block
-Block power, TT                  276.8 mW               2,214.3 mW             P11 sign-off
+Block power, TT                  277.0 mW               2,216.0 mW             P12 sign-off
 SRAM power for IR                20 mW                  160 mW                 specification's value
 ===============================  =====================  =====================  ======================
 
@@ -492,7 +496,9 @@ P9     107ede3   top    detailed route, five            insertion delay, tile ba
                         iterations                      ``aclk`` against ``clk``
 P10    2b8b4fa   top    global route                    tile balance with the corrected tile views,
                                                         ``aclk`` against ``clk``, port paths
-P11    76759d6   top    GDS, sign-off fails             IR drop, power, hand-off views (``5405d5f``)
+P11    76759d6   top    GDS, sign-off fails             earlier IR drop, power, ``aclk`` against ``clk``
+P12    8c3d47f   top    GDS, sign-off fails             IR drop, power, ``aclk`` against ``clk``,
+                                                        hand-off views
 =====  ========  =====  ==============================  ==================================================
 
 On P9's extracted wires the flow reads setup -25.9 ps at SS after the
@@ -509,6 +515,12 @@ fresh OpenROAD session: 1,171 signal pins, 569 clock-to-output arcs,
 longest 929.5 ps at SS and 547.9 ps at FF). Since P11 is not signed
 off, those views describe a block with known misses. Its ``aclk``
 tree arrives 29.5 ps after ``clk`` at SS and 16.9 ps at FF (section
-3.3). Every timing figure of the top that
+3.3). Run P12 (section 12.5 of the same record) replaces P11 for these
+figures: sign-off passes ``drc`` and LVS on it, misses setup by 27.4 ps
+at SS at the tracker's v+2 tables and hold by 3.3 ps at FF at AXI
+inputs, and fails port skew and slew on one net; ``make top-handoff``
+wrote every view of the top from P12 (read back: 1,171 signal pins, 569
+clock-to-output arcs, longest 982.1 ps at SS and 579.5 ps at FF), and
+its ``aclk`` tree arrives 16.9 ps after ``clk`` at SS and 9.1 ps at FF. Every timing figure of the top that
 involves the SRAMs, and the SRAM lead's bounds, rest on the SRAM's
 typical view and are estimates.

@@ -98,3 +98,37 @@ session's worst endpoints, which are the top's own, and an earlier
 version of this record left it out; a second run with the SDC of
 ``15253b6`` gave the same figure. Its cause has not been read.
 
+
+=======
+Run P12
+=======
+
+``make flat-timing`` on the sign-off runs of P12 (without ``drc``) and
+tile T7, four jobs, 49 minutes (beside a rerouting ECO of six threads):
+
+::
+
+  mode   corner check    flat ns    top ns   tile ns  flat-min  endpoint
+  func   SS     setup     -0.027    -0.027     0.008     0.000  u_tracker.u_table_b.sine[8]$_DFF_P_/D
+  func   SS     hold      -0.001    -0.001     0.017     0.000  u_regfile.aw_word[3]$_DFFE_PP_/D
+  func   FF     hold      -0.010    -0.003     0.005    -0.007  u_lms.input_grad[51]$_DFF_P_/D
+  shift  SS     setup      1.711     1.709     4.067     0.002  u_regfile.g_entry[2].u_committed_gate.u_icg/ENA
+  shift  SS     hold       0.003    -0.001     0.017     0.003  u_reset.rst_core_n$_DFF_P_/D
+  shift  FF     hold       0.000    -0.003     0.005     0.003  u_lms.input_valid[1]$_SDFF_PN0_/D
+  FLAT TIMING FAIL (3 of 4 sessions)
+
+In functional mode at SS, flat timing reads P12's own sign-off misses
+(the tracker's v+2 sine tables, an AXI input). At FF the worst hold is
+a path across the tile boundary, -0.010 ns from ``u_tile_1/grad[5]`` to
+``u_lms.input_grad[51]``, with others of the same kind from tiles 1 and
+5 down to -0.008 ns; P11 had -0.011 ns on a like path. Read on the flat
+report: the tile's gradient register is clocked at 356.9 ps through the
+tile's own gate, the LMS input register at 443.5 ps, 50 ps after the
+``clk`` registers' mean at FF (393.4 ps), and three hold buffers give
+84 ps of data delay. The top's own run, with the tile's fast view, does
+not list this endpoint among its misses; how far the view's minimum
+clock-to-output differs from the flat path has not been read. In shift
+mode at FF the worst hold reads 0.000 ns, a miss below a picosecond at
+``u_lms.input_valid[1]`` from ``u_tile_1/grad_valid``. Setup across the
+boundary holds: +0.046 ns at SS from ``u_tile_4/out_valid`` to the
+output gates' enables.

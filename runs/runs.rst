@@ -38,7 +38,7 @@ P8     346c29e   top    global route            -0.170    -26.364   -0.002    0 
 P9     107ede3   top    detailed route          -0.272    -5.720    -0.007    0         27 router          see rec.
 P10    2b8b4fa   top    global route            -0.243    -4.861    -0.089    0         not run            see rec.
 P11    76759d6   top    GDS, sign-off           +0.0005   0         -0.020    0         183 router         see rec.
-P12    8c3d47f   top    global route            -0.059    -1.253    +0.011    0         not run            see rec.
+P12    8c3d47f   top    GDS, sign-off           -0.027    -0.111    -0.003    0         10 router          see rec.
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -81,5 +81,9 @@ TNS -0.627 ns and hold +0.005 ns. P9's ECO stage (section 9.4) was
 stopped in its reroute. Run P12 rebuilds the top from synthesis on
 P11's causes (section 12 of ``top_route.rst``): synthesis to placement
 with the flow of ``73f839a``, the tree with that of ``2022fde`` and the
-global route with that of ``8c3d47f``. Its slack, TNS and hold are the
-global route stage's after its repair (hold at FF).
+global route with that of ``8c3d47f``; its detailed route, ECO (Vt
+swaps only) and GDS use the same flow files. Its slack and hold are
+sign-off's (func, SS and FF, on its extraction), its TNS is the ECO
+stage's after the swaps, and its DRC column is the detailed router's
+count after five iterations. At global route it read -0.059 ns, TNS
+-1.253 ns and hold +0.011 ns.

@@ -43,106 +43,84 @@ routed build of each level. **The design is not signed off.**
   the ECO's hold repair, the GDS and sign-off have not.
 - At the release, the top's last sign-off run was of run P4, built on
   an earlier outline with an earlier tile, and it failed. Its rows in
-  `signoff/pending` have since been replaced by those of run P11.
+  `signoff/pending` have since been replaced by those of run P11, and
+  those by run P12's.
 - At the release, `make handoff` had written the tile's views (run T7)
   only; the top's views, IR drop and power have since been written from
-  run P11 (below). The tracker's stages under OCV were measured on P9's
+  run P11 and again from run P12 (below). The tracker's stages under OCV were measured on P9's
   routed database and again on P11's (specification 8.3).
 - `make signoff` has not been run from a clean clone for this release.
 
-## Since release 1.0: run P12, in progress
+## Run P12, the best routed top
 
-Run P12 rebuilds the top from synthesis on the current tile views with
-a fix at the cause of each of P11's misses that had been read
-(`runs/top_route.rst` section 12). It has reached global route; its
-detailed route was started, and its ECO, GDS and sign-off have not run,
-so none of its fixes has been judged by sign-off, and P11 below stays
-the best routed top. Its figures come from the flow of `73f839a`
-(synthesis to placement), `2022fde` (tree) and `8c3d47f` (global
-route).
+Run P12 rebuilds the top from synthesis on the current tile views, with
+a fix at the cause of each of P11's misses that had been read, and it is
+the best routed top so far (`runs/top_route.rst` section 12, routed GDS
+in `runs/top_p12_routed.png`). Its figures come from the flow of
+`73f839a` (synthesis to placement), `2022fde` (tree) and `8c3d47f`
+(global route, detailed route, ECO with Vt swaps only, GDS; the flow
+files are unchanged from there to `61612bd`), with tile T7, and its
+sign-off ran at `61612bd`. **It is not signed off.**
 
-- SRAM pairs: the two SRAMs that feed one bit of the feeder's read mux
-  stand together, the lower turned R180 and the upper mirrored MY, so
-  that their read ports face each other. In P11 that mux stood on SRAM
-  1's read port, where 173 of the router's 183 markers lay.
-- The tiles' scan inputs are driven from the `scan_in` ports as in the
-  RTL, so `equiv` and `rtl` see the RTL's macro inputs. Their setup in
-  functional mode is dropped in the SDC, on the proof that they reach
-  only SI pins selected by `scan_en` (`make scan-input-proof`: PASS on
-  T7, FAIL on a functional input); hold stays timed.
-- Cloning repeats until no register is over 24 loads (P11: a clone at
-  25 on the placed database).
-- A clock leaf that drives a port register and is late is hung higher in
-  the tree: `dout_valid`'s went from +136.6 to +1.9 ps against the
-  register mean (P11: 134 ps of port skew at sign-off).
-- The trunk rule keeps double spacing at single width; global route
-  buffers nets longer than 150 um and repairs hold with 12 ps of margin.
-- `rtl` takes the carry-save bits that synthesis removes as retimed.
-- After the tree, setup is -61.5 ps at the output gates' enable (P11
-  -43.3 ps) and the register mean is 705.7 ps at SS (P11 635.7 ps), a
-  rise whose cause has not been read.
-- Global route (run P12 in `runs/runs.rst`, picture
-  `runs/top_p12_global_route.png`): no overflow, setup -59.4 ps at SRAM
-  0's address (TNS -1.25 ns; P11 -41.7 ps), hold +13.3 ps at SS and
-  +10.8 ps at FF after 2,633 hold buffers, tiles within 10.6 ps of the
-  register mean. The read mux now stands at each pair's read ports, but
-  denser than P11's window (1,060 cells, 48% of a 14 x 20 um window,
-  against 850 and 33%); the detailed route, started from this database,
-  shows whether it routes.
+- `signoff run signoff/ptc.toml` with every check but `drc` ends
+  `SIGNOFF FAIL ptc` with 20 checks passing, and `drc`, run alone on
+  the same GDS, passes: the deck's first verdict on a top. P11's
+  misses at `equiv`, `rtl` (macro inputs and registers), `macros`, `lvs`
+  and the router's window beside the SRAMs are gone at sign-off: the
+  SRAM pairs face their read ports, the tiles' scan inputs are on their
+  ports, the carry-save bits are listed as retimed, and the top was
+  built on the current tile LEF. The router left 10 markers after five
+  iterations (P11: 183), of which sign-off counts 2.
+- P12's own misses, each with its cause in `signoff/pending`: setup
+  -27.4 ps at SS at the tracker's v+2 sine tables (8 endpoints; P11 met
+  setup); hold -0.6 ps at SS and -3.3 ps at FF at AXI4-Lite inputs into
+  the register file (6 endpoints); 38 pins over the slew limit (up to
+  0.367 ns), all on one buffer that drives 104 inputs; port skew of
+  0.141 ns at SS with 439 of 1,042 port registers over the limit, the
+  input stage's registers arriving early; 2 Metal Spacing markers next
+  to supply rails. The hold and slew repairs need a rerouting ECO; one
+  was started as flow variant P12e and had not ended when this was
+  written (`runs/top_route.rst` section 12.6).
+- The register mean of 705.7 ps at SS after the tree has a read cause:
+  the builder's tree over the clock gates stops after one level, hung
+  the input stage's gates at the west edge on the east half's branch
+  (440 um of wire back), and padded every other branch to that one. The
+  same branch, timed as M5 in the tree stage and routed on M6 and M7,
+  came early on the routed wires, which is the port skew above. A trial
+  that hangs the gates on the register tree instead reaches 502.1 ps
+  (`runs/trials/gate_tree`), with a wider spread still to be closed.
+- Static IR drop is 0.96% (VDD) and 0.90% (VSS), power 277.0 mW at TT on
+  the workload, `gatesim` passes on the final netlist, the scan shift
+  simulation passes all 17 chains, the floorplan and scan check passes,
+  and no register drives more than 24 loads (resets aside). Shift
+  timing passes but for one SI hold check of the top at FF (-0.2 ps).
+  Flat timing across the hierarchy reads the same top misses, and one
+  tile-boundary hold path at FF at -10 ps (`u_tile_1/grad[5]` to the LMS
+  inputs; P11: -11 ps at a like path).
+- `make top-handoff` wrote every view of the top from P12 (GDS, LEF,
+  Liberty at SS and FF from one-corner sessions, netlists, SPEF, the
+  stand-alone SDCs checked in OpenSTA at both corners, pin table), and
+  `make top-handoff-readback` reads the LEF and Liberty back: 1,171
+  signal pins, 569 clock-to-output arcs, longest 982.1 ps at SS and
+  579.5 ps at FF (`runs/top_route.rst` section 12.5). P12 is not signed
+  off, so the views describe a block with known misses.
 
-The tile's full sign-off was run again on T7, the build that P12 uses:
-`SIGNOFF PASS ptc_tile` (28 checks, `runs/tile_route.rst` section 6.3).
+## Run P11
 
-## Run P11, the best routed top
-
-Run P11 is the best top so far, and the first routed top of the frozen
-outline to reach GDS and sign-off (`runs/top_route.rst` section 11,
-routed GDS in `runs/top_p11_routed.png`). It takes P10's placement and
-the flow of `6507f66` (trunk rule of double width on M6 and M7 only,
-far clock sinks hung on a near leaf, resistance-aware global route) for
-its tree, global and detailed route, and of `76759d6` for its ECO (Vt
-swaps only) and GDS, with tile T7. **It is not signed off.**
-
-- `signoff run signoff/ptc.toml` on P11 with every check but `drc`
-  and `equiv` (`--only`, six jobs) ends `SIGNOFF FAIL ptc`: 13
-  checks pass; `rtl`, `routing`, `slack` and `clocks` fail on P11's own
-  items, `macros`, `lvs`, `electrical` and `record` are open on their
-  rows, and `gatesim`, `structure`, `crossings`, `power`, `ir`,
-  `constrained` and `levels` failed only on P4's rows, under which
-  nothing fails any more (those rows are now removed). The full run was
-  started first; its printed results are the same, its `equiv` failed
-  only on the tiles' scan inputs (below), and it was stopped in `drc`,
-  which judged about one window a minute of 436. `equiv` was left out
-  of the second run by an omission in its `--only` list.
-- Static IR drop on P11 is 0.96% (VDD) and 1.05% (VSS) against 1.5%,
-  and power 276.8 mW at TT on the workload, 235.6 mW of it in the tiles
-  and SRAMs.
-- Setup is met at every corner in both modes. The tracker's and the
-  top's stages all hold at SS under OCV on sign-off's extraction (v+2
-  +1.3 ps, LMS update +0.5 ps; specification 8.3), and every stage of
-  the flow's per-stage table is positive.
-- Its misses, each with its cause in `signoff/pending`: hold at ten
-  scan inputs fed from `scan_in` ports (-26.8 ps at SS) and at the reset
-  synchronizer's second stage (-13.6 ps at FF); 68 pins over the slew
-  limit (up to 0.465 ns); the `dout_valid` register clocked 134 ps after
-  the port registers; 183 router markers, 173 of them in one window
-  beside SRAM 1's pin face, with 16 LVS shorts; the tiles' scan inputs,
-  rewired onto the top's chains, which `equiv` compares as macro inputs;
-  the tile LEF that the top was floorplanned with. The hold and slew
-  repairs need a rerouting ECO, which on this top takes about as long as
-  its detailed route (section 9.4).
-- The project's checks on P11: the scan shift simulation passes all 17
-  chains, the floorplan and scan check passes, shift timing fails hold
-  at the same scan inputs (9 at SS, worst -28.1 ps; 7 at FF), and flat
-  timing across the hierarchy meets setup, with its worst hold at the
-  same top endpoints (-15 ps at SS, -14 ps at FF). Across the tile
-  boundary the worst setup is +32 ps and the worst hold -11 ps
-  (`u_tile_5/grad[6]` to the LMS inputs, functional mode at FF, cause
-  not read).
+Run P11 (`runs/top_route.rst` section 11) took P10's placement and the
+flow of `6507f66` and `76759d6` with tile T7. It met setup at every
+corner, but failed hold at ten scan inputs fed from ports (-26.8 ps at
+SS), 68 slew pins, port skew at the `dout_valid` register (0.134 ns),
+183 router markers with 16 LVS shorts in one window beside SRAM 1, the
+tiles' scan inputs in `equiv` and `rtl`, three unmatched registers in
+`rtl` and an old tile LEF in `macros`; `drc` was stopped after 48 of
+436 windows. P12 carries a fix at each of those causes.
 
 The RTL is frozen (specification section 7). The figures below come
 from run T7 (tile, flow of commit `aa0c54e`, signed off at `0fe5f54`,
-release run recorded at `c06dc95`), run P11 (top, with tile T7; P10's
+release run recorded at `c06dc95`), run P12 (top, with tile T7; flow of
+`73f839a`, `2022fde` and `8c3d47f` as above, sign-off at `61612bd`),
+run P11 (top, with tile T7; P10's
 placement, tree and routes with the flow of `6507f66`, ECO and GDS with
 that of `76759d6`, sign-off at `76759d6`), runs P8, P9 and P10 (top, with tile T7;
 P9's flow is that of `107ede3` through global route and of `b1dc8c4`
@@ -164,18 +142,18 @@ been measured.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS ptc_tile, also with `--release` | T7 |
 | Tile setup and hold, SS and FF | met | +0.0078 ns, +0.0053 ns (sign-off, both modes) | T7 |
 | Tile per-stage setup table at SS | every stage positive | worst +0.008 ns (m+1), all positive; 51 to 58 ps of each long stage taken by the derate | T7, `make tile-report-final`, `scripts/ocv_stages.tcl` |
-| Tracker per-stage table at SS | every stage positive | all positive on sign-off's extraction: v+2 +0.0013, v+7 +0.039, v+8 +0.023, LMS +0.0005 ns; the derate takes 49 to 81 ps of the long stages (P9 before its swaps: v+2 -0.022, v+7 -0.008, LMS -0.012 ns) | P11, `scripts/ocv_stages.tcl` (specification 8.3) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL without `drc`: hold, router markers and LVS shorts in one window, port skew at one register, 68 slew pins, tiles' scan inputs in `equiv` and `rtl`, 3 unmatched registers in `rtl`, tile LEF | P11 |
-| Top setup and hold | met | sign-off: setup met at SS, TT and FF in both modes; hold -0.0268 ns at SS (10 scan inputs from `scan_in` ports), -0.0136 ns at FF (17 endpoints); 68 pins over the slew limit, up to 0.465 ns | P11 |
-| Top clock | balanced to the tiles | register mean 635.7 ps at SS and 407.4 ps at FF after the tree, tiles +10.9 and -3.5 ps; on the global route's wires 594.8 and 365.9 ps, tiles +6.4 and -8.0 ps; port skew 0.134 ns at the `dout_valid` register (limit 0.047) | P11 |
-| Top detailed route | no violations | 183 markers after five iterations, 173 in one window beside SRAM 1's pin face, 6 Rect Only on the trunk's wide M6; no antenna violation (P9: 27 Rect Only on M4 and M5) | P11 |
+| Tracker per-stage table at SS | every stage positive | P11, all positive on sign-off's extraction: v+2 +0.0013, v+7 +0.039, v+8 +0.023, LMS +0.0005 ns; the derate takes 49 to 81 ps of the long stages. P12's final report: v+2 -0.027, LMS -0.002 ns, the rest positive (`scripts/ocv_stages.tcl` not run on P12) | P11, P12 (specification 8.3) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL without `drc` (20 checks pass), `drc` PASS alone: setup at the v+2 tables, hold at AXI inputs, port skew, 38 slew pins on one net, 2 router markers (P11: also equiv, rtl, macros, LVS) | P12 |
+| Top setup and hold | met | sign-off: setup -0.0274 ns at SS (8 endpoints, v+2 sine tables), met at TT, FF and in shift mode; hold -0.0006 ns at SS, -0.0033 ns at FF (6 AXI input endpoints); 38 pins over the slew limit, up to 0.367 ns (P11: setup met, hold -0.0268 ns, 68 slew pins) | P12 |
+| Top clock | balanced to the tiles | register mean 705.7 ps at SS and 447.8 ps at FF after the tree (cause read: the gates' tree), 635.2 and 393.4 ps on sign-off's extraction, `aclk` +16.9 and +9.1 ps; port skew 0.141 ns at SS, 439 of 1,042 port registers over 0.047 ns | P12 |
+| Top detailed route | no violations | 10 markers after five iterations, 2 at sign-off (Metal Spacing on M3 beside supply rails); no antenna violation (P11: 183) | P12 |
 | Tile cells | about 30,000 | 46,805 after synthesis, 52,478 final | T7 |
-| Top cells (own logic) | about 18,000 | 58,892 final | P11 |
-| Registers above 24 loads | none, resets and scan enable aside | tile none; top 2 (`u_delay_buffer.rd_valid` 26, a `u_tracker.detector[20]` clone 25) | T7, P11 final report |
-| SLVT share | at most 25% | tile 9.4%, top 3.6% | T7, P11 |
+| Top cells (own logic) | about 18,000 | 64,003 final | P12 |
+| Registers above 24 loads | none, resets and scan enable aside | tile none; top none (P11: 2) | T7, P12 final report |
+| SLVT share | at most 25% | tile 9.4%, top 3.9% | T7, P12 |
 | Tile utilization | 58% | 58.4% | T7, `make tile-check-final` |
-| Static IR drop | 3% per rail, 1.5% per level | tile 0.354% (VDD), 0.358% (VSS); top 0.96% (VDD), 1.05% (VSS) | T7, P11 sign-off |
-| DRC, LVS | pass | tile pass; top LVS 16 shorts (the router's window beside SRAM 1), DRC not judged (stopped, see above) | T7, P11 sign-off |
+| Static IR drop | 3% per rail, 1.5% per level | tile 0.354% (VDD), 0.358% (VSS); top 0.96% (VDD), 0.90% (VSS) | T7, P12 sign-off |
+| DRC, LVS | pass | tile pass; top DRC pass (436 windows, run alone) and LVS pass | T7, P12 sign-off |
 | Die | 2:1, keep-out a tenth | 654.480 x 327.240 um, keep-out 10.002% | P5 to P10 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 85% and 70% | tile 100% and 100%; top 30 of 30 and 19 of 20 | sign-off `mutants` |
@@ -221,52 +199,37 @@ Closed:
   structure, crossings, power and IR passing, and the scan shift
   simulation and floorplan check pass on it.
 
+- Run P12 (section "Run P12") removed P11's misses at sign-off at their
+  causes: the SRAM pairs facing their read ports cleared the router's
+  window (10 markers after five iterations, 2 at sign-off, no LVS
+  short), the tiles' scan inputs on their ports and the retimed
+  carry-save bits make `equiv` and `rtl` prove every macro input and
+  register, the top built on the current tile LEF passes `macros`, the
+  repeated cloning leaves no register above 24 loads, hold at the scan
+  inputs is gone, and the deck (`drc`) passes on the top's GDS.
+
 Open, each with its figure and cause in `signoff/pending`:
 
-- The top is not signed off. P11's sign-off misses are listed above and
-  in `signoff/pending` (rows of run P11). P12 carries a fix at the cause
-  of each, below, none yet judged by sign-off.
-- Hold at the scan inputs fed from ports is gone from P12's structure,
-  since the tiles' scan inputs are on their ports. P12's global route
-  repairs hold with 12 ps of margin and buffers nets longer than 150 um,
-  against the reset synchronizer's hold and P11's 68 slew pins; whether
-  that holds on extracted wires is not known yet. What remains after
-  P12's route needs a rerouting ECO (`ECO_REROUTE = 1`), which on the
-  top reworks the whole die: P9's was stopped after a first iteration of
-  51.5 minutes (`runs/top_route.rst` section 9.4). That ECO has not
-  completed on either level.
-- P11's route left 183 markers, 173 in one window where the read mux of
-  SRAMs 0 and 2 stood on SRAM 1's read port, and 6 Rect Only markers on
-  the trunk's double-width M6. P12 pairs the SRAMs and drops the double
-  width, but its read mux stands denser at the pairs' read ports
-  (runs/top_route.rst section 12.2); its detailed route was started.
-- The tiles' scan inputs of P11 are rewired onto the top's chains, which
-  `equiv` and `rtl` compare as macro inputs, and P11 was floorplanned
-  with an older tile LEF (`macros`). P12 drives the tiles' scan inputs
-  from the ports and was built from synthesis on the current views.
-- `rtl` found three registers of P11 unmatched against the RTL, fed by
-  carry-save bits that synthesis removes. `signoff/ptc.toml` now lists
-  those bits as retimed, which has not yet run.
+- The top is not signed off. P12's sign-off misses are listed above and
+  in `signoff/pending` (rows of run P12): setup at the tracker's v+2
+  tables, hold at AXI inputs, port skew, slew on one net and two router
+  markers. The hold, slew and marker repairs need a rerouting ECO
+  (`ECO_REROUTE = 1`), which was started as variant P12e
+  (`runs/top_route.rst` section 12.6) and has not been signed off.
+- Port skew: 439 port registers of P12 are over the limit at SS, the
+  input stage's registers early, from the gates' tree detour that the
+  tree stage timed as M5 and the router put on M6 and M7. The next tree
+  stage is to hang the gates on the register tree (trial in
+  `runs/trials/gate_tree`: register mean 502.1 ps, spread still wider
+  than the stock tree's), and to time long clock nets on the layers
+  they are routed on.
 - The register mean is above the 520 ps that the tiles' own arrival
-  would allow: 635.7 ps at SS after P11's tree, and 705.7 ps after P12's
-  on its new placement, a rise whose cause has not been read.
-- P11's `dout_valid` register was clocked 134 ps after the port
-  registers' mean; P12's tree brings its leaf to +1.9 ps.
-- Two top registers of P11 drive 25 and 26 loads (limit 24). The one
-  on the placed database (a `u_tracker.detector[20]` clone, which the
-  requirement counts) came from a clone's D pin after the first pass,
-  and cloning now repeats. The other, `u_delay_buffer.rd_valid`, has 3
-  loads when placed and 26 after the tree stage clones the feeder's
-  clock gate into 24 groups, each of whose enables it drives; that is
-  not fixed.
-- `drc` has not judged the top: it was stopped for time. Run alone on
-  P11's GDS with four jobs, it judged about two of the 436 windows a
-  minute, so a full run takes about 3.5 hours at that rate.
-- On sign-off's extraction of P11 the `aclk` registers arrive 29.5 ps
-  after the `clk` registers at SS and 16.9 ps at FF
-  (`scripts/clock_means.tcl`, integration notes 3.3): the tree stage
-  balances them on placement estimates, and the global route stage
-  measures the tiles alone.
+  would allow: 705.7 ps at SS after P12's tree (cause read,
+  `runs/top_route.rst` section 12.1).
+- On sign-off's extraction of P12 the `aclk` registers arrive 16.9 ps
+  after the `clk` registers at SS and 9.1 ps at FF
+  (`scripts/clock_means.tcl`; P11: 29.5 and 16.9 ps, integration notes
+  3.3): the global route stage measures the tiles alone.
 - The fractional delay estimate is quantization-limited at 30 to 50 MHz
   tones: `model/loop_gains.py` ends with `LOOP GAINS FAIL` on two items
   (specification 6.2).
