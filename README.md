@@ -78,9 +78,10 @@ sign-off ran at `61612bd`. **It is not signed off.**
   0.367 ns), all on one buffer that drives 104 inputs; port skew of
   0.141 ns at SS with 439 of 1,042 port registers over the limit, the
   input stage's registers arriving early; 2 Metal Spacing markers next
-  to supply rails. The hold and slew repairs need a rerouting ECO; one
-  was started as flow variant P12e and had not ended when this was
-  written (`runs/top_route.rst` section 12.6).
+  to supply rails. The hold and slew repairs need a rerouting ECO; one,
+  flow variant P12e, was stopped by the out-of-memory killer half way
+  through its route's first iteration, and was started again
+  (`runs/top_route.rst` section 12.6).
 - The register mean of 705.7 ps at SS after the tree has a read cause:
   the builder's tree over the clock gates stops after one level, hung
   the input stage's gates at the west edge on the east half's branch
@@ -214,8 +215,9 @@ Open, each with its figure and cause in `signoff/pending`:
   in `signoff/pending` (rows of run P12): setup at the tracker's v+2
   tables, hold at AXI inputs, port skew, slew on one net and two router
   markers. The hold, slew and marker repairs need a rerouting ECO
-  (`ECO_REROUTE = 1`), which was started as variant P12e
-  (`runs/top_route.rst` section 12.6) and has not been signed off.
+  (`ECO_REROUTE = 1`); variant P12e was stopped by the out-of-memory
+  killer and started again (`runs/top_route.rst` section 12.6), and has
+  no routed figures.
 - Port skew: 439 port registers of P12 are over the limit at SS, the
   input stage's registers early, from the gates' tree detour that the
   tree stage timed as M5 and the router put on M6 and M7. The next tree
