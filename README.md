@@ -260,9 +260,9 @@ levels, the model's self-check, the four-state reset simulation, the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`; a run of `.ci/run` on a clean clone of `da11f78`
-(the last commit that changes what CI runs) with an empty HOME passed
-all 10 in 36 minutes.
+`N passed, N failed`; a run of `.ci/run` on a clean clone of `dba6011`
+(the last commit that changes what CI reads, `signoff/pending`) with an
+empty HOME passed all 10 in 30 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
