@@ -164,7 +164,8 @@ views = for corner in slow typical fast; do \
 			VIEW_SOURCE=$(2) VIEW_FOLDER=$(CURDIR)/$(3) || exit 1; \
 	done
 
-$(TILE_VIEWS)/ptc_tile.lef: $(tile_RESULTS)/$(VIEW_SOURCE) flow/scripts/views.tcl
+$(TILE_VIEWS)/ptc_tile.lef: $(tile_RESULTS)/$(VIEW_SOURCE) flow/scripts/views.tcl \
+		flow/scripts/view_arcs.tcl
 	$(call views,ptc_tile,$(VIEW_SOURCE),$(TILE_VIEWS))
 
 .PHONY: top-views top-groute
@@ -223,7 +224,7 @@ $$($(2)_HANDOFF)/$(1)_synth.v: $$($(2)_RESULTS)/6_final.gds
 
 # Timing models, SPEF and LEF, one session a corner. The fast model is
 # written last and stands for the set.
-$$($(2)_HANDOFF)/$(1)_fast.lib: $$($(2)_RESULTS)/6_final.gds flow/scripts/handoff_views.tcl \
+$$($(2)_HANDOFF)/$(1)_fast.lib: $$($(2)_RESULTS)/6_final.gds flow/scripts/handoff_views.tcl flow/scripts/view_arcs.tcl \
 		constraints/$(1).sdc
 	$$(call handoff_run,$(1),flow/scripts/handoff_views.tcl,views_slow, \
 		HANDOFF_CORNER=slow HANDOFF_DATABASE=$$($(2)_DATABASE) HANDOFF_ABSTRACT_ARGS='$(3)' \

@@ -1,5 +1,5 @@
 .. ======================================================================
-.. flat_timing.rst : flat timing across the hierarchy, runs P4 and P11
+.. flat_timing.rst : flat timing across the hierarchy, runs P4, P11 and P12
 .. ======================================================================
 
 ==================================
@@ -165,3 +165,50 @@ cell. The early arc has no place in ``write_timing_model``'s output, so
 the remaining 9 ps needs either a hold margin at the boundary or hold
 judged on the tile's netlist. Neither has been built; the views and the
 top were not rebuilt in this record.
+
+Tile views at the boundary
+--------------------------
+
+The tile's views were rewritten after the term-by-term reading above
+(``flow/scripts/view_arcs.tcl``, sourced by ``views.tcl`` and
+``handoff_views.tcl``). Each view is still written in a session of its
+own corner. In that session the SDC's output loads are kept out, the
+model is written once under the SDC's derates and once with the global
+derates at 1.0, and the merged view takes the delay arcs from the
+nominal model and the constraint arcs (setup and hold at the tile's
+inputs) and clock tree paths from the derated one, since the top
+derates delays but not timing checks. A second term showed up in the
+nominal session: ``write_timing_model`` writes the maximum arrival even
+at derates of 1.0, and at FF an output's minimum arrival lies 6.7 to
+20.5 ps below it (``grad[5]`` rising: 196.55 against 206.68 ps with the
+clock port's driving cell; the clock network alone 149.9 against
+158.1 ps, from the library's pin capacitance ranges). The fast and
+typical views, which judge hold, therefore shift each output's
+clock-edge arcs by its minimum less maximum arrival for each edge (at
+TT, 9.7 to 28.1 ps); the slow view keeps the maximum, since it judges
+setup. ``grad[5]``'s fast arc at 1.44 fF went from 196.2 ps to 181.6 ps;
+the flat path gives about 182 ps. The LEF and the constraint arcs are
+unchanged. ``scripts/view_arcs_check.tcl`` (in CI) checks the merge on
+small models and stops it on eight kinds of malformed input; run
+against a copy of the script without the shift it fails.
+
+P12's sign-off netlist and extraction timed in OpenSTA with the tile's
+old and new views (script beside the term-by-term reading, boundary
+paths only, endpoints with slack below 0):
+
+=============================================  ==================  ==================
+Paths across the tile boundary, ps             Old views           New views
+=============================================  ==================  ==================
+FF hold from tile outputs                      +3.4, 0 below 0     -10.1, 61 below 0
+FF hold into tile inputs                       +20.3               +20.3
+SS setup from tile outputs                     +40.5               +53.3
+SS hold from tile outputs                      +45.8               +36.3
+SS setup into tile inputs                      +94.2               +94.2
+=============================================  ==================  ==================
+
+The top's own timing now reads the flat figure at the worst endpoint
+(-10.1 against -10.3 ps at ``u_lms.input_grad[51]``), so the top's
+repair sees these misses. The slow view's hold across the boundary is
+still read from the maximum arrival and is judged flat at SS (no miss
+there in P12). P12 was built on the old views; the ECO on its route
+(run P12g) is the first stage that times with the new ones.

@@ -55,6 +55,11 @@ proc set_driving_cell {args} {
   }
   set_driving_cell_on_all {*}[lrange $args 0 end-1] $data_ports
 }
+# Output loads are kept out of the model as well, and its delay arcs
+# are written nominal, the fast model's at the minimum arrival
+# (flow/scripts/view_arcs.tcl), so that the chip derates them once.
+source [file dirname [info script]]/view_arcs.tcl
+view_drop_output_loads
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -63,8 +68,9 @@ set_propagated_clock [all_clocks]
 # Views
 # ----------------------------------------------------------------------
 
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $folder/${design}_$corner.lib
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+view_write $design $corner $folder/${design}_$corner.lib
 
 # The top's abstract follows its shapes (no options), so that the
 # keep-out stays free of obstructions.
@@ -108,5 +114,3 @@ if {$corner eq "slow"} {
   write_abstract_lef {*}$abstract_args $folder/$design.lef
 }
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1

@@ -3,7 +3,8 @@
 # ======================================================================
 
 # Run once for each corner, so that the fast view gets the fast
-# clock-to-output.
+# clock-to-output. The delay arcs are written nominal and the SDC's
+# output loads kept out (flow/scripts/view_arcs.tcl).
 
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_FOLDER)
@@ -34,6 +35,8 @@ proc set_driving_cell {args} {
   }
   set_driving_cell_on_all {*}[lrange $args 0 end-1] $data_ports
 }
+source [file dirname [info script]]/view_arcs.tcl
+view_drop_output_loads
 
 # From the clock tree on, the views carry the tile's own insertion
 # delay, and from routing on its extracted parasitics. The parasitics
@@ -56,13 +59,12 @@ if {![file exists $spef]} {
   estimate_parasitics -placement
 }
 
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 set design $::env(DESIGN_NAME)
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $views/${design}_$corner.lib
+view_write $design $corner $views/${design}_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1

@@ -280,6 +280,8 @@ bash scripts/ci.sh
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the model's self-check, the four-state reset simulation, the
+self-check of the timing views' arc merge (`scripts/view_arcs_check.tcl`,
+run by `tclsh`), the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
