@@ -65,7 +65,21 @@ with ``scan_en`` free, so they keep its hold check. The data inputs
 keep the BUFx2 driving cell of the constraints, as in the views that
 the top is built and signed off with. The clock ports have none,
 because the model would otherwise count the driver's delay (25 ps) into
-every arc.
+every arc, and the outputs carry no load from the constraints, which
+the chip's own load would count again.
+
+The chip derates each model's delay arcs with its own on-chip
+variation, so they are written nominal (derates at 1.0), while the
+setup and hold constraints at the inputs, which a timer does not
+derate, keep the block's 5% derates. A model holds one arc for each
+output, so the slow model's clock-to-output is the maximum arrival
+(for setup) and the fast model's the minimum arrival (for hold), each
+output shifted by its own difference between the two in the session;
+at a tile output at FF that difference is 7 to 21 ps. Hold at SS across
+the block's outputs read from the slow model is therefore optimistic by
+that difference at SS; the flat timing of this project judges it on the
+netlists ("Flat timing across the hierarchy", section "Tile views at
+the boundary").
 
 The tile's LEF covers every layer that the tile uses with one
 obstruction. The top's LEF follows its shapes. The floorplan obstructs
