@@ -112,12 +112,23 @@ proc view_port_arrival {port edge delay} {
   return $arrival
 }
 
-# Minimum less maximum arrival of each output port and edge, as a dict
+# Outputs with a clock-edge arc in a model. Constant outputs have none.
+proc view_clock_edge_pins {model} {
+  set pins {}
+  foreach group [view_timing_groups [view_read_lines $model]] {
+    lassign $group first last pin type related
+    if {$type in {rising_edge falling_edge} && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Minimum less maximum arrival of each given output and edge, as a dict
 # port -> {rise offset fall offset}.
-proc view_output_offsets {} {
+proc view_output_offsets {names} {
   set offsets [dict create]
-  foreach port [get_ports -filter "direction == output" *] {
-    set name [get_full_name $port]
+  foreach name $names {
     set entry {}
     foreach edge {rise fall} {
       set minimum [view_port_arrival $name $edge min]
@@ -231,7 +242,7 @@ proc view_write {design corner path {min_corners {fast typical}}} {
   write_timing_model -library_name ${design}_$corner -cell_name $design $nominal
   set offsets [dict create]
   if {$corner in $min_corners} {
-    set offsets [view_output_offsets]
+    set offsets [view_output_offsets [view_clock_edge_pins $nominal]]
     set spread {}
     dict for {port entry} $offsets {
       lappend spread [dict get $entry rise] [dict get $entry fall]
