@@ -717,3 +717,31 @@ The flow's answer in P12 was the ECO's Vt swaps alone (205 cells), which
 left these two. The rerouting ECO that followed (variant P12f, *Top
 level clock tree and routing*, section 12.7) delays the capture
 registers' clock on the routed database instead.
+
+Run P12g is that rerouting ECO on P12's route, with a full new route
+(*Top level clock tree and routing*, section 12.8). It was timed the
+same way on sign-off's SS extraction of its final netlist, with the
+tile's slow view, and every stage holds:
+
+========================  ==============================  =====  =========  =====  =====  ======  ======  ========
+Stage                     Endpoint register               Depth  Data path  Data   Clock  No OCV  Slack   SLVT
+                                                                            share  share
+========================  ==============================  =====  =========  =====  =====  ======  ======  ========
+v+2 tables                ``u_table_b.cosine[3]``         22     689.6      32.8   49.7   +91.0   +8.5    19 of 23
+v+5 detector              ``detector[20]`` (clone)        19     753.3      35.9   15.2   +143.5  +92.4   10 of 20
+v+7 filter                ``loop_out[22]``                18     781.6      37.2   29.6   +71.8   +5.0    12 of 19
+v+8 NCO, tau              ``nco_phase[23]`` (clone)       19     759.1      36.1   29.4   +76.5   +11.0   14 of 20
+weighted phasor           ``carried_phase[3]`` (clone)    12     798.4      38.0   48.9   +100.6  +13.8   1 of 13
+LMS update                ``rotated_re[37]``              23     809.4      38.5   47.8   +86.7   +0.4    7 of 24
+output stage              output gate enable (group 5)    11     877.6      41.8   39.0   +132.0  +51.3   11 of 12
+========================  ==============================  =====  =========  =====  =====  ======  ======  ========
+
+The ECO delayed the clock of the v+2 and LMS capture registers that
+missed (158 delay buffers in all, 8 of them for setup), so the v+2
+tables gain 36 ps and the worst of them is now a cosine register. The
+derate still takes 82 to 87 ps from v+2, the LMS update and the
+weighted phasor, of which 48 to 50 ps is on the clock side, because the
+launch and capture paths still part at the register tree's root or at
+the spine buffer (20 to 24 ps of pessimism removed). The margins that
+remain are thin (LMS update +0.4 ps, v+7 +5.0 ps), and the tree that
+causes them is unchanged from P12.

@@ -40,6 +40,7 @@ P10    2b8b4fa   top    global route            -0.243    -4.861    -0.089    0 
 P11    76759d6   top    GDS, sign-off           +0.0005   0         -0.020    0         183 router         see rec.
 P12    8c3d47f   top    GDS, sign-off           -0.027    -0.111    -0.003    0         10 router          see rec.
 P12f   b64b9f7   top    ECO, route stopped      +0.0011   0         see rec.  not run   see rec.           see rec.
+P12g   a487369   top    GDS, sign-off           +0.0004   0         +0.0009   0         0 router           see rec.
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -91,4 +92,10 @@ count after five iterations. At global route it read -0.059 ns, TNS
 repair run again on P12's detailed route as a flow variant (section
 12.7 of ``top_route.rst``). Its slack is the ECO session's on the flow's
 extraction after the clock repair and before the hold repair (404 hold
-buffers), and its route stopped twice on pins without an access point.
+buffers), and its route stopped twice on pins without an access point. Run P12g is
+the same ECO stage with a full route of every net from its guides and
+the rewritten tile views (section 12.8 of ``top_route.rst``), on
+P12's detailed route with the flow files of ``a487369``. Its slack and
+hold are sign-off's (func, SS and FF, on its extraction), its TNS is
+sign-off's, and its DRC column is the detailed router's count (0 in its
+fourth iteration).
