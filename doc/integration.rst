@@ -198,7 +198,9 @@ FF: the tree stage's balance on placement estimates does not hold on
 routed wires, and the global route stage balances the tiles alone. On
 run P12's extraction the means are 635.2 ps for ``clk`` and 652.2 ps
 for ``aclk`` at SS, and 393.4 and 402.5 ps at FF: ``aclk`` 16.9 ps late
-at SS and 9.1 ps at FF. The
+at SS and 9.1 ps at FF. Run P12g, which signs off, gives 638.1 ps for
+``clk`` and 652.3 ps for ``aclk`` at SS, and 395.1 and 402.6 ps at FF:
+``aclk`` 14.2 ps late at SS and 7.5 ps at FF. The
 block assumes that its two clock pins rise together, so
 the chip must drive them from one point of its tree with equal
 insertion delay, and balance its own ``aclk`` registers to the same
@@ -402,13 +404,13 @@ specification's value. The shares are listed below.
 Level, measured from                                Share  Measured                      Run
 ==================================================  =====  ============================  ==============================
 Tile, from its M6 supply pins                       1.5%   0.354% (VDD), 0.358% (VSS)    T7 sign-off
-Top, from its M7 pins to every cell and tile pin    1.5%   0.96% (VDD), 0.90% (VSS)      P12 sign-off (not signed off)
+Top, from its M7 pins to every cell and tile pin    1.5%   0.96% (VDD), 0.90% (VSS)      P12g sign-off
 ==================================================  =====  ============================  ==============================
 
 The top's figure is static, with ideal supplies over its 61 pin shapes
-on M7 for each rail, from sign-off's run on P12 (worst for VDD at a
-cell at (35.5, 163.4) um beside the SRAM column, for VSS at tile 6; P11
-read 0.96% and 1.05%). It counts each tile at its own run's power and the SRAMs
+on M7 for each rail, from sign-off's run on P12g (P12 read the same
+figures, with the worst for VDD at a cell at (35.5, 163.4) um beside the
+SRAM column and for VSS at tile 6; P11 read 0.96% and 1.05%). It counts each tile at its own run's power and the SRAMs
 at what their views state, so it is an estimate.
 
 7. Test
@@ -468,9 +470,9 @@ taken past global route.
 ========================
 
 Tile run T7 uses 25.41 mW at TT on the tile testbench's workload, from
-its sign-off. The top of run P12 uses 277.0 mW at TT on the top's
-workload, from sign-off's run (not signed off), each tile counted at
-its own run's 25.41 mW. Run P11 read 276.8 mW: 235.6 mW in the tiles
+its sign-off. The top of run P12g uses 277.6 mW at TT on the top's
+workload, from its sign-off, each tile counted at its own run's
+25.41 mW (P12: 277.0 mW). Run P11 read 276.8 mW: 235.6 mW in the tiles
 and the SRAMs, 32.6 mW internal and 20.3 mW switching in the top's own
 cells, 9.0 mW of it in the clock.
 The SRAMs have a typical view only, so the figure is an estimate.
@@ -487,7 +489,7 @@ Tiles, SRAMs                     8, 4                   64, 32                 .
 Signal pins                      1,171                  9,368                  section 5.2
 Scan chains                      17                     136                    section 7
 Tile power, TT                   203.3 mW               1,626.1 mW             T7, eight per block
-Block power, TT                  277.0 mW               2,216.0 mW             P12 sign-off
+Block power, TT                  277.6 mW               2,220.7 mW             P12g sign-off
 SRAM power for IR                20 mW                  160 mW                 specification's value
 ===============================  =====================  =====================  ======================
 
@@ -511,7 +513,9 @@ P9     107ede3   top    detailed route, five            insertion delay, tile ba
 P10    2b8b4fa   top    global route                    tile balance with the corrected tile views,
                                                         ``aclk`` against ``clk``, port paths
 P11    76759d6   top    GDS, sign-off fails             earlier IR drop, power, ``aclk`` against ``clk``
-P12    8c3d47f   top    GDS, sign-off fails             IR drop, power, ``aclk`` against ``clk``,
+P12    8c3d47f   top    GDS, sign-off fails             earlier IR drop, power, ``aclk`` against
+                                                        ``clk``, hand-off views
+P12g   a487369   top    GDS, SIGNOFF PASS               IR drop, power, ``aclk`` against ``clk``,
                                                         hand-off views
 =====  ========  =====  ==============================  ==================================================
 
@@ -535,6 +539,13 @@ at SS at the tracker's v+2 tables and hold by 3.3 ps at FF at AXI
 inputs, and fails port skew and slew on one net; ``make top-handoff``
 wrote every view of the top from P12 (read back: 1,171 signal pins, 569
 clock-to-output arcs, longest 982.1 ps at SS and 579.5 ps at FF), and
-its ``aclk`` tree arrives 16.9 ps after ``clk`` at SS and 9.1 ps at FF. Every timing figure of the top that
+its ``aclk`` tree arrives 16.9 ps after ``clk`` at SS and 9.1 ps at FF.
+Run P12g (section 12.8 of the same record), P12's route through the
+rerouting ECO, replaces P12 for these figures and gives ``SIGNOFF PASS
+ptc`` at ``4ab78aa``: setup +0.4 ps at SS, hold +0.9 ps at FF, port skew
+0.033 ns at SS. ``make top-handoff`` wrote every view of the top from
+P12g with nominal delay arcs and the fast model at the minimum arrival
+(read back: 1,171 signal pins, 569 clock-to-output arcs, longest
+968.2 ps at SS and 547.4 ps at FF). Every timing figure of the top that
 involves the SRAMs, and the SRAM lead's bounds, rest on the SRAM's
 typical view and are estimates.

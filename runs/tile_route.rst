@@ -370,3 +370,21 @@ enter. Every figure repeats those of section
            cell_area_um2=6605.4 wire_length_um=2.6075e+05 power_mw=25.408 period_ns=0.941
            setup_slack_ns=0.007805 hold_slack_ns=0.0053 timed_endpoints=14326
   SIGNOFF PASS ptc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+6.5 Sign-off at the commit of the top's sign-off
+------------------------------------------------
+
+T7's full sign-off ran again at ``4ab78aa``, the commit at which the
+top (run P12g) signs off, from the same databases (four jobs, 27
+minutes, beside the top's run). The commits since ``b64b9f7`` change
+the tile's timing views and hand-off models, which the tile's own
+sign-off does not read, and not its flow. Every figure repeats those of
+section 6.3:
+
+::
+
+  PASS  record       15 of 15 items passed, 0 s
+  figures: bench_tile_latency_cycles=6 synth_cells=46805 die_area_um2=11869 core_area_um2=11396
+           cell_area_um2=6605.4 wire_length_um=2.6075e+05 power_mw=25.408 period_ns=0.941
+           setup_slack_ns=0.007805 hold_slack_ns=0.0053 timed_endpoints=14326 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS ptc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

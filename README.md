@@ -43,76 +43,85 @@ routed build of each level. **The design is not signed off.**
   the ECO's hold repair, the GDS and sign-off have not.
 - At the release, the top's last sign-off run was of run P4, built on
   an earlier outline with an earlier tile, and it failed. Its rows in
-  `signoff/pending` have since been replaced by those of run P11, and
-  those by run P12's.
+  `signoff/pending` have since been replaced by those of run P11, those
+  by run P12's, and those removed with run P12g, which gives
+  `SIGNOFF PASS ptc` (below).
 - At the release, `make handoff` had written the tile's views (run T7)
   only; the top's views, IR drop and power have since been written from
   run P11 and again from run P12 (below). The tracker's stages under OCV were measured on P9's
   routed database and again on P11's and P12's (specification 8.3).
 - `make signoff` has not been run from a clean clone for this release.
 
-## Run P12, the best routed top
+## Run P12g, the best routed top
 
-Run P12 rebuilds the top from synthesis on the current tile views, with
-a fix at the cause of each of P11's misses that had been read, and it is
-the best routed top so far (`runs/top_route.rst` section 12, routed GDS
-in `runs/top_p12_routed.png`). Its figures come from the flow of
-`73f839a` (synthesis to placement), `2022fde` (tree) and `8c3d47f`
-(global route, detailed route, ECO with Vt swaps only, GDS; the flow
-files are unchanged from there to `61612bd`), with tile T7, and its
-sign-off ran at `61612bd`. **It is not signed off.**
+Run P12g is P12's detailed route (below) taken through the rerouting
+ECO stage: Vt swaps, a clock repair that delays early port registers
+and the capture registers of setup misses, hold and slew repair, and a
+full new route of every signal and clock net from its guides
+(`runs/top_route.rst` section 12.8, routed GDS in
+`runs/top_p12g_routed.png`). Its stages up to the detailed route are
+P12's (flow of `73f839a`, `2022fde` and `8c3d47f`), its ECO, route,
+fill and GDS use the flow files of `a487369`, and its sign-off ran at
+`4ab78aa`, with tile T7.
 
-- `signoff run signoff/ptc.toml` with every check but `drc` ends
-  `SIGNOFF FAIL ptc` with 20 checks passing, and `drc`, run alone on
-  the same GDS, passes: the deck's first verdict on a top. P11's
-  misses at `equiv`, `rtl` (macro inputs and registers), `macros`, `lvs`
-  and the router's window beside the SRAMs are gone at sign-off: the
-  SRAM pairs face their read ports, the tiles' scan inputs are on their
-  ports, the carry-save bits are listed as retimed, and the top was
-  built on the current tile LEF. The router left 10 markers after five
-  iterations (P11: 183), of which sign-off counts 2.
-- P12's own misses, each with its cause in `signoff/pending`: setup
-  -27.4 ps at SS at the tracker's v+2 sine tables (8 endpoints; P11 met
-  setup); hold -0.6 ps at SS and -3.3 ps at FF at AXI4-Lite inputs into
-  the register file (6 endpoints); 38 pins over the slew limit (up to
-  0.367 ns), all on one buffer that drives 104 inputs; port skew of
-  0.141 ns at SS with 439 of 1,042 port registers over the limit, the
-  input stage's registers arriving early; 2 Metal Spacing markers next
-  to supply rails. The hold and slew repairs need a rerouting ECO. Flow
-  variant P12e was stopped by the out-of-memory killer half way through
-  its route's first iteration, and its second start ended with its
-  session (`runs/top_route.rst` section 12.6). Variant P12f replaces it
-  (section 12.7, flow of `b64b9f7`): the ECO now also delays the clock
-  of early port registers and of the capture registers of setup misses
-  on the routed database. On the flow's extraction it brought all 481
-  early port registers into the window and setup from -27.4 to +1.1 ps
-  before its hold repair (404 buffers). Its incremental route stopped
-  twice on pins without an access point (DRT-1231) and was stopped, so
-  P12f has no routed figures or sign-off. The ECO now routes every net
-  again from its guides.
-- The register mean of 705.7 ps at SS after the tree has a read cause:
-  the builder's tree over the clock gates stops after one level, hung
-  the input stage's gates at the west edge on the east half's branch
-  (440 um of wire back), and padded every other branch to that one. The
-  same branch, timed as M5 in the tree stage and routed on M6 and M7,
-  came early on the routed wires, which is the port skew above. A trial
-  that hangs the gates on the register tree instead reaches 502.1 ps
-  (`runs/trials/gate_tree`), with a wider spread still to be closed.
-- Static IR drop is 0.96% (VDD) and 0.90% (VSS), power 277.0 mW at TT on
-  the workload, `gatesim` passes on the final netlist, the scan shift
-  simulation passes all 17 chains, the floorplan and scan check passes,
-  and no register drives more than 24 loads (resets aside). Shift
-  timing passes but for one SI hold check of the top at FF (-0.2 ps).
-  Flat timing across the hierarchy reads the same top misses, and one
-  tile-boundary hold path at FF at -10 ps (`u_tile_1/grad[5]` to the LMS
-  inputs; P11: -11 ps at a like path).
-- `make top-handoff` wrote every view of the top from P12 (GDS, LEF,
-  Liberty at SS and FF from one-corner sessions, netlists, SPEF, the
-  stand-alone SDCs checked in OpenSTA at both corners, pin table), and
-  `make top-handoff-readback` reads the LEF and Liberty back: 1,171
-  signal pins, 569 clock-to-output arcs, longest 982.1 ps at SS and
-  579.5 ps at FF (`runs/top_route.rst` section 12.5). P12 is not signed
-  off, so the views describe a block with known misses.
+- `signoff run signoff/ptc.toml` (every check, eleven jobs, 84 minutes)
+  ends `SIGNOFF PASS ptc: 29 passed; not applicable: frozen, antenna,
+  rebuilt, faults, record`, and `signoff run signoff/ptc_tile.toml` on
+  tile T7 at the same commit ends `SIGNOFF PASS ptc_tile: 28 passed`.
+  The deck (`drc`) ran on 436 of the die's 2,178 windows. The run wrote
+  the top's figures into `runs/signoff.csv` (`--record`). The first
+  run on P12g failed only on P12's pending rows, under which nothing
+  failed any more; they were removed and the run was made again.
+
+- The ECO times the tile with views rewritten at this step
+  (`flow/scripts/view_arcs.tcl`): delay arcs nominal, so that the top
+  derates them once, the fast and typical views' clock-to-output at the
+  minimum arrival, and no output load from the tile SDC. The old fast
+  view had hidden a tile-boundary hold miss of -10 ps that flat timing
+  found (`runs/flat_timing.rst`, section "Tile views at the
+  boundary"); with the new views the top's own timing reads it
+  (-10.1 ps, 61 endpoints on P12) and the ECO repaired it.
+- The clock repair brought all 481 early port registers into the skew
+  window and the v+2 setup miss from -27.4 ps to +1.1 ps on the flow's
+  extraction (158 delay buffers), and the hold repair added 568 buffers
+  at 351 endpoints. The full route met no pin without an access point
+  and ended without a marker in its fourth iteration (2 h 24 min on
+  fourteen threads; P12: 10 markers after five).
+- Sign-off's timing: setup +0.4 ps at SS (the LMS update), hold +10.9,
+  +6.6 and +0.9 ps at SS, TT and FF (AXI4-Lite inputs), no pin over the
+  slew limit, and port skew of 0.033 ns at SS against 0.047 ns
+  (P12: 0.141 ns). Every stage of the tracker
+  and the top holds on sign-off's extraction (v+2 +8.5 ps, v+7 +5.0 ps,
+  LMS update +0.4 ps; specification 8.3). `scripts/clock_means.tcl` on
+  sign-off's extraction gives the `clk` registers 638.1 ps at SS and
+  395.1 ps at FF, and the `aclk` registers 14.2 and 7.5 ps after them.
+- `make top-check-final` passes, `make top-scan-shift` passes all 17
+  chains, `make shift-timing` passes both levels at SS and FF (top SI
+  hold +10.9 ps at SS and +3.6 ps at FF), and `make top-report-final`
+  gives 64,739 cells, 3.9% SLVT, 52.0% utilization and no register
+  above 24 loads (resets aside). The same report's hold in the flow's
+  two-corner session reads -11.4 ps, where sign-off reads +0.9 ps; its
+  cause has not been read.
+- `make top-handoff` wrote every view of P12g, and the readback passes
+  (1,171 signal pins, 569 clock-to-output arcs, longest 968.2 ps at SS
+  and 547.4 ps at FF, nominal and minimum arrival).
+- `make flat-timing` on P12g with T7 had not ended when these figures
+  were written; its row in `signoff/pending` still names run P12.
+
+## Run P12
+
+Run P12 rebuilt the top from synthesis on P11's causes
+(`runs/top_route.rst` section 12). With Vt swaps alone in its ECO, it
+ended `SIGNOFF FAIL ptc` on setup -27.4 ps at the tracker's v+2 tables
+(launch clocked 217 ps after capture), hold -3.3 ps at AXI inputs, 38
+slew pins on one buffer, port skew of 0.141 ns (the input stage's gate
+branch early on the routed wires) and 2 router markers, while `drc`,
+`equiv`, `rtl`, `macros` and LVS passed. Its first rerouting ECO
+(variant P12f) stopped twice in an incremental route on pins without
+an access point (section 12.7). The register mean of 705.7 ps at SS
+after P12's tree has a read cause: the builder's tree over the clock
+gates stops after one level, hung the input stage's gates at the west
+edge on the east half's branch, and padded every other branch to it.
 
 ## Run P11
 
@@ -128,7 +137,9 @@ tiles' scan inputs in `equiv` and `rtl`, three unmatched registers in
 The RTL is frozen (specification section 7). The figures below come
 from run T7 (tile, flow of commit `aa0c54e`, signed off at `0fe5f54`,
 release run recorded at `c06dc95`, full sign-off repeated with the same
-figures at `73f839a` and `b64b9f7`), run P12 (top, with tile T7; flow of
+figures at `73f839a`, `b64b9f7` and `4ab78aa`), run P12g (top, with tile
+T7; P12's stages through detailed route, ECO to GDS with the flow files
+of `a487369`, sign-off at `4ab78aa`), run P12 (top, with tile T7; flow of
 `73f839a`, `2022fde` and `8c3d47f` as above, sign-off at `61612bd`),
 run P11 (top, with tile T7; P10's
 placement, tree and routes with the flow of `6507f66`, ECO and GDS with
@@ -152,21 +163,21 @@ been measured.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS ptc_tile, also with `--release` | T7 |
 | Tile setup and hold, SS and FF | met | +0.0078 ns, +0.0053 ns (sign-off, both modes) | T7 |
 | Tile per-stage setup table at SS | every stage positive | worst +0.008 ns (m+1), all positive; 51 to 58 ps of each long stage taken by the derate | T7, `make tile-report-final`, `scripts/ocv_stages.tcl` |
-| Tracker per-stage table at SS | every stage positive | P11, all positive on sign-off's extraction: v+2 +0.0013, v+7 +0.039, v+8 +0.023, LMS +0.0005 ns; the derate takes 49 to 81 ps of the long stages. P12 on sign-off's extraction: v+2 -0.0274 ns (launch clocked 217 ps after capture), LMS -0.0020 ns, the rest positive, v+7 +0.0044 ns | P11, P12 (specification 8.3) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL without `drc` (20 checks pass), `drc` PASS alone: setup at the v+2 tables, hold at AXI inputs, port skew, 38 slew pins on one net, 2 router markers (P11: also equiv, rtl, macros, LVS) | P12 |
-| Top setup and hold | met | sign-off: setup -0.0274 ns at SS (8 endpoints, v+2 sine tables), met at TT, FF and in shift mode; hold -0.0006 ns at SS, -0.0033 ns at FF (6 AXI input endpoints); 38 pins over the slew limit, up to 0.367 ns (P11: setup met, hold -0.0268 ns, 68 slew pins) | P12 |
-| Top clock | balanced to the tiles | register mean 705.7 ps at SS and 447.8 ps at FF after the tree (cause read: the gates' tree), 635.2 and 393.4 ps on sign-off's extraction, `aclk` +16.9 and +9.1 ps; port skew 0.141 ns at SS, 439 of 1,042 port registers over 0.047 ns | P12 |
-| Top detailed route | no violations | 10 markers after five iterations, 2 at sign-off (Metal Spacing on M3 beside supply rails); no antenna violation (P11: 183) | P12 |
+| Tracker per-stage table at SS | every stage positive | all positive on sign-off's extraction: v+2 +0.0085, v+7 +0.0050, v+8 +0.0110, weighted phasor +0.0138, LMS +0.0004 ns; the derate takes 82 to 87 ps of v+2, the LMS update and the phasor (P12: v+2 -0.0274, LMS -0.0020 ns) | P12g (specification 8.3) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS ptc, 29 checks, `drc` on 436 windows (P12: SIGNOFF FAIL on setup, hold, slew, port skew and 2 router markers) | P12g, sign-off at `4ab78aa` |
+| Top setup and hold | met | sign-off: setup +0.0004 ns at SS (LMS update), +0.212 ns at TT, +0.240 ns at FF; hold +0.0109, +0.0066 and +0.0009 ns at SS, TT and FF (AXI4-Lite inputs), both modes; no pin over the slew limit (P12: setup -0.0274 ns, hold -0.0033 ns, 38 slew pins) | P12g |
+| Top clock | balanced to the tiles | register mean 638.4 ps at SS and 395.3 ps at FF on sign-off's extraction (705.7 and 447.8 ps after P12's tree, cause read: the gates' tree), `aclk` +13.9 ps at SS; port skew 0.033, 0.026 and 0.024 ns at SS, TT and FF against 0.047 ns, clock slew 39.2 ps (P12: port skew 0.141 ns) | P12g sign-off |
+| Top detailed route | no violations | 0 markers in the fourth iteration of the ECO's full route, `routing` passes at sign-off (P12: 10 markers after five iterations, 2 at sign-off) | P12g |
 | Tile cells | about 30,000 | 46,805 after synthesis, 52,478 final | T7 |
-| Top cells (own logic) | about 18,000 | 64,003 final | P12 |
-| Registers above 24 loads | none, resets and scan enable aside | tile none; top none (P11: 2) | T7, P12 final report |
-| SLVT share | at most 25% | tile 9.4%, top 3.9% | T7, P12 |
+| Top cells (own logic) | about 18,000 | 64,739 final | P12g |
+| Registers above 24 loads | none, resets and scan enable aside | tile none; top none (P11: 2) | T7, P12g final report |
+| SLVT share | at most 25% | tile 9.4%, top 3.9% | T7, P12g |
 | Tile utilization | 58% | 58.4% | T7, `make tile-check-final` |
-| Static IR drop | 3% per rail, 1.5% per level | tile 0.354% (VDD), 0.358% (VSS); top 0.96% (VDD), 0.90% (VSS) | T7, P12 sign-off |
-| DRC, LVS | pass | tile pass; top DRC pass (436 windows, run alone) and LVS pass | T7, P12 sign-off |
+| Static IR drop | 3% per rail, 1.5% per level | tile 0.354% (VDD), 0.358% (VSS); top 0.96% (VDD), 0.90% (VSS) | T7, P12g sign-off |
+| DRC, LVS | pass | tile pass; top DRC pass (436 windows) and LVS pass | T7, P12g sign-off |
 | Die | 2:1, keep-out a tenth | 654.480 x 327.240 um, keep-out 10.002% | P5 to P10 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| Mutants | 85% and 70% | tile 100% and 100%; top 30 of 30 and 19 of 20 | sign-off `mutants` |
+| Mutants | 85% and 70% | tile 100% and 100%; top 30 of 30 and 19 of 20 (survivor 90, not observable at the top's ports, see below) | sign-off `mutants` |
 
 ## Closed and open
 
@@ -194,8 +205,10 @@ Closed:
 
 - `make handoff` writes every view of a level (GDS, LEF, Liberty at SS
   and FF from one-corner sessions, both netlists, SPEF, a stand-alone
-  SDC per mode, pin tables); it has run on tile T7 and on top P11
-  (`runs/top_route.rst` section 11.4; P11 is not signed off).
+  SDC per mode, pin tables); it has run on tile T7 and on tops P11, P12
+  and P12g (`runs/top_route.rst` sections 11.4, 12.5 and 12.8). Its
+  Liberty models carry nominal delay arcs, the fast model at the
+  minimum arrival, and no output load (integration notes, section 2).
 - The critical stages of the tile and of the tracker under OCV are
   tabled in the specification, section 8.
 
@@ -218,43 +231,50 @@ Closed:
   repeated cloning leaves no register above 24 loads, hold at the scan
   inputs is gone, and the deck (`drc`) passes on the top's GDS.
 
-Open, each with its figure and cause in `signoff/pending`:
+- Run P12g (section "Run P12g, the best routed top") gives
+  `SIGNOFF PASS ptc` at `4ab78aa`, where tile T7 gives `SIGNOFF PASS
+  ptc_tile`. The ECO's clock repair on the routed database settled P12's
+  port skew (0.141 to 0.033 ns at SS) and the v+2 setup miss (skew
+  between the `nco_phase` launch and the sine table capture), its hold
+  and slew repair on the extracted wires the AXI input hold and the
+  slew pins, and its full route the router's markers. The tile views
+  with nominal delay arcs and the fast view at the minimum arrival let
+  the top's own timing see the tile-boundary hold that only flat timing
+  had found.
 
-- The top is not signed off. P12's sign-off misses are listed above and
-  in `signoff/pending` (rows of run P12): setup at the tracker's v+2
-  tables, hold at AXI inputs, port skew, slew on one net and two router
-  markers. The hold, slew and marker repairs need a rerouting ECO
-  (`ECO_REROUTE = 1`, now the top's setting). Variant P12f, which adds
-  the clock repair for port skew and the v+2 setup miss, stopped twice
-  in its incremental route on pins without an access point
-  (`runs/top_route.rst` section 12.7) and has no routed figures or
-  sign-off. The ECO stage now routes every net again from its guides
-  (`ECO_ROUTE_ALL`), which has not yet run to its end.
-- Port skew: 439 port registers of P12 are over the limit at SS, the
-  input stage's registers early, from the gates' tree detour that the
-  tree stage timed as M5 and the router put on M6 and M7. The next tree
-  stage is to hang the gates on the register tree and to time long
-  clock nets on the layers they are routed on. A second trial
-  (`runs/trials/gate_taps`) hangs groups of gates on taps of the
-  register tree and estimates clock wires at the mix of layers that
-  P12's router used: register mean 535.2 ps at SS (705.7 in P12) and
-  setup met after the tree's repair, but the output stage's gates ride
-  a 370 um long-wire branch to the east edge, so 448 port registers at
-  SS and 704 at FF miss the window on M5 estimates (P12: 147 and 0).
-- Flat timing reads a tile-boundary hold miss at FF (-10 ps, tile 1's
-  `grad[5]` to the LMS inputs) that the top's own timing passes
-  (+3.4 ps). The tile's fast view gives 14 ps more clock-to-output than
-  the tile's netlist: its one arc comes from the late arrival (+9.0 ps),
-  and the tile SDC's 4 fF output load stays inside it (+5.3 ps)
-  (`runs/flat_timing.rst`). Views written without that load, and a hold
-  margin for the late arc, need a top rebuilt from its tree stage.
+Open, each with its figure and cause in `signoff/pending` where it has
+a row:
+
+- The design is not signed off as the requirements define it: `make
+  signoff` has not been run from a clean clone (the top's flow from
+  synthesis is longer than a session), and P12g's stages before the
+  ECO were built with earlier flow files (`73f839a`, `2022fde`,
+  `8c3d47f`), including the tile views of that time, so the top's
+  database does not yet rebuild from one commit. A rebuild at the
+  current commit would also take the new views into the tree and
+  route stages.
+- Flat timing on P12g with T7 had not ended when these figures were
+  written; P12's result (a tile-boundary hold miss of -10 ps at FF,
+  which P12g's ECO repaired on the views) is its row until then.
+- Margins at sign-off are thin: setup +0.4 ps at SS (LMS update), hold
+  +0.9 ps at FF (an AXI4-Lite input). The deep register tree still takes
+  48 to 50 ps from the long tracker and LMS stages on the clock side
+  (specification 8.3).
 - The register mean is above the 520 ps that the tiles' own arrival
   would allow: 705.7 ps at SS after P12's tree (cause read,
-  `runs/top_route.rst` section 12.1).
-- On sign-off's extraction of P12 the `aclk` registers arrive 16.9 ps
-  after the `clk` registers at SS and 9.1 ps at FF
-  (`scripts/clock_means.tcl`; P11: 29.5 and 16.9 ps, integration notes
-  3.3): the global route stage measures the tiles alone.
+  `runs/top_route.rst` section 12.1); a tree that hangs the gates on the
+  register tree (`runs/trials/gate_taps`) reached 535.2 ps but put the
+  output stage's gates on a 370 um branch.
+- The flow's final report on P12g reads hold -11.4 ps in its two-corner
+  session, where sign-off reads +0.9 ps; its cause has not been read.
+- The top's mutation run keeps one survivor (90, `cfg_we_q &
+  ~cfg_addr_q[5]` stuck at 1 in tile 5's rotation write decode, control
+  draw 19 of 20 against a bar of 14). It is not observable at the top's
+  ports: the configuration bus never carries an address with bit 5 set
+  that names tile 5, and an address held without a write strobe always
+  carries the data the tile already holds; only a power-up value of the
+  unreset `request_entry` register in 52 to 55 exposes it. No top-level
+  test can set that value, so none was added; the tile bench kills it.
 - The fractional delay estimate is quantization-limited at 30 to 50 MHz
   tones: `model/loop_gains.py` ends with `LOOP GAINS FAIL` on two items
   (specification 6.2).
@@ -269,7 +289,7 @@ The project needs the installed `signoff` command, which is its sign-off,
 together with OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, OpenSTA (`sta`, for flat and shift timing), KLayout (the
 flow's GDS merge, and its Python module for `scripts/gds_picture.py`),
-Verilator, Icarus Verilog and Python 3 with NumPy. Only
+Verilator, Icarus Verilog, Tcl (`tclsh`) and Python 3 with NumPy. Only
 SIGNOFF PASS counts as signed off.
 
 ## Test command
