@@ -305,10 +305,10 @@ run by `tclsh`), the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`; a run of `.ci/run` on a clean clone of `a487369`
-(the last commit that changes what CI reads, the views' scripts and the
-merge check) with an empty HOME passed all 11 in 37 minutes, beside a
-fourteen-thread route.
+`N passed, N failed`; a run of `.ci/run` on a clean clone of `a9bf5b4`
+(after `4ab78aa`, the last commit that changes what CI reads, the
+views' scripts and `signoff/pending`) with an empty HOME passed all 11
+in 36 minutes at low priority beside the top's sign-off run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
