@@ -212,3 +212,37 @@ repair sees these misses. The slow view's hold across the boundary is
 still read from the maximum arrival and is judged flat at SS (no miss
 there in P12). P12 was built on the old views; the ECO on its route
 (run P12g) is the first stage that times with the new ones.
+
+Run P12g
+--------
+
+``make flat-timing`` (four jobs, 18 minutes) on P12g's and T7's sign-off
+netlists and extractions at ``4ab78aa``:
+
+::
+
+  mode   corner check    flat ns    top ns   tile ns  flat-min  endpoint
+  func   SS     setup      0.000     0.000     0.008     0.000  u_lms.rotated_re[37]$_DFF_P_/D
+  func   SS     hold       0.011     0.011     0.017     0.000  u_input_stage.in_data[96]$_DFF_P_/SI
+  func   FF     hold      -0.010     0.001     0.005    -0.011  u_input_stage.in_data[335]$_DFF_P_/D
+  shift  SS     setup      1.712     1.714     4.067    -0.002  u_regfile.g_entry[2].u_committed_gate.u_icg/ENA
+  shift  SS     hold       0.020     0.011     0.017     0.009  u_regfile.s_axi_rdata[5]$_DFFE_PP_/D
+  shift  FF     hold       0.007     0.001     0.005     0.006  u_lms.input_valid[2]$_SDFF_PN0_/D
+  FLAT TIMING FAIL (1 of 4 sessions)
+
+The tile-boundary hold that failed on P12 passes: the worst boundary
+path at FF is +5 ps (tile outputs ``grad`` to the LMS inputs), after the
+ECO repaired the 61 endpoints that the new fast view exposes. The one
+miss is a port path inside the top, ``din[335]`` to
+``u_input_stage.in_data[335]``, at -10.2 ps flat against +1.0 ps in the
+top's own timing. The data path and the capture clock are the same in
+both sessions (capture at 410.2 ps); the input delay's reference is
+not. The SDC counts the port budgets from the clock pin of the register
+nearest the clock's mean arrival, and flat timing, which sees the
+tiles' registers too, picks ``u_tile_5/difference_q[1][10]`` (early
+arrival 357.2 ps), where the top's session picks
+``u_phasor.g_entry[66].stored[1]`` (368.4 ps). The 11.2 ps between the
+two references is the whole difference, and it is also the cause of the
+port-path differences of the earlier flat runs. The flat check should
+apply the top's reference register, as the top's sign-off does; it does
+not yet, so the session stays a listed miss.

@@ -105,8 +105,12 @@ fill and GDS use the flow files of `a487369`, and its sign-off ran at
 - `make top-handoff` wrote every view of P12g, and the readback passes
   (1,171 signal pins, 569 clock-to-output arcs, longest 968.2 ps at SS
   and 547.4 ps at FF, nominal and minimum arrival).
-- `make flat-timing` on P12g with T7 had not ended when these figures
-  were written; its row in `signoff/pending` still names run P12.
+- `make flat-timing` on P12g with T7 passes 3 of 4 sessions, and the
+  tile-boundary hold that failed on P12 now passes (+5 ps at FF). The
+  functional FF session fails one port path by 10.2 ps
+  (`din[335]` to `u_input_stage.in_data[335]`, +1.0 ps at sign-off),
+  because flat timing picks the port budgets' reference register among
+  the tiles' registers as well (`runs/flat_timing.rst`, run P12g).
 
 ## Run P12
 
@@ -253,9 +257,11 @@ a row:
   database does not yet rebuild from one commit. A rebuild at the
   current commit would also take the new views into the tree and
   route stages.
-- Flat timing on P12g with T7 had not ended when these figures were
-  written; P12's result (a tile-boundary hold miss of -10 ps at FF,
-  which P12g's ECO repaired on the views) is its row until then.
+- Flat timing fails one session of four on P12g (functional FF, one
+  port path at -10.2 ps): the top's SDC counts port budgets from the
+  register nearest the clock's mean arrival, and the flat session picks
+  a tile register 11.2 ps earlier than the top's. The flat check does
+  not yet apply the top's reference register.
 - Margins at sign-off are thin: setup +0.4 ps at SS (LMS update), hold
   +0.9 ps at FF (an AXI4-Lite input). The deep register tree still takes
   48 to 50 ps from the long tracker and LMS stages on the clock side
