@@ -69,7 +69,9 @@ fill and GDS use the flow files of `a487369`, and its sign-off ran at
   rebuilt, faults, record`, and `signoff run signoff/ptc_tile.toml` on
   tile T7 at the same commit ends `SIGNOFF PASS ptc_tile: 28 passed`.
   The deck (`drc`) ran on 436 of the die's 2,178 windows. The run wrote
-  the top's figures into `runs/signoff.csv` (`--record`). The first
+  the top's figures into `runs/signoff.csv` (`--record`), and a run
+  with `--release` on the same build ends `SIGNOFF PASS ptc: 30
+  passed`, its figures within the recorded ones. The first
   run on P12g failed only on P12's pending rows, under which nothing
   failed any more; they were removed and the run was made again.
 
