@@ -329,7 +329,7 @@ shift-timing:
 # Sign-off
 # ----------------------------------------------------------------------
 
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 8
 
 .PHONY: tile-signoff top-signoff signoff
 tile-signoff: $(tile_RESULTS)/6_final.gds

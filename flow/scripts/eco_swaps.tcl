@@ -40,10 +40,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set swapped 0
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin_name [get_full_name [get_property $point pin]]
-      if {![regexp {^(.*)/[^/]+$} $pin_name -> inst_name]} continue
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} continue
+      # The timer's instance, not its name: the database keeps the
+      # escapes of bracketed names, which the timer's names lack.
+      set pin [get_property $point pin]
+      if {![regexp {/} [get_full_name $pin]]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} continue
       set master [[$inst getMaster] getName]
       if {![regsub {_L$} $master {_SL} twin_name]} continue
       set twin [$db findMaster $twin_name]
@@ -71,6 +73,6 @@ report_check_types -max_slew -max_capacitance -violators
 # database as it was written.
 set channel [open $::env(RESULTS_DIR)/5_3_eco_swaps.txt w]
 foreach {name master} $swaps {
-  puts $channel "$name $master"
+  puts $channel [list $name $master]
 }
 close $channel
