@@ -276,7 +276,92 @@ if {$loaded > 0 || $partial > 0} {
 
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+
+# The SDC counts the port budgets from the register nearest the clock's
+# mean arrival (at_mean_arrival of the installed helper it sources). In
+# the top's own session the tiles are black boxes and the macros are
+# left out, so only the top's registers take part. Here the tiles'
+# registers and the SRAMs are in the netlist too, so the helper's
+# register list is cut to the top's registers as soon as the SDC has
+# sourced it, and the budgets stay the top's.
+proc top_register {pin} {
+  set name [sta::get_full_name $pin]
+  if {[regexp {^u_tile_\d+/} $name]} {
+    return 0
+  }
+  set cell [[[$pin instance] cell] name]
+  return [expr {![string match fakeram* $cell]}]
+}
+
+proc restrict_registers {} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    stop "the SDC's helper has no ::clock_arrival::latencies to restrict"
+  }
+  if {[info commands ::clock_arrival::flat_helper_latencies] ne ""} {
+    rename ::clock_arrival::flat_helper_latencies {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::flat_helper_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    set ::left_out 0
+    dict for {clock pins} [::clock_arrival::flat_helper_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[top_register $pin]} {
+          dict set kept $clock $pin $corners
+        } else {
+          incr ::left_out
+        }
+      }
+    }
+    return $kept
+  }
+  # In shift the SDC holds scan_en at 1, and an ICG whose SE is
+  # constant 1 passes no rising edge in OpenSTA, so the registers behind
+  # the gates would have no arrival. The reference register is chosen
+  # with the case lifted, over every register of the top, as in the
+  # functional mode.
+  if {[info commands ::clock_arrival::flat_helper_mean] ne ""} {
+    rename ::clock_arrival::flat_helper_mean {}
+  }
+  rename ::at_mean_arrival ::clock_arrival::flat_helper_mean
+  proc ::at_mean_arrival {clock} {
+    set held [expr {$::mode eq "shift"}]
+    if {$held} {
+      unset_case_analysis [get_ports scan_en]
+    }
+    set words [::clock_arrival::flat_helper_mean $clock]
+    if {$held} {
+      set_case_analysis 1 [get_ports scan_en]
+    }
+    return $words
+  }
+  incr ::restricted
+}
+
+set restricted 0
+rename ::source ::flat_source
+proc ::source {args} {
+  set status [catch {uplevel 1 [list ::flat_source {*}$args]} result options]
+  if {$status == 0 && [file tail [lindex $args end]] eq "sdc.tcl"} {
+    restrict_registers
+  }
+  return -options $options $result
+}
 read_sdc $sdc
+rename ::source {}
+rename ::flat_source ::source
+if {$restricted == 0} {
+  stop "$sdc did not source the port budgets' helper, so its reference registers were not restricted"
+}
+# For the same reason the shift sessions time with scan_en free, as
+# scripts/shift_timing.tcl does, so that the gated registers' scan and
+# data paths are timed at the shift clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+foreach {clock words} [array get ::clock_arrival::chosen] {
+  puts "Reference register of [lindex [split $clock ,] 0]: [lindex [split $clock ,] 1] ($left_out tile and SRAM pins left out)"
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

@@ -107,12 +107,15 @@ fill and GDS use the flow files of `a487369`, and its sign-off ran at
 - `make top-handoff` wrote every view of P12g, and the readback passes
   (1,171 signal pins, 569 clock-to-output arcs, longest 968.2 ps at SS
   and 547.4 ps at FF, nominal and minimum arrival).
-- `make flat-timing` on P12g with T7 passes 3 of 4 sessions, and the
-  tile-boundary hold that failed on P12 now passes (+5 ps at FF). The
-  functional FF session fails one port path by 10.2 ps
-  (`din[335]` to `u_input_stage.in_data[335]`, +1.0 ps at sign-off),
-  because flat timing picks the port budgets' reference register among
-  the tiles' registers as well (`runs/flat_timing.rst`, run P12g).
+- `make flat-timing` on P12g with T7 passes all four sessions
+  (`runs/flat_timing.rst`, section "Run P12g, with the top's reference
+  registers"): the flat session now takes
+  the port budgets' reference registers among the top's own registers,
+  as the top's sign-off does, and times shift with `scan_en` free. Its
+  worst endpoints equal the top's sign-off figures (setup +0.4 ps at SS,
+  hold +1.0 ps at FF), and the worst tile-boundary hold is +5 ps at FF.
+  The first flat run on P12g failed the functional FF session by
+  10.2 ps at `din[335]`, since it took a tile register as the reference.
 
 ## Run P12
 
@@ -259,11 +262,6 @@ a row:
   database does not yet rebuild from one commit. A rebuild at the
   current commit would also take the new views into the tree and
   route stages.
-- Flat timing fails one session of four on P12g (functional FF, one
-  port path at -10.2 ps): the top's SDC counts port budgets from the
-  register nearest the clock's mean arrival, and the flat session picks
-  a tile register 11.2 ps earlier than the top's. The flat check does
-  not yet apply the top's reference register.
 - Margins at sign-off are thin: setup +0.4 ps at SS (LMS update), hold
   +0.9 ps at FF (an AXI4-Lite input). The deep register tree still takes
   48 to 50 ps from the long tracker and LMS stages on the clock side
