@@ -388,3 +388,18 @@ section 6.3:
            cell_area_um2=6605.4 wire_length_um=2.6075e+05 power_mw=25.408 period_ns=0.941
            setup_slack_ns=0.007805 hold_slack_ns=0.0053 timed_endpoints=14326 exceptions=2 excepted_endpoints=0
   SIGNOFF PASS ptc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+6.6 Hand-off models read back
+-----------------------------
+
+``make tile-handoff`` wrote T7's models with the nominal delay arcs of
+``a487369`` (``flow/scripts/view_arcs.tcl``), and
+``make tile-handoff-readback`` read the LEF and both Liberty models in a
+fresh OpenROAD session at ``48797c8`` (its prerequisites taken as built):
+
+::
+
+  LEF ptc_tile: BLOCK 91.584 x 129.600 um, 317 signal pins, 10 obstructions
+  Liberty slow: 317 signal pins, supply pins {VSS VDD}, 116 clock-to-output arcs, longest 474.2 ps
+  Liberty fast: 317 signal pins, supply pins {VSS VDD}, 116 clock-to-output arcs, longest 252.2 ps
+  HANDOFF READBACK PASS ptc_tile
