@@ -94,7 +94,8 @@ $$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_1_cts.odb flow/scripts/global_r
 $$($(2)_RESULTS)/5_2_route.odb: $$($(2)_RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$$(call run_stage,$(1),detail_route,5_2_route) NUM_CORES=$$(ROUTE_CORES_$(1))
 
-$$($(2)_RESULTS)/5_3_eco.odb: $$($(2)_RESULTS)/5_2_route.odb flow/scripts/eco_swaps.tcl flow/scripts/eco.tcl
+$$($(2)_RESULTS)/5_3_eco.odb: $$($(2)_RESULTS)/5_2_route.odb flow/scripts/eco_swaps.tcl flow/scripts/eco.tcl \
+		flow/scripts/eco_clock.tcl flow/scripts/load_extracted.tcl
 	$$(call run_stage,$(1),eco_swaps,5_3_eco_swaps)
 	$$(call run_stage,$(1),eco,5_3_eco) NUM_CORES=$$(ECO_CORES_$(1))
 

@@ -3,8 +3,8 @@
 #           routed database
 # ======================================================================
 
-source [file dirname [info script]]/load.tcl
-load_stage 5_2_route.odb 1
+source [file dirname [info script]]/load_extracted.tcl
+load_routed 5_2_route.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -32,6 +32,7 @@ puts "ECO: $count cells swapped to SLVT"
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
 }
+read_constraints
 
 proc worst_hold {} {
   set worst {}

@@ -2,8 +2,8 @@
 # eco_swaps.tcl : Vt swaps for the routed database's setup
 # ======================================================================
 
-source [file dirname [info script]]/load.tcl
-load_stage 5_2_route.odb 1
+source [file dirname [info script]]/load_extracted.tcl
+load_routed 5_2_route.odb
 
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
@@ -16,6 +16,7 @@ proc extract {name} {
 }
 
 extract 5_3_eco
+read_constraints
 puts "Before the ECO"
 report_corner_slack
 

@@ -2,7 +2,7 @@
 # report_place.tcl : area, fanout and stage slack of a stage
 # ======================================================================
 
-source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/load_extracted.tcl
 source [file dirname [info script]]/fanout.tcl
 # After the tree the clocks are propagated, and the final database is
 # timed on its extracted parasitics.
@@ -11,17 +11,21 @@ if {[info exists ::env(REPORT_SOURCE)]} {
   set source $::env(REPORT_SOURCE)
 }
 set placed [expr {$source eq "3_5_detail_place"}]
-load_stage $source.odb [expr {!$placed}]
 set spef $::env(RESULTS_DIR)/$source.spef
 if {[file exists $spef]} {
+  # The SDC after the parasitics (load_extracted.tcl)
+  load_routed $source.odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  read_constraints
   set clocks "extracted, propagated clock"
 } elseif {$placed} {
+  load_stage $source.odb 0
   estimate_parasitics -placement
   set clocks "ideal clock"
 } else {
+  load_stage $source.odb 1
   estimate_parasitics -placement
   set clocks "propagated clock"
 }

@@ -101,9 +101,12 @@ fill and GDS use the flow files of `a487369`, and its sign-off ran at
   chains, `make shift-timing` passes both levels at SS and FF (top SI
   hold +10.9 ps at SS and +3.6 ps at FF), and `make top-report-final`
   gives 64,739 cells, 3.9% SLVT, 52.0% utilization and no register
-  above 24 loads (resets aside). The same report's hold in the flow's
-  two-corner session reads -11.4 ps, where sign-off reads +0.9 ps; its
-  cause has not been read.
+  above 24 loads (resets aside). That report first read hold -11.4 ps,
+  where sign-off reads +0.9 ps: it read the SDC before the parasitics,
+  so the port budgets counted from a register picked on a tree without
+  wires. Routed stages now read the SDC after the parasitics, and the
+  report reads +0.4 ps setup and +0.9 ps hold (`runs/top_route.rst`
+  section 12.9).
 - `make top-handoff` wrote every view of P12g, and the readback passes
   (1,171 signal pins, 569 clock-to-output arcs, longest 968.2 ps at SS
   and 547.4 ps at FF, nominal and minimum arrival).
@@ -271,8 +274,11 @@ a row:
   `runs/top_route.rst` section 12.1); a tree that hangs the gates on the
   register tree (`runs/trials/gate_taps`) reached 535.2 ps but put the
   output stage's gates on a 370 um branch.
-- The flow's final report on P12g reads hold -11.4 ps in its two-corner
-  session, where sign-off reads +0.9 ps; its cause has not been read.
+- The flow's stages before the route (tree, global route) pick the port
+  budgets' reference register on a tree without wires, so their
+  port-path figures are offset from sign-off's; P12g's ECO also ran
+  before the routed stages read the SDC after the parasitics
+  (`runs/top_route.rst` section 12.9).
 - The top's mutation run keeps one survivor (90, `cfg_we_q &
   ~cfg_addr_q[5]` stuck at 1 in tile 5's rotation write decode, control
   draw 19 of 20 against a bar of 14). It is not observable at the top's
