@@ -28,12 +28,22 @@ report_corner_slack
 # route, which stopped on this block with a connectivity break. The
 # kit's LVT and SLVT cells share their outline and pins, so a swap
 # along the failing paths keeps every wire and needs only a new GDS.
+#
+# Paths within a margin of failing are swapped too. The ECO's later
+# steps (clock repair, hold buffers, the new route) move setup by a few
+# picoseconds, and run P12g, swapped at zero, signed off at +0.4 ps
+# (runs/top_route.rst section 12.8).
+set margin 5.0
+if {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne ""} {
+  set margin $::env(ECO_SETUP_MARGIN_PS)
+}
+puts "ECO: Vt swaps on paths below $margin ps at the slow corner"
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped_total 0
 set swaps {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max 0 \
+  set paths [find_timing_paths -path_delay max -slack_max $margin \
     -group_path_count $::env(ECO_PATHS) -sort_by_slack -corner slow]
   if {![llength $paths]} {
     break
@@ -56,7 +66,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       incr swapped
     }
   }
-  puts "ECO round $round: [llength $paths] failing paths, $swapped cells to SLVT"
+  puts "ECO round $round: [llength $paths] paths below the margin, $swapped cells to SLVT"
   incr swapped_total $swapped
   if {!$swapped} {
     break
