@@ -34,7 +34,7 @@ DR-1    high     With the keep-out as a 0.2 W by       The keep-out is the north
                  block, about 335 tracks for more      (WH/(10h)), so the whole spine opens  the spine's east end.
                  than 725 signals.                     into the east block (Floorplan 4).
 
-DR-2    high     A 40 um spine gives about 686 tracks  The spine is sized from the signal    Per-cut count table from the RTL  partly
+DR-2    high     A 40 um spine gives about 686 tracks  The spine is sized from the signal    Per-cut count table from the RTL  passed
                  at half use against about 850         count at each cut between tile        ports (Floorplan 3). Top global
                  signals at the busiest cut, and the   columns at 17 tracks per um,          route.
                  outline sum was 1 um off.             69.12 um for 1,172 signals
@@ -55,11 +55,11 @@ DR-4    high     A gradient sum returns about 10       ``S`` is rotated by the c
                  weight diverges.                      delayed samples (Specification 2.7,
                                                        3.1).
 
-DR-5    high     From a random start, with D = 127     Valid travels with the data. Tiles    Testbench run with ``din_valid``  partly
+DR-5    high     From a random start, with D = 127     Valid travels with the data. Tiles    Testbench run with ``din_valid``  passed
                  and ``din_valid`` high right after    send zero data when not valid, the    gaps and D = 127 right after
                  reset, power-up and pre-reset         LMS and the loop integral take only   reset. Gate simulation from
-                 contents reached the weight and the   valid terms, history from an invalid  random starts. Four-state run
-                 integral. A ``din_valid`` gap added   vector is zero, and ``rst_n`` clears  later.
+                 contents reached the weight and the   valid terms, history from an invalid  random starts. Four-state run.
+                 integral. A ``din_valid`` gap added   vector is zero, and ``rst_n`` clears
                  a held gradient every cycle.          the valid line (Specification 2.3,
                                                        2.5 to 2.7, 4).
 
@@ -82,23 +82,23 @@ DR-8    medium   A retune takes a frequency write and  Writes land in shadow cop
                  oscillator and the tiles run a mix    stage with its vector (DR-13,
                  of old and new constants.             Specification 5.1).
 
-DR-9    medium   With ``scan_en`` at 1 in the flow's   The flow's constraints leave          Sign-off shift-mode hold at FF.   planned
+DR-9    medium   With ``scan_en`` at 1 in the flow's   The flow's constraints leave          Sign-off shift-mode hold at FF.   passed
                  constraints, OpenSTA passes no edge   ``scan_en`` free, and only
                  through an ICG, so the hold of gated  sign-off's shift mode sets it to 1
                  registers in shift mode was never     (Integration 7).
                  repaired.
 
-DR-10   medium   32 tile chains fill 16 top chains of  The top has 17 chains, and chain 16   Chain count in the floorplan and  partly
-                 two and leave no port pair for the    holds the ``aclk`` flip-flops alone   scan check. Shift simulation
-                 ``aclk`` flip-flops.                  (Interface 1, Floorplan 9).           later.
+DR-10   medium   32 tile chains fill 16 top chains of  The top has 17 chains, and chain 16   Chain count in the floorplan and  passed
+                 two and leave no port pair for the    holds the ``aclk`` flip-flops alone   scan check. Shift simulation.
+                 ``aclk`` flip-flops.                  (Interface 1, Floorplan 9).
 
-DR-11   medium   A tile sized at 58% of its            The outline is sized at 58% from the  Utilization derivation            partly
+DR-11   medium   A tile sized at 58% of its            The outline is sized at 58% from the  Utilization derivation            passed
                  synthesized area reaches 64 to 74%    area after scan, clock tree and       (Floorplan 2). Utilization check
                  after the scan swap and repair.       repair, estimated at 4,900 um2 until  on the final tile.
                                                        the first routed tile gives it
                                                        (Floorplan 2).
 
-DR-12   medium   The 810 ps of logic per cycle left    Stages are designed for about 585 ps  Per-stage setup slack table at    partly
+DR-12   medium   The 810 ps of logic per cycle left    Stages are designed for about 585 ps  Per-stage setup slack table at    passed
                  out the scan flip-flop's              of logic at synthesis, and the        SS.
                  clock-to-output and setup and the     schedules of Specification 3
                  clock-tree OCV, which leave about     (tracker loop 7 cycles, tile
@@ -132,7 +132,7 @@ DR-16   high     The coefficients of vector v reached  One more coefficient regi
                  v+D+3, so only D = 12, which is       tiles at v+16, matched at D = 13,     16 cycles, a timing step
                  even and refused, matched them.       the reset value (Specification 3.1).  corrected on its own vector).
 
-DR-17   medium   In sign-off's shift mode ``scan_en``  A project timing check times shift    ``scripts/shift_timing.tcl`` on   partly
+DR-17   medium   In sign-off's shift mode ``scan_en``  A project timing check times shift    ``scripts/shift_timing.tcl`` on   passed
                  is 1, OpenSTA passes no edge          on the final parasitics at SS and FF  the final netlist and SPEF of
                  through an ICG, and the scan inputs   with ``scan_en`` free and both        each level.
                  of gated registers go untimed.        clocks at 5.0 ns, and fails on any
@@ -143,73 +143,123 @@ DR-17   medium   In sign-off's shift mode ``scan_en``  A project timing check ti
 2. State of the covers
 ======================
 
-The table below gives, for each finding that is not simply planned, the
-runs made so far and their result.
+The table below gives the runs made for each finding and their result.
+Sign-off runs the top testbench's twelve tests on the RTL and, from
+random starts, on the synthesized and final netlists. Its run on the top
+of run P12g, with tile T7, at ``4ab78aa`` ended ``SIGNOFF PASS ptc`` (29
+passed), and the tile's own run on T7 at the same commit ended
+``SIGNOFF PASS ptc_tile`` (28 passed). A run with ``--release`` on P12g
+at ``6287107`` ended ``SIGNOFF PASS ptc`` (30 passed). Every test named
+below therefore passed at ``4ab78aa`` on the RTL and on P12g's final
+netlist, bit-exact against the model. ``make signoff`` from a clean
+clone has no result yet, so the design is not signed off.
 
 ======  ================================================================
 ID      Runs and results
 ======  ================================================================
-DR-1    The top's global route after placement found no overflow marker
-        at the spine's east end or anywhere on the die (run P1). The
-        floorplan check of the keep-out is to be added to the top's check.
-DR-2    The same global route (run P1) and the top's global routes of
-        run P4, with no overflow on any layer. The floorplan document now
-        counts the cuts at ``NTAPS = 3`` from the RTL (busiest 1,155
-        signals) and sizes the frozen spine at 68.04 um, which no route
-        has tried yet.
-DR-3    ``model/loop_gains.py`` at ``3b94271``: at a 1 GHz tone the
-        residual jitter line is 0.102 of the injected one (0.073 at
-        +100 ppm). At a 40 MHz tone it is 0.542 and 0.483: two misses,
-        caused by the 10-bit table (Specification 6.2). The testbench
-        run ``test=jitter`` passes bit-exact.
-DR-4    ``model/loop_gains.py`` rejects the tone by 39.2 to 52.8 dB at 10,
-        30, 40, 50 and 150 MHz. The testbench run ``test=tones`` converges
-        the weight at 20, 30, 50 and 120 MHz, bit-exact.
-DR-5    The testbench run ``test=gaps`` (D = 127, gaps from the first
-        cycle after ``rst_n``, random start) passes bit-exact. Gate
-        simulation and the four-state run are not run yet.
-DR-6    The testbench runs ``test=reset_core`` and ``test=reset_both``
-        (which holds the AXI reset alone as well as both together) pass
-        with readback and output checked, and an access issued in the
-        first cycle after each reset.
-DR-7    The same reset runs use the minimum lengths. The reset registers'
-        paths have +0.317 ns of setup slack at placement (run P1).
-DR-8    The testbench run ``test=retune`` passes bit-exact.
-DR-10   The tile's floorplan and scan check counts four complete chains
-        (run T3). The top's 17 chains are counted in run P1.
-DR-11   The tile is placed at 53.1% from 5,502.4 um2 of synthesized area
-        grown by 1.25 (run T3). The utilization check on the final tile
-        follows the first routed tile.
-DR-12   The per-stage tables at SS are kept for the tile (run T3, two
-        stages at -0.006 and -0.009 ns) and the tracker (run P1).
-DR-13   The testbench run ``test=review`` (commit alignment, D = 63,
+DR-1    ``make top-check-final`` on P12g passes. The check fails a
+        keep-out that is off the die's northeast corner, smaller than a
+        tenth of the die, open to routing below M7 or holding any cell
+        or block shape. It does not judge the south edge on the spine's
+        north edge, so the cover stays partly met. P12g
+        keeps P12's global route, which has no overflow on any layer (M2
+        23.7%, M3 11.8% and M4 13.2% used), so the spine's east end has
+        none either (*Top level clock tree and routing*, section 12.2).
+DR-2    The per-cut table is counted at ``NTAPS`` = 3 from the interface
+        port tables and the top RTL, with 1,155 signals at the busiest
+        cut (2|3), and the spine is sized at 68.04 um from it (Floorplan
+        3.2, 3.3). P12g is built on that spine (die 654.480 by 327.240
+        um), and its global route, which is P12's, has no overflow on
+        any layer.
+DR-3    ``model/loop_gains.py`` at ``3b94271`` gives a residual jitter
+        line of 0.102 of the injected one at a 1 GHz tone and 0.073 at
+        +100 ppm, both passing. At a 40 MHz tone it gives 0.542 and
+        0.483, two misses caused by the 10-bit phase table, and the
+        script ends ``LOOP GAINS FAIL`` (Specification 6.2). Its run at
+        ``41d5fbb`` repeats both misses. The testbench run
+        ``test=jitter`` (50 MHz tone with 0.25 sample of sinusoidal
+        jitter at 4 MHz) passes.
+DR-4    ``model/loop_gains.py`` at ``3b94271`` gives a tone rejection of
+        -43.9, -52.8, -39.2, -42.1 and -39.4 dB at 10, 30, 40, 50 and
+        150 MHz and largest pole radii of 0.9968 (tracker) and 0.9910
+        (LMS), all passing (Specification 6.2). The testbench run
+        ``test=tones`` settles the weight at 20, 30, 50 and 120 MHz and
+        passes.
+DR-5    The testbench run ``test=gaps`` (D = 127, ``rst_n`` in traffic,
+        ``din_valid`` gaps from the first cycle after it) passes from a
+        random start on the RTL and from random starts on P12g's final
+        netlist. The four-state reset simulation
+        (``scripts/four_state.sh``) passed in the CI run on a clean
+        clone of ``a9bf5b4``, which passed all 11 checks.
+DR-6    The testbench runs ``test=reset_core`` (``rst_n`` alone at its
+        minimum length in each cycle of a commit) and
+        ``test=reset_both`` (``s_axi_aresetn`` alone, then both resets
+        together) pass. Both check the readback and the outputs, with an
+        access made in the first cycle after each reset.
+DR-7    The same two runs use the minimum lengths. The reset registers'
+        stage last read +0.355 ns at placement, in run P2 (*Top level
+        first placement (P1)*, section 4). On P12g,
+        ``make top-report-final`` finds every stage positive at SS, and
+        sign-off meets setup and hold at every corner in both modes
+        (worst setup +0.4 ps at SS, worst hold +0.9 ps at FF).
+DR-8    The testbench run ``test=retune`` (30 MHz to 50 MHz by shadow
+        writes and one commit, in traffic) passes.
+DR-9    Sign-off on P12g at ``4ab78aa`` meets hold in shift mode at FF,
+        with the top's worst at +0.001 ns (*Flat timing across the
+        hierarchy*, section
+        "Run P12g, with the top's reference registers"). Tile T7's
+        sign-off meets hold by +0.0053 ns in both modes. Sign-off's
+        shift mode holds ``scan_en`` at 1, and the registers behind
+        clock gates are timed with ``scan_en`` free by the check of
+        DR-17 and by the shift sessions of ``make flat-timing``. Flat
+        timing on P12g with T7 passes all four sessions (``48797c8``),
+        with a flat hold of +0.001 ns at FF in shift mode.
+DR-10   The floorplan and scan check of tile T7 reads
+        ``4 scan chains hold all 3517 scan flip-flops``. On P12g,
+        ``make top-check-final``, which requires 17 complete chains,
+        passes, and ``make top-scan-shift`` passes all 17 chains (2,237
+        shift cycles), chain 16 with the ``aclk`` flip-flops among them.
+        Chains 0 to 15 run through the tiles' chains (Floorplan 9).
+DR-11   Floorplan 2.3 derives the widened tile core (89.424 um wide) at
+        58.12% of run T6's cell area with tap cells. The floorplan check
+        on the final database of run T7 reads
+        ``utilization 58.4 % on the final layout, target 58 %`` and
+        passes.
+DR-12   Every stage is positive at SS at both levels. Tile T7's worst is
+        m+1 at +0.008 ns in its per-stage table and +7.8 ps under
+        ``scripts/ocv_stages.tcl`` (Specification 8.2). On P12g's
+        sign-off extraction the tracker's v+2 tables hold by +8.5 ps,
+        v+7 by +5.0 ps, v+8 by +11.0 ps and the LMS update by +0.4 ps
+        (Specification 8.3), and ``make top-report-final`` finds every
+        stage positive.
+DR-13   The testbench run ``test=review`` (commit alignment at D = 63,
         step 2 pi/16 to 2 pi/8, a ``ROT`` and a ``CTRL`` write right
-        after the commit) passes bit-exact. Before the change it failed
-        with 182 output errors. The model's self-check "apply in traffic"
-        passes and fails when the gradient copy loads one edge early.
-        The gradient constants and the LMS and tracker fields are checked
-        by the model, not at the ports (LMS and tracking are off in the
-        run).
+        after the commit) passes. Before the change of ``070c695`` it
+        failed with 182 errors. The model's self-check
+        "apply in traffic" passed in the CI run on ``a9bf5b4``. The
+        gradient constants and the LMS and tracker fields are checked by
+        the model, not at the ports, since tracking is off in the run
+        and LMS is off at the switch.
 DR-14   The testbench run ``test=review`` (resend after ``rst_n`` alone,
         then the rest of the new set and a commit, with full readback)
-        passes. Before the change it failed with 277 errors. Only rotation
-        entries are pending in that run.
+        passes. Before the change of ``070c695`` it failed with 277
+        errors. Only rotation entries are pending in that run.
 DR-15   The testbench run ``test=gaps`` checks the model's NCO phase
-        every cycle and every window's phasor against it, and the outputs
-        bit-exact. A copy of the RTL whose NCO advanced only on valid taps
-        failed it with 176 errors.
+        every cycle and every window's phasor against it, and the
+        outputs bit-exact, and it passes. A copy of the RTL whose NCO
+        advanced only on valid taps failed it with 176 errors.
 DR-16   The testbench run ``test=review`` measures the coefficient path
-        at 16 cycles (``FIGURE coef_path_cycles 16``) and checks that a
-        0.3-sample timing step from vector 40 changes no earlier output
-        and is corrected on vector 40 itself. A copy of the RTL without
-        the new register failed both checks.
-DR-17   ``scripts/shift_timing.tcl`` on the routed tile's sign-off
-        netlist and SPEF (run T5) found every one of the 3,489 scan
-        inputs with a clocked setup and hold check, and passed at SS
-        (hold +14.7 ps) and FF (hold +5.7 ps). With ``scan_en`` held at 1
-        only 32 of the tile's scan inputs had a check. On tile run T6 all
-        3,517 passed (SS +16.7 ps, FF +4.6 ps). On the top of run P4 the
-        check failed: 38 scan inputs had no clocked path, because the
-        tree builder had left one clock gate's clock pin open, and 9
-        missed hold at FF by up to 8.9 ps.
+        at 16 cycles (``FIGURE coef_path_cycles 16``, recorded by
+        sign-off at ``4ab78aa`` as ``bench_coef_path_cycles``) and
+        checks that a 0.3-sample timing step from vector 40 changes no
+        earlier output and is corrected on vector 40 itself. It passes.
+        A copy of the RTL without the new register failed both checks.
+DR-17   ``make shift-timing`` on the sign-off netlists and extractions
+        of P12g and T7 passes both levels at SS and FF, with a top SI
+        hold of +10.9 ps at SS and +3.6 ps at FF (*Top level clock tree
+        and routing*, section 12.8). The record gives no tile figures
+        for that run, and the tile's last recorded ones are run T6's
+        (all 3,517 scan inputs, hold +16.7 ps at SS and +4.6 ps at FF).
+        The shift sessions of ``make flat-timing`` on P12g with T7
+        (``48797c8``) also time shift with ``scan_en`` free, and pass.
 ======  ================================================================
