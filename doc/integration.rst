@@ -441,30 +441,25 @@ at its port, holds two tile chains and then a share of the top's
 ``clk`` flip-flops. Chain 16 holds the ``aclk``
 flip-flops alone. The scan flip-flop has only an inverted output, so a
 chain of odd length returns its input inverted. The chain lengths below
-were traced by the scan shift simulation on the routed tile of run T6
-and on the top of run P4 after global route, with the tile of run T5
-inside and P4's open clock pin reconnected (*Anticline-PTC floorplan
-and clocking*, section 9). No newer top has been traced.
+were traced by ``make top-scan-shift`` on the final database of run
+P12g with tile T7, which shifted a pattern through all 17 chains
+without a mismatch or an unknown bit.
 
 =====================================  ==========  ========
 Chain                                  Length      Inverts
 =====================================  ==========  ========
 tile chains 0, 1, 2                    879         yes
 tile chain 3                           880         no
-top chains 0, 2, 4, ..., 14            2,132       no
-top chains 1, 3, 5, 9, 11, 13, 15      2,133       yes
-top chain 7                            2,119       yes
-top chain 16                           1,754       no
+top chains 0, 2, 4, 8, 10, 12, 14      2,148       no
+top chains 1, 3, 5, 7, 9, 11, 13, 15   2,149       yes
+top chain 6                            2,135       yes
+top chain 16                           1,758       no
 =====================================  ==========  ========
 
-Tile run T7 holds the same 3,517 scan flip-flops in its four chains.
-The top's lengths will change on a newer build, because the flip-flops
-added by fanout cloning differ from run to run. On P4's final database
-the scan shift simulation fails at the open clock pin of phasor entry
-37, and the shift timing check finds 38 scan inputs without a clocked
-path and 9 hold misses at FF up to -8.9 ps. The clock tree stage now
-reconnects and checks every sink, but no top built with it has been
-taken past global route.
+Each top chain from 0 to 15 holds two tile chains and 377 to 390 of the
+top's ``clk`` flip-flops. The top's lengths change from build to build,
+because the flip-flops added by fanout cloning differ, so the chip's
+test program must take them from the build it receives.
 
 8. Power and chip totals
 ========================
