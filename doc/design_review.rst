@@ -257,9 +257,10 @@ DR-16   The testbench run ``test=review`` measures the coefficient path
 DR-17   ``make shift-timing`` on the sign-off netlists and extractions
         of P12g and T7 passes both levels at SS and FF, with a top SI
         hold of +10.9 ps at SS and +3.6 ps at FF (*Top level clock tree
-        and routing*, section 12.8). The record gives no tile figures
-        for that run, and the tile's last recorded ones are run T6's
-        (all 3,517 scan inputs, hold +16.7 ps at SS and +4.6 ps at FF).
+        and routing*, section 12.8). The same check at ``d2d51bd``
+        finds every one of T7's 3,517 scan inputs with a clocked setup
+        and hold check, with hold +16.7 ps at SS and +5.3 ps at FF
+        (*Tile clock tree and routing*, section 6.6).
         The shift sessions of ``make flat-timing`` on P12g with T7
         (``48797c8``) also time shift with ``scan_en`` free, and pass.
 ======  ================================================================

@@ -403,3 +403,15 @@ fresh OpenROAD session at ``48797c8`` (its prerequisites taken as built):
   Liberty slow: 317 signal pins, supply pins {VSS VDD}, 116 clock-to-output arcs, longest 474.2 ps
   Liberty fast: 317 signal pins, supply pins {VSS VDD}, 116 clock-to-output arcs, longest 252.2 ps
   HANDOFF READBACK PASS ptc_tile
+
+``make shift-timing`` on the sign-off netlists and extractions of T7
+and P12g at ``d2d51bd`` passes both levels, every scan input with a
+clocked setup and hold check:
+
+::
+
+  level     corner    flops SI setup  SI hold   setup ps    hold ps
+  ptc_tile  SS        3517     3517     3517     4144.4       16.7
+  ptc_tile  FF        3517     3517     3517     4257.3        5.3
+  ptc       SS        7985     7985     7985     2068.0       10.9
+  ptc       FF        7985     7985     7985     2270.3        3.6
