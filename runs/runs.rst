@@ -41,6 +41,7 @@ P11    76759d6   top    GDS, sign-off           +0.0005   0         -0.020    0 
 P12    8c3d47f   top    GDS, sign-off           -0.027    -0.111    -0.003    0         10 router          see rec.
 P12f   b64b9f7   top    ECO, route stopped      +0.0011   0         see rec.  not run   see rec.           see rec.
 P12g   a487369   top    GDS, sign-off           +0.0004   0         +0.0009   0         0 router           see rec.
+T8     5be90dd   tile   GDS, SIGNOFF PASS       +0.0093   0         +0.0059   0         0 router, 0 rules  6,604.8 um2
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records

@@ -415,3 +415,49 @@ clocked setup and hold check:
   ptc_tile  FF        3517     3517     3517     4257.3        5.3
   ptc       SS        7985     7985     7985     2068.0       10.9
   ptc       FF        7985     7985     7985     2270.3        3.6
+
+7. Run T8: the tile of the clean-clone build
+============================================
+
+Run T8 is the tile that ``make signoff`` builds from a clean clone with
+an empty ``build/``. The clone was made at ``1c3e6d3`` and brought
+forward to ``5be90dd`` while the tile was in detailed route; the files
+changed in between are read only by the ECO stage and later, and the
+tile's ECO swap session, which had started under the earlier script, was
+stopped and run again from ``5be90dd``. The tile's flow files are
+otherwise T7's, so T8 differs from T7 only where the ECO now reaches
+bracketed instances and swaps paths within 5 ps of failing.
+
+======================  ==========  ==========  ==========
+Stage                   Start       Minutes     Figure
+======================  ==========  ==========  ==========
+Synthesis               17:20       4
+Floorplan to placement  17:25       12
+Clock tree              17:37       6
+Global route            17:43       14
+Detailed route          17:57       51          0 markers after the fifth iteration
+ECO                     18:59       3           8 cells to SLVT
+Fill, report and GDS    19:02       4
+======================  ==========  ==========  ==========
+
+The detailed route ran beside other work on eight threads (11,945,
+1,811, 1,304, 7, 2 and 0 markers). Before its ECO the tile read setup
++3.5 ps at SS (T7: +7.8 ps after the same stage had made no swap); the
+swaps took 3 paths below the 5 ps margin to +8.1 ps, and hold and slew
+needed no cell.
+
+``signoff run signoff/ptc_tile.toml`` in the clone (four jobs, its own
+folder, 24 minutes, beside the top's flow) passes every check:
+
+::
+
+  figures: bench_tile_latency_cycles=6 synth_cells=46805 die_area_um2=11869 core_area_um2=11396
+           cell_area_um2=6604.8 wire_length_um=2.608e+05 power_mw=25.414 period_ns=0.941
+           setup_slack_ns=0.009299 hold_slack_ns=0.005896 timed_endpoints=14326 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS ptc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in the clone, because the locked originals
+that it compares with are not beside a clone outside the working area.
+The committed limits are the same, and ``lock`` passes on them in the
+working checkout. The ``make signoff`` run signs the tile off again at
+its end.
