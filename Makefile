@@ -340,10 +340,28 @@ top-signoff: $(top_RESULTS)/6_final.gds $(tile_RESULTS)/6_final.gds
 	signoff run signoff/ptc.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptc
 
 # Every level and every check runs, and the target fails at the end if
-# any of them failed.
-signoff: $(tile_RESULTS)/6_final.gds $(top_RESULTS)/6_final.gds handoff
-	failed=0; \
-	for target in tile-signoff top-signoff $(PROJECT_CHECKS); do \
+# any of them failed. Flat and shift timing read the sign-off runs, so
+# they come last; the rest runs three at a time, which keeps the top's
+# sign-off, its hand-off views and a scan simulation within memory.
+SIGNOFF_PARALLEL := 3
+SIGNOFF_FIRST    := top-signoff tile-signoff handoff \
+                    $(filter-out flat-timing shift-timing,$(PROJECT_CHECKS))
+SIGNOFF_LAST     := flat-timing shift-timing
+
+signoff: $(tile_RESULTS)/6_final.gds $(top_RESULTS)/6_final.gds
+	mkdir -p build; \
+	for target in $(SIGNOFF_FIRST); do echo $$target; done | \
+		xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c \
+			'$(MAKE) --no-print-directory {} > build/signoff_{}.log 2>&1; \
+			 status=$$?; echo "make signoff: {} exit $$status"; exit 0' \
+		> build/signoff_first.txt; \
+	cat build/signoff_first.txt; \
+	failed=$$(grep -c -v " exit 0$$" build/signoff_first.txt); \
+	if [ $$(grep -c " exit " build/signoff_first.txt) -ne $(words $(SIGNOFF_FIRST)) ]; then \
+		echo "make signoff: $(words $(SIGNOFF_FIRST)) targets started, not all ended"; \
+		failed=$$((failed + 1)); \
+	fi; \
+	for target in $(SIGNOFF_LAST); do \
 		$(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "make signoff: $$failed target(s) failed"; \
