@@ -257,14 +257,17 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it has
 a row:
 
-- The design is not signed off as the requirements define it: `make
-  signoff` has not been run from a clean clone (the top's flow from
-  synthesis is longer than a session), and P12g's stages before the
-  ECO were built with earlier flow files (`73f839a`, `2022fde`,
-  `8c3d47f`), including the tile views of that time, so the top's
-  database does not yet rebuild from one commit. A rebuild at the
-  current commit would also take the new views into the tree and
-  route stages.
+- The design is not signed off as the requirements define it, which
+  asks for `make signoff` from a clean checkout to give `SIGNOFF PASS`
+  at every level with the project's checks passing. That run has
+  started: a clone made at `1c3e6d3` and brought forward to `5be90dd`
+  before any stage that the changes in between read. Its tile, run T8,
+  signs off (setup +9.3 ps, hold +5.9 ps, `runs/tile_route.rst`
+  section 7); its top was still in its flow when this README was
+  written, and the run goes on from its last finished stage. P12g's
+  stages before the ECO were built with earlier flow files (`73f839a`,
+  `2022fde`, `8c3d47f`) and the tile views of that time, so P12g does
+  not rebuild from one commit.
 - Margins at sign-off are thin: setup +0.4 ps at SS (LMS update), hold
   +0.9 ps at FF (an AXI4-Lite input). The deep register tree still takes
   48 to 50 ps from the long tracker and LMS stages on the clock side
