@@ -320,10 +320,9 @@ run by `tclsh`), the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`; a run of `.ci/run` on a clean clone of `a9bf5b4`
-(after `4ab78aa`, the last commit that changes what CI reads, the
-views' scripts and `signoff/pending`) with an empty HOME passed all 11
-in 36 minutes at low priority beside the top's sign-off run.
+`N passed, N failed`; a run of `.ci/run` on a clean clone of `8e544cf`
+with an empty HOME passed all 11 in 30 minutes at low priority beside
+the top's flow.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
