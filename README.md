@@ -263,8 +263,10 @@ a row:
   started: a clone made at `1c3e6d3` and brought forward to `5be90dd`
   before any stage that the changes in between read. Its tile, run T8,
   signs off (setup +9.3 ps, hold +5.9 ps, `runs/tile_route.rst`
-  section 7); its top was still in its flow when this README was
-  written, and the run goes on from its last finished stage. P12g's
+  section 7). Its top, run P13, was in detailed route when this README
+  was written, after a global route without overflow (setup -40.1 ps
+  before the route and the ECO, `runs/top_route.rst` section 13), and
+  the run goes on from its last finished stage. P12g's
   stages before the ECO were built with earlier flow files (`73f839a`,
   `2022fde`, `8c3d47f`) and the tile views of that time, so P12g does
   not rebuild from one commit.
