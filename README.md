@@ -183,7 +183,7 @@ been measured.
 | Tile cells | about 30,000 | 46,805 after synthesis, 52,478 final | T7 |
 | Top cells (own logic) | about 18,000 | 64,739 final | P12g |
 | Registers above 24 loads | none, resets and scan enable aside | tile none; top none (P11: 2) | T7, P12g final report |
-| SLVT share | at most 25% | tile 9.4%, top 3.9% | T7, P12g |
+| SLVT share | at most 25% | tile 9.4%, top 3.9%, block 8.7% (eight tiles of 52,478 cells and the top's 64,739) | T7, P12g |
 | Tile utilization | 58% | 58.4% | T7, `make tile-check-final` |
 | Static IR drop | 3% per rail, 1.5% per level | tile 0.354% (VDD), 0.358% (VSS); top 0.96% (VDD), 0.90% (VSS) | T7, P12g sign-off |
 | DRC, LVS | pass | tile pass; top DRC pass (436 windows) and LVS pass | T7, P12g sign-off |
