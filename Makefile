@@ -18,7 +18,7 @@ ECO_CORES_ptc        := 14
 # has no scan twin and must never be mapped.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow/$(1) \
 	NUM_CORES=$(NUM_CORES) \
@@ -299,9 +299,6 @@ top-check-final: $(top_RESULTS)/6_final.odb
 scan-input-proof: $(tile_RESULTS)/6_final.odb
 	DATABASE=$< openroad -no_init -no_splash -exit scripts/scan_input_proof.tcl
 
-PROJECT_CHECKS := tile-report-final top-report-final tile-check-final top-check-final tile-scan-shift top-scan-shift \
-                  four-state flat-timing shift-timing scan-input-proof
-
 # ----------------------------------------------------------------------
 # Flat and shift timing on both levels' sign-off runs
 # ----------------------------------------------------------------------
@@ -330,35 +327,48 @@ shift-timing:
 # Sign-off
 # ----------------------------------------------------------------------
 
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS  := 8
+SIGNOFF_FLAGS :=
 
-.PHONY: tile-signoff top-signoff signoff
+.PHONY: tile-signoff top-signoff signoff signoff-tile-checks
 tile-signoff: $(tile_RESULTS)/6_final.gds
-	signoff run signoff/ptc_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptc_tile
+	signoff run signoff/ptc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ptc_tile
 
 top-signoff: $(top_RESULTS)/6_final.gds $(tile_RESULTS)/6_final.gds
-	signoff run signoff/ptc.toml -j $(SIGNOFF_JOBS) --out build/signoff/ptc
+	signoff run signoff/ptc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ptc
 
 # Every level and every check runs, and the target fails at the end if
-# any of them failed. Flat and shift timing read the sign-off runs, so
-# they come last; the rest runs three at a time, which keeps the top's
+# any of them failed. The tile's runs start beside the top's flow once
+# the tile's GDS exists. Flat and shift timing read both sign-off runs,
+# so they come last. Three targets run at a time, which keeps the top's
 # sign-off, its hand-off views and a scan simulation within memory.
 SIGNOFF_PARALLEL := 3
-SIGNOFF_FIRST    := top-signoff tile-signoff handoff \
-                    $(filter-out flat-timing shift-timing,$(PROJECT_CHECKS))
+SIGNOFF_TILE     := tile-signoff tile-handoff tile-report-final tile-check-final tile-scan-shift \
+                    scan-input-proof four-state
+SIGNOFF_TOP      := top-signoff top-handoff top-report-final top-check-final top-scan-shift
 SIGNOFF_LAST     := flat-timing shift-timing
 
-signoff: $(tile_RESULTS)/6_final.gds $(top_RESULTS)/6_final.gds
-	mkdir -p build; \
-	for target in $(SIGNOFF_FIRST); do echo $$target; done | \
-		xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c \
-			'$(MAKE) --no-print-directory {} > build/signoff_{}.log 2>&1; \
-			 status=$$?; echo "make signoff: {} exit $$status"; exit 0' \
-		> build/signoff_first.txt; \
-	cat build/signoff_first.txt; \
-	failed=$$(grep -c -v " exit 0$$" build/signoff_first.txt); \
-	if [ $$(grep -c " exit " build/signoff_first.txt) -ne $(words $(SIGNOFF_FIRST)) ]; then \
-		echo "make signoff: $(words $(SIGNOFF_FIRST)) targets started, not all ended"; \
+# signoff_group targets, summary file: each target into its own log
+signoff_group = for target in $(1); do echo $$target; done | \
+	xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c \
+		'$(MAKE) --no-print-directory -j 1 {} > build/signoff_{}.log 2>&1; \
+		 status=$$?; echo "make signoff: {} exit $$status"; exit 0' \
+	> $(2); \
+	cat $(2)
+
+signoff-tile-checks: $(tile_RESULTS)/6_final.gds
+	mkdir -p build
+	$(call signoff_group,$(SIGNOFF_TILE),build/signoff_tile.txt)
+
+signoff:
+	mkdir -p build
+	rm -f build/signoff_tile.txt build/signoff_top.txt
+	$(MAKE) --no-print-directory -j 2 signoff-tile-checks $(top_RESULTS)/6_final.gds
+	$(call signoff_group,$(SIGNOFF_TOP),build/signoff_top.txt)
+	failed=$$(cat build/signoff_tile.txt build/signoff_top.txt | grep -c -v " exit 0$$"); \
+	started=$$(cat build/signoff_tile.txt build/signoff_top.txt | grep -c " exit "); \
+	if [ $$started -ne $(words $(SIGNOFF_TILE) $(SIGNOFF_TOP)) ]; then \
+		echo "make signoff: $(words $(SIGNOFF_TILE) $(SIGNOFF_TOP)) targets started, $$started ended"; \
 		failed=$$((failed + 1)); \
 	fi; \
 	for target in $(SIGNOFF_LAST); do \

@@ -333,11 +333,14 @@ the project's own checks: the final stage reports, the floorplan and
 scan check on the final databases, the scan shift simulation of both
 levels, the four-state simulation, flat timing, shift timing and the
 proof that the tiles' scan inputs reach only SI pins (`scripts/`).
-After the two GDS files it runs the sign-off runs, the hand-off and the
-checks three at a time, each into `build/signoff_<target>.log`, and flat
-and shift timing last, since they read the sign-off runs. The flow from
-an empty `build/` takes longer than ten hours (run T8 and the top after
-it, `runs/tile_route.rst` section 7).
+Once the tile's GDS exists, the tile's sign-off run, its hand-off views
+and its checks start beside the top's flow; after the top's GDS the
+top's follow. Each target runs three at a time into
+`build/signoff_<target>.log`, and flat and shift timing come last,
+since they read both sign-off runs. `SIGNOFF_FLAGS=--release` passes
+the release bars to both sign-off runs. The flow from an empty `build/`
+takes longer than ten hours (run T8 and the top after it,
+`runs/tile_route.rst` section 7).
 
 ## Layout
 
