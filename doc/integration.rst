@@ -19,18 +19,14 @@ thermal sensor. The outline was fixed at RTL freeze. The function and
 the ports are given in *Anticline-PTC interface*, and the layout in
 *Anticline-PTC floorplan and clocking*.
 
-The tile is signed off. Run T7 built it at 91.584 by 129.600 um, the
-width that fits the frozen die, and its sign-off gave SIGNOFF PASS, in
-the ordinary run and under ``--release`` (*Tile clock tree and
-routing*, section 6). The top is not signed off. Run P9, with the tile
-of T7 inside, is the top of release 1.0: it was taken on the frozen
-outline through its clock tree, global route and a detailed route that
-ends after five iterations (*Top level clock tree and routing*,
-sections 9 and 9.2). The last top routed to GDS and signed off is run
-P4, which was built on the earlier 667.440 by 333.720 um outline and
-failed. The top's sign-off figures, its IR drop and its power are
-therefore not yet measured on the frozen outline, and these notes say
-so wherever such a figure would stand.
+The notes give the figures of the best build of each level: tile T7
+and top P12g, which contains eight copies of T7. Both pass sign-off
+(*Tile clock tree and routing*, section 6, and *Top level clock tree
+and routing*, section 12.8). P12g's stages before its ECO were built
+with earlier flow files, so the pair does not rebuild from one commit,
+and the block is signed off only once one ``make signoff`` from a clean
+checkout passes at both levels. Section 9 lists the run behind each
+figure.
 
 2. Hand-off views
 =================
@@ -78,7 +74,7 @@ output shifted by its own difference between the two in the session;
 at a tile output at FF that difference is 7 to 21 ps. Hold at SS across
 the block's outputs read from the slow model is therefore optimistic by
 that difference at SS; the flat timing of this project judges it on the
-netlists ("Flat timing across the hierarchy", section "Tile views at
+netlists (*Flat timing across the hierarchy*, section 5.1, "Tile views at
 the boundary").
 
 The tile's LEF covers every layer that the tile uses with one
@@ -103,9 +99,10 @@ end of a west or east edge and from the west end of a north or south
 edge. The offset is that of the pin's centre, in um. Supply pins are
 not listed.
 
-The tile's views of run T7 are written from its final database by
-``make tile-handoff``. No top view of the frozen outline has been
-written yet, because no top of it has reached its final database.
+``make handoff`` has written the views of tile T7 and of top P12g. The
+top's LEF and Liberty were read back in a fresh OpenROAD session
+(1,171 signal pins, 569 clock-to-output arcs, the longest 968.2 ps at
+SS and 547.4 ps at FF).
 
 3. Clocks
 =========
@@ -147,37 +144,29 @@ tile's register arrival is its clock pin arrival plus the insertion
 delay of the tile's timing view, 216.1 ps at SS (the mean of the
 view's 189.8 and 242.4 ps clock paths, tile T7). The clock tree stage
 brings the tiles' registers within 10 ps of the top's register mean at
-SS. The global route stage measures the balance again on its own
+SS, and the global route stage measures the balance again on its own
 parasitics and adds delay buffers ahead of the early branch before any
-hold repair. The figures of run P9 are listed below, from its clock
-tree stage (placement parasitics) and its global route stage
-(global-route parasitics).
+hold repair. The figures of P12g are listed below: the tree and global
+route stages are P12's, and the means on sign-off's extraction come
+from ``scripts/clock_means.tcl``.
 
-==================================  ==========  ==========  ==========  ==========
-Figure (ps)                         Tree, SS    Tree, FF    Route, SS   Route, FF
-==================================  ==========  ==========  ==========  ==========
-Top register mean arrival           649.5       414.7       656.5       413.4
-Tile registers less top registers   -2.7        -10.5       +3.3        -17.9
-SRAM lead                           80.3        61.1        107.1       89.5
-Shared path, ``clk`` pin to spine   147         .           .           .
-==================================  ==========  ==========  ==========  ==========
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure (ps)                         Tree, SS    Tree, FF    Route, SS   Route, FF   Final, SS   Final, FF
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+Top register mean arrival           705.7       447.8       686.4       420.9       638.1       395.1
+Tile registers less top registers   +9.3        -5.1        -3.6        -10.6       .           .
+SRAM lead                           80.6        63.1        102.5       76.7        .           .
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-Before its two delay buffers the route stage found the tiles' registers
-29.8 ps early at SS and 36.3 ps at FF, against register means of 656.2
-and 413.1 ps. The FF error after the buffers (-17.9 ps) is outside the
-10 ps that the stage holds at SS. These figures were taken with tile
-views that timed the tile's outputs 11.6 ps early at SS; the views are
-corrected since, and run P10, built with them, measured the tiles'
-registers at +10.2 ps at SS and -4.1 ps at FF after its tree. The tree stage stops if the SRAM lead
-falls below 58 ps at either corner or exceeds 150 ps at SS. These
-bounds rest on the SRAM's typical view and are estimates
-(*Anticline-PTC floorplan and clocking*, section 8.2).
+The tile offset and the SRAM lead were not measured on the final
+extraction. The tree stage stops if the SRAM lead falls below 58 ps at
+either corner or exceeds 150 ps at SS. These bounds rest on the SRAM's
+typical view and are estimates (*Anticline-PTC floorplan and
+clocking*, section 8.2).
 
-Until a top is signed off, the chip can plan with the route stage's
-register means of P9 in the table above. Detailed route,
-repair and the ECO will move them. The hand-off SDC of a routed build
-states the means that its port delays count from, and the chip must
-balance to those.
+The hand-off SDC of a build states the means that its port delays
+count from, and the chip must balance to those of the build it
+receives: 638.1 ps at SS and 395.1 ps at FF for P12g.
 
 3.3 aclk against clk
 --------------------
@@ -188,20 +177,10 @@ of ``aclk`` must stay aligned with every second rising edge of ``clk``
 at the block's pins. Ports on ``aclk`` are timed against ``aclk`` at
 the boundary. Inside the block the clock tree stage delays the ``aclk``
 tree at its root until its register mean at SS lies within 15 ps of
-the ``clk`` register mean. Run P9 measured 653.6 ps for ``aclk``
-against 649.5 ps for ``clk`` at SS after its tree, with 16 balance
-buffers (P10: 635.8 against 636.4 ps, 15 buffers). On sign-off's
-extraction of run P11 (``scripts/clock_means.tcl``) the means are
-552.6 ps for ``clk`` and 582.1 ps for ``aclk`` at SS, and 345.0 and
-361.8 ps at FF, so ``aclk`` arrives 29.5 ps late at SS and 16.9 ps at
-FF: the tree stage's balance on placement estimates does not hold on
-routed wires, and the global route stage balances the tiles alone. On
-run P12's extraction the means are 635.2 ps for ``clk`` and 652.2 ps
-for ``aclk`` at SS, and 393.4 and 402.5 ps at FF: ``aclk`` 16.9 ps late
-at SS and 9.1 ps at FF. Run P12g, which signs off, gives 638.1 ps for
-``clk`` and 652.3 ps for ``aclk`` at SS, and 395.1 and 402.6 ps at FF:
-``aclk`` 14.2 ps late at SS and 7.5 ps at FF. The
-block assumes that its two clock pins rise together, so
+the ``clk`` register mean. On sign-off's extraction of run P12g
+(``scripts/clock_means.tcl``) the ``aclk`` registers arrive at 652.3 ps
+at SS and 402.6 ps at FF, 14.2 ps and 7.5 ps after the ``clk``
+registers. The block assumes that its two clock pins rise together, so
 the chip must drive them from one point of its tree with equal
 insertion delay, and balance its own ``aclk`` registers to the same
 mean as its ``clk`` registers.
@@ -268,13 +247,10 @@ Ports                                            Clock     Input (ns)   Output (
 every port, shift mode                           both      2.5          2.5
 ===============================================  ========  ===========  ============
 
-The top's port paths are not closed on the frozen outline. Since run
-P9 the stitch starts and ends each chain at the flip-flops nearest its
-ports, and no scan port path is among P9's worst. P10 read
-``scan_out[1]`` 151.3 ps short at global route, behind the reset
-synchronizer's late clock (*Top level clock tree and routing*, section
-10). The last top timed after routing (P4, earlier outline) missed the
-output budget by 0.064 ns at ``dout[21]``.
+On P12g every port path meets its budget at sign-off. The closest is
+hold at an AXI4-Lite input at FF (+0.9 ps into ``u_regfile.w_data[5]``),
+and the ``clk`` port registers' clock arrivals spread by 0.033 ns at
+SS, against the specification's 0.047 ns.
 
 5.2 Pins
 --------
@@ -322,7 +298,7 @@ exact offsets of a build are in its pin order file.
 
 The frozen outline is listed below, with coordinates in um from the
 southwest corner of the die (*Anticline-PTC floorplan and clocking*,
-section 4). Runs P5 to P10 were built on it.
+section 4). Every top from run P5 on is built on it.
 
 =============  ===================  ===================  ====================  ===========
 Region         x (um)               y (um)               Size (um)             Area (um2)
@@ -338,8 +314,9 @@ clear as well. The floorplan obstructs the keep-out on M1 to M7, and
 the power grid builder cuts its straps at those obstructions. On M7 the
 top therefore puts nothing over the keep-out, and the M7 straps whose
 x lies between 489.186 and 654.480 um stop just short of its south edge
-(y = 197.640 um). The floorplan check found no cell, and no wire, via or
-pin below M7, in the keep-out of run P4, the last top checked.
+(y = 197.640 um). The floorplan and scan check on P12g's final database
+(``make top-check-final``) finds no instance in the keep-out and no
+wire, via or pin in it below M7.
 
 The chip's M8 and M9 grid may pass over the keep-out, and the monitor
 and the sensor may use every layer inside it. The top's hand-off LEF
@@ -381,8 +358,7 @@ Extent in y            0.54 to 326.70 um
 =====================  =========================
 
 The positions are those that the grid script gives on the frozen
-outline, which runs P7 to P10 used. They were not read from a built
-database of the top.
+outline. They were not read back from a built database of the top.
 
 The straps run north-south over the whole core height, over the tiles
 and the SRAMs as well, and reach down to the tiles' M6 supply pins and
@@ -408,10 +384,11 @@ Top, from its M7 pins to every cell and tile pin    1.5%   0.96% (VDD), 0.90% (V
 ==================================================  =====  ============================  ==============================
 
 The top's figure is static, with ideal supplies over its 61 pin shapes
-on M7 for each rail, from sign-off's run on P12g (P12 read the same
+on M7 for each rail, from sign-off's run on P12g. P12 read the same
 figures, with the worst for VDD at a cell at (35.5, 163.4) um beside the
-SRAM column and for VSS at tile 6; P11 read 0.96% and 1.05%). It counts each tile at its own run's power and the SRAMs
-at what their views state, so it is an estimate.
+SRAM column and for VSS at tile 6. The figure counts each tile at its
+own run's power and the SRAMs at what their views state, so it is an
+estimate.
 
 7. Test
 =======
@@ -465,12 +442,10 @@ test program must take them from the build it receives.
 ========================
 
 Tile run T7 uses 25.41 mW at TT on the tile testbench's workload, from
-its sign-off. The top of run P12g uses 277.6 mW at TT on the top's
+its sign-off. The block, run P12g, uses 277.6 mW at TT on the top's
 workload, from its sign-off, each tile counted at its own run's
-25.41 mW (P12: 277.0 mW). Run P11 read 276.8 mW: 235.6 mW in the tiles
-and the SRAMs, 32.6 mW internal and 20.3 mW switching in the top's own
-cells, 9.0 mW of it in the clock.
-The SRAMs have a typical view only, so the figure is an estimate.
+25.41 mW. The SRAMs have a typical view only, so the figure is an
+estimate.
 
 The chip carries eight copies. The figures of one block and of eight
 are listed below.
@@ -491,56 +466,22 @@ SRAM power for IR                20 mW                  160 mW                 s
 9. Runs and open figures
 ========================
 
-The figures in these notes come from the runs below. The top's figures
-are taken from P9 where it has them, and from P4 only where no newer run
-has measured the figure.
+The figures in these notes come from the runs below.
 
 =====  ========  =====  ==============================  ==================================================
 Run    Commit    Level  Stage reached                   Figures used here
 =====  ========  =====  ==============================  ==================================================
-T6     b7adeaa   tile   GDS, SIGNOFF PASS               tile chain lengths
-T7     aa0c54e   tile   GDS, SIGNOFF PASS               tile outline, IR drop, power, insertion delay of
-                                                        its timing view
-P4     ca02881   top    GDS, sign-off fails             top chain lengths, shift timing, output budget
-                                                        miss, keep-out check (earlier outline)
-P9     107ede3   top    detailed route, five            insertion delay, tile balance, SRAM lead,
-                        iterations                      ``aclk`` against ``clk``
-P10    2b8b4fa   top    global route                    tile balance with the corrected tile views,
-                                                        ``aclk`` against ``clk``, port paths
-P11    76759d6   top    GDS, sign-off fails             earlier IR drop, power, ``aclk`` against ``clk``
-P12    8c3d47f   top    GDS, sign-off fails             earlier IR drop, power, ``aclk`` against
-                                                        ``clk``, hand-off views
-P12g   a487369   top    GDS, SIGNOFF PASS               IR drop, power, ``aclk`` against ``clk``,
-                                                        hand-off views
+T7     aa0c54e   tile   GDS, SIGNOFF PASS               tile outline, chain lengths, IR drop, power,
+                                                        insertion delay of its timing view
+P12    8c3d47f   top    GDS, sign-off fails             register means, tile balance and SRAM lead after
+                                                        the tree and the global route (P12g's stages)
+P12g   a487369   top    GDS, SIGNOFF PASS               register means and ``aclk`` on sign-off's
+                                                        extraction, port paths, keep-out check, chain
+                                                        lengths, IR drop, power, hand-off views
 =====  ========  =====  ==============================  ==================================================
 
-On P9's extracted wires the flow reads setup -25.9 ps at SS after the
-ECO's Vt swaps and hold -17.3 ps at FF (*Top level clock tree and
-routing*, section 9.3). The following are not yet measured on the
-frozen outline before P11: the top's timing by sign-off, its IR drop,
-its power, DRC and LVS, shift timing and the hand-off views. P11 has
-them all but DRC (*Top level clock tree and routing*, section 11.3):
-sign-off meets setup at every corner and misses hold at ten scan
-inputs fed from ports (-26.8 ps at SS) and at the reset synchronizer
-(-13.6 ps at FF), LVS finds 16 shorts, and ``make top-handoff`` wrote
-every view of the top from P11 (its LEF and Liberty read back in a
-fresh OpenROAD session: 1,171 signal pins, 569 clock-to-output arcs,
-longest 929.5 ps at SS and 547.9 ps at FF). Since P11 is not signed
-off, those views describe a block with known misses. Its ``aclk``
-tree arrives 29.5 ps after ``clk`` at SS and 16.9 ps at FF (section
-3.3). Run P12 (section 12.5 of the same record) replaces P11 for these
-figures: sign-off passes ``drc`` and LVS on it, misses setup by 27.4 ps
-at SS at the tracker's v+2 tables and hold by 3.3 ps at FF at AXI
-inputs, and fails port skew and slew on one net; ``make top-handoff``
-wrote every view of the top from P12 (read back: 1,171 signal pins, 569
-clock-to-output arcs, longest 982.1 ps at SS and 579.5 ps at FF), and
-its ``aclk`` tree arrives 16.9 ps after ``clk`` at SS and 9.1 ps at FF.
-Run P12g (section 12.8 of the same record), P12's route through the
-rerouting ECO, replaces P12 for these figures and gives ``SIGNOFF PASS
-ptc`` at ``4ab78aa``: setup +0.4 ps at SS, hold +0.9 ps at FF, port skew
-0.033 ns at SS. ``make top-handoff`` wrote every view of the top from
-P12g with nominal delay arcs and the fast model at the minimum arrival
-(read back: 1,171 signal pins, 569 clock-to-output arcs, longest
-968.2 ps at SS and 547.4 ps at FF). Every timing figure of the top that
+P12g was signed off at ``4ab78aa`` with tile T7 (*Top level clock tree
+and routing*, section 12.8). Every timing figure of the top that
 involves the SRAMs, and the SRAM lead's bounds, rest on the SRAM's
-typical view and are estimates.
+typical view and are estimates. The tile offset and the SRAM lead have
+not been measured on a final extraction.

@@ -68,8 +68,8 @@ keeps for the top (``HOLD_MARGIN_PS`` = 10 in the tile's settings), but
 at FF on tile 2 it was not enough (-0.002 ns). The tile's views were
 written from its final database without the clock port's driving cell.
 
-Run P11
-=======
+4. Run P11
+==========
 
 ``make flat-timing`` on the sign-off runs of P11 (without ``drc``) and
 tile T7, four jobs, 15 minutes:
@@ -98,10 +98,8 @@ session's worst endpoints, which are the top's own, and an earlier
 version of this record left it out; a second run with the SDC of
 ``15253b6`` gave the same figure. Its cause has not been read.
 
-
-=======
-Run P12
-=======
+5. Run P12
+==========
 
 ``make flat-timing`` on the sign-off runs of P12 (without ``drc``) and
 tile T7, four jobs, 49 minutes (beside a rerouting ECO of six threads):
@@ -166,8 +164,8 @@ the remaining 9 ps needs either a hold margin at the boundary or hold
 judged on the tile's netlist. Neither has been built; the views and the
 top were not rebuilt in this record.
 
-Tile views at the boundary
---------------------------
+5.1 Tile views at the boundary
+------------------------------
 
 The tile's views were rewritten after the term-by-term reading above
 (``flow/scripts/view_arcs.tcl``, sourced by ``views.tcl`` and
@@ -213,8 +211,8 @@ still read from the maximum arrival and is judged flat at SS (no miss
 there in P12). P12 was built on the old views; the ECO on its route
 (run P12g) is the first stage that times with the new ones.
 
-Run P12g
---------
+6. Run P12g
+===========
 
 ``make flat-timing`` (four jobs, 18 minutes) on P12g's and T7's sign-off
 netlists and extractions at ``4ab78aa``:
@@ -247,8 +245,8 @@ port-path differences of the earlier flat runs. The flat check should
 apply the top's reference register, as the top's sign-off does; it does
 not yet, so the session stays a listed miss.
 
-Run P12g, with the top's reference registers
---------------------------------------------
+7. Run P12g, with the top's reference registers
+===============================================
 
 ``scripts/flat_timing.tcl`` now cuts the SDC helper's register list to
 the top's own registers (tiles' registers and SRAMs left out) as soon
