@@ -517,7 +517,7 @@ and the upper one mirrored MY, so that the pair's read ports face each
 other across the gap and each write port lies on the pair's outer side.
 Stacked in name order and all MY, one pair's read mux stood on SRAM 1's
 read port and the write data's hold buffers, and the detailed route left
-173 markers in that window (run P11, runs/top_route.rst section 11.1).
+173 markers in that window (run P11, *Top level clock tree and routing*, section 11.1).
 
 ========  ===========  ========  ========
 Macro     Orientation  x (um)    y (um)

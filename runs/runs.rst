@@ -48,15 +48,15 @@ P13    5be90dd   top    detailed route, runs    -0.040    -0.563    +0.0082   0 
 2. Records
 ==========
 
-``tile_placement.rst`` records runs T1 to T3. ``top_placement.rst``
-records the top's first placement and global route, and run P2 after
-the RTL fixes that P1 called for. ``tile_route.rst`` records the routed
-tiles (T4, T5 and T6) and their sign-off runs, and ``top_route.rst`` the
-top's clock tree, route and sign-off (P3 and P4) and the frozen outline
-up to global route (P5 and P6). ``flat_timing.rst`` compares flat timing across
-the hierarchy with the levels' own runs. ``signoff.csv`` holds the
-figures that sign-off recorded for run T6, which its check ``record``
-compares later runs with.
+*Tile trial placement* records runs T1 to T3, and *Top level first
+placement (P1)* the top's first placement and global route and run P2
+after the RTL fixes that P1 called for. *Tile clock tree and routing*
+records the routed tiles from T4 on and their sign-off runs, *Top level
+clock tree and routing* the tops from P3 on, and *Flat timing across the
+hierarchy* compares flat timing across the hierarchy with the levels'
+own runs. ``signoff.csv`` holds the figures that sign-off recorded last
+(tile T7, top P12g), which its check ``record`` compares later runs
+with.
 
 Run P4's slack and hold are sign-off's (func, SS and FF); its DRC column
 gives the detailed router's count, and sign-off's own deck is in the
@@ -64,8 +64,7 @@ record. Run P5's slack and TNS are the global-route report's, with placement
 estimates of the wires. Run P6's are the clock tree stage's, since its
 global route stage stopped, and so are run P7's (placement parasitics,
 propagated clocks). Run T7's are the flow's after the ECO, which its
-sign-off run matched. ``tile_route.rst`` also records T7, the tile
-widened on the frozen die, and ``top_route.rst`` P7, the top with its
+sign-off run matched. T7 is the tile widened on the frozen die, P7 the top with its
 output registers at the east edge and the designed clock trunk, and P8,
 the top with its clock gates cloned by location and one tree from the
 spine, and P9, with the chains' ends at their ports and regional copies
@@ -78,12 +77,12 @@ a trial run on two threads beside P9's route, so it does not repeat at
 the flow's eight. Run P11 takes P10's placement and builds the tree and
 global route with the flow of ``6507f66`` at four threads, and its
 detailed route (fourteen threads), ECO (Vt swaps only, ``76759d6``) and
-GDS follow (section 11 of ``top_route.rst``). Its slack, TNS and hold
+GDS follow (section 11 of *Top level clock tree and routing*). Its slack, TNS and hold
 are the ECO stage's on the extracted wires in the flow's mode after the
 swaps (hold at FF; -0.0325 ns at SS); at global route it read -0.042 ns,
 TNS -0.627 ns and hold +0.005 ns. P9's ECO stage (section 9.4) was
 stopped in its reroute. Run P12 rebuilds the top from synthesis on
-P11's causes (section 12 of ``top_route.rst``): synthesis to placement
+P11's causes (section 12 of the same record): synthesis to placement
 with the flow of ``73f839a``, the tree with that of ``2022fde`` and the
 global route with that of ``8c3d47f``; its detailed route, ECO (Vt
 swaps only) and GDS use the same flow files. Its slack and hold are
@@ -92,11 +91,11 @@ stage's after the swaps, and its DRC column is the detailed router's
 count after five iterations. At global route it read -0.059 ns, TNS
 -1.253 ns and hold +0.011 ns. Run P12f is the ECO stage with the clock
 repair run again on P12's detailed route as a flow variant (section
-12.7 of ``top_route.rst``). Its slack is the ECO session's on the flow's
+12.7 of the same record). Its slack is the ECO session's on the flow's
 extraction after the clock repair and before the hold repair (404 hold
 buffers), and its route stopped twice on pins without an access point. Run P12g is
 the same ECO stage with a full route of every net from its guides and
-the rewritten tile views (section 12.8 of ``top_route.rst``), on
+the rewritten tile views (section 12.8 of the same record), on
 P12's detailed route with the flow files of ``a487369``. Its slack and
 hold are sign-off's (func, SS and FF, on its extraction), its TNS is
 sign-off's, and its DRC column is the detailed router's count (0 in its

@@ -27,7 +27,7 @@ the `dout` pins.
 Release 1.0 is commit `64036d9`, made from the best routed build of
 each level at the time: tile T7, which gives `SIGNOFF PASS ptc_tile`
 (also under `--release`), and top P9, routed but not signed off
-(`runs/top_route.rst` section 9).
+(*Top level clock tree and routing*, section 9).
 
 **The design is not signed off.** The requirements ask for one `make
 signoff` from a clean checkout to give `SIGNOFF PASS` at every level
@@ -38,7 +38,7 @@ builds pass sign-off separately: top P12g with tile T7, signed off at
 ECO were built with earlier flow files (`73f839a`, `2022fde`,
 `8c3d47f`), so it does not rebuild from one commit. The clean-clone
 run of `make signoff SIGNOFF_FLAGS=--release` at `89b77bf` builds tile
-T9 and top P14 (`runs/runs.rst`), and took longer than one working
+T9 and top P14 (*Anticline-PTC run table*), and took longer than one working
 session in its first attempt (T8 and P13, which ended in P13's detailed
 route).
 
@@ -79,7 +79,7 @@ Closed:
 
 - Both levels pass sign-off on their best builds (above), with the
   project's checks passing on them: flat timing across the hierarchy
-  in all four sessions (`runs/flat_timing.rst`), shift timing, the scan
+  in all four sessions (*Flat timing across the hierarchy*, section 7), shift timing, the scan
   shift simulation through all 17 chains, the floorplan and scan check,
   the four-state simulation and the scan input proof.
 - `make handoff` writes every view of both levels (GDS, LEF, Liberty at
@@ -101,7 +101,7 @@ Open:
   side (specification 8.3).
 - The flow's stages before the route read the SDC on a tree without
   wires, so their port-path figures are offset from sign-off's
-  (`runs/top_route.rst` section 12.9).
+  (*Top level clock tree and routing*, section 12.9).
 - The fractional delay estimate is quantization-limited at 30 to
   50 MHz tones: `model/loop_gains.py` ends `LOOP GAINS FAIL` on two
   items, a 40 MHz residual jitter line of 0.542 and 0.483 of the
@@ -155,7 +155,7 @@ top's follow. Each target runs three at a time into
 since they read both sign-off runs. `SIGNOFF_FLAGS=--release` passes
 the release bars to both sign-off runs. The flow from an empty `build/`
 takes longer than ten hours (run T8 and the top after it,
-`runs/tile_route.rst` section 7).
+*Tile clock tree and routing*, section 7).
 
 ## Layout
 
