@@ -38,9 +38,8 @@ builds pass sign-off separately: top P12g with tile T7, signed off at
 ECO were built with earlier flow files (`73f839a`, `2022fde`,
 `8c3d47f`), so it does not rebuild from one commit. The clean-clone
 run of `make signoff SIGNOFF_FLAGS=--release` at `89b77bf` builds tile
-T9 and top P14 (*Anticline-PTC run table*), and took longer than one working
-session in its first attempt (T8 and P13, which ended in P13's detailed
-route).
+T9 and top P14 (*Anticline-PTC run table*). Its first attempt, T8 and
+P13 at `5be90dd`, was stopped in P13's detailed route, eight hours in.
 
 ## Targets and results
 
