@@ -42,7 +42,8 @@ P12    8c3d47f   top    GDS, sign-off           -0.027    -0.111    -0.003    0 
 P12f   b64b9f7   top    ECO, route stopped      +0.0011   0         see rec.  not run   see rec.           see rec.
 P12g   a487369   top    GDS, sign-off           +0.0004   0         +0.0009   0         0 router           see rec.
 T8     5be90dd   tile   GDS, SIGNOFF PASS       +0.0093   0         +0.0059   0         0 router, 0 rules  6,604.8 um2
-P13    5be90dd   top    detailed route, runs    -0.040    -0.563    +0.0082   0         see rec.           see rec.
+P13    5be90dd   top    detailed route, stopped -0.040    -0.563    +0.0082   0         see rec.           see rec.
+T9     89b77bf   tile   GDS, SIGNOFF PASS       +0.0058   0         +0.0071   0         0 router, 0 rules  6,605.2 um2
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -100,3 +101,11 @@ P12's detailed route with the flow files of ``a487369``. Its slack and
 hold are sign-off's (func, SS and FF, on its extraction), its TNS is
 sign-off's, and its DRC column is the detailed router's count (0 in its
 fourth iteration).
+
+Runs T8 and P13 are the first build of ``make signoff`` from a clean
+clone. T8's slack and hold are its sign-off's, and P13's are its global
+route stage's after repair; P13's detailed route was stopped when the
+machine that ran it was given up, and its databases are lost. Runs T9
+and P14 are the second such build, of ``make signoff
+SIGNOFF_FLAGS=--release`` at ``89b77bf``; T9's figures are its sign-off's
+(*Tile clock tree and routing*, section 8).

@@ -461,3 +461,65 @@ that it compares with are not beside a clone outside the working area.
 The committed limits are the same, and ``lock`` passes on them in the
 working checkout. The ``make signoff`` run signs the tile off again at
 its end.
+
+8. Run T9: the tile of the release build
+========================================
+
+Run T9 is the tile that ``make signoff SIGNOFF_FLAGS=--release`` builds
+from a clean clone of ``89b77bf`` with an empty ``build/``. Its flow
+files are T8's. The clone stands beside the locked limits, so ``lock``
+is judged. The stages ran on eight threads:
+
+======================  ==========  ==========  ===========================
+Stage                   Start       Minutes     Figure
+======================  ==========  ==========  ===========================
+Synthesis               00:02       4
+Floorplan to placement  00:06       14
+Clock tree              00:20       5
+Global route            00:25       11
+Detailed route          00:36       44          0 markers after the fourth
+                                                iteration
+ECO                     01:20       3           no Vt swap
+Fill, report and GDS    01:23       5
+======================  ==========  ==========  ===========================
+
+The detailed route left 11,843, 1,684, 1,223, 15 and 0 markers. T9 does
+not repeat T8 exactly (T8: +3.5 ps before its ECO and 8 swaps), although
+the flow files and the thread count are the same; the two ran on
+different machines. Before its ECO T9 read setup +5.8 ps at SS, above
+the 5 ps margin, so the ECO swapped nothing.
+
+Once the GDS existed, the tile's sign-off run, hand-off views and
+checks ran beside the top's flow, three at a time, and all passed:
+
+::
+
+  make signoff: tile-report-final exit 0
+  make signoff: tile-check-final exit 0
+  make signoff: tile-scan-shift exit 0
+  make signoff: scan-input-proof exit 0
+  make signoff: four-state exit 0
+  make signoff: tile-handoff exit 0
+  make signoff: tile-signoff exit 0
+
+``signoff run signoff/ptc_tile.toml --release`` (eight jobs, 14
+minutes) compared its figures with ``runs/signoff.csv`` (tile T7) and
+passed:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 643 s
+        note: the deck ran on 36 of the die's 130 windows; --seed draws others
+  PASS  record       15 of 15 items passed, 0 s
+  figures: bench_tile_latency_cycles=6 synth_cells=46805 die_area_um2=11869 core_area_um2=11396
+           cell_area_um2=6605.2 wire_length_um=2.6077e+05 power_mw=25.408 period_ns=0.941
+           setup_slack_ns=0.005773 hold_slack_ns=0.007062 timed_endpoints=14326 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS ptc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``make tile-report-final`` gives 52,477 cells, 9.4% SLVT, 58.4%
+utilization, no register above 24 loads and every stage positive at SS
+(m+1 +6 ps, m+2 +9 ps, pin registers +13 ps). The floorplan and scan
+check finds four chains of 879, 879, 879 and 880 flip-flops, and the
+scan shift simulation, the four-state simulation and the scan input
+proof pass.
