@@ -42,7 +42,7 @@ P12    8c3d47f   top    GDS, sign-off           -0.027    -0.111    -0.003    0 
 P12f   b64b9f7   top    ECO, route stopped      +0.0011   0         see rec.  not run   see rec.           see rec.
 P12g   a487369   top    GDS, sign-off           +0.0004   0         +0.0009   0         0 router           see rec.
 T8     5be90dd   tile   GDS, SIGNOFF PASS       +0.0093   0         +0.0059   0         0 router, 0 rules  6,604.8 um2
-P13    5be90dd   top    detailed route, stopped -0.040    -0.563    +0.0082   0         see rec.           see rec.
+P13    5be90dd   top    detailed route stopped  -0.040    -0.563    +0.0082   0         see rec.           see rec.
 T9     89b77bf   tile   GDS, SIGNOFF PASS       +0.0058   0         +0.0071   0         0 router, 0 rules  6,605.2 um2
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
