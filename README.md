@@ -14,13 +14,17 @@ level `ptc` holds the input stage, a delay buffer of four
 `fakeram7_64x256` SRAMs, the tracker, the coefficient generator, the LMS
 update and an AXI4-Lite register file.
 
-![Placed top](runs/top_p9_placed.png)
+![Placed top](runs/top_p14_placed.png)
 
-The placed top of run P9 (654.480 by 327.240 um), each unit in its own
-colour: the SRAM column (brown) on the west edge, the eight tiles (grey)
-in two rows about the spine, the keep-out (pink) in the northeast
-corner and the output registers (orange) against the east edge beside
-the `dout` pins.
+The placed top of run P14, the release build (654.480 by 327.240 um),
+each unit in its own colour: the SRAM column (brown) on the west edge,
+the eight tiles (grey boxes) in two rows about the spine, the keep-out
+(pink) in the northeast corner and the output registers (orange) against
+the east edge beside the `dout` pins. The register file (light green)
+stands under the AXI pins, the tracker (red) and input stage beside
+the SRAMs, and the coefficient generator (blue), phasor (green) and LMS
+update (purple) in the spine. Drawn by `scripts/floorplan_picture.tcl`
+and `scripts/floorplan_picture.py` from the placed database.
 
 ## Release 1.0
 
