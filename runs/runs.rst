@@ -106,7 +106,7 @@ fourth iteration).
 Runs T8 and P13 are the first build of ``make signoff`` from a clean
 clone. T8's slack and hold are its sign-off's, and P13's are its global
 route stage's after repair; P13's detailed route was stopped when the
-machine that ran it was given up, and its databases are lost. Runs T9
+machine that ran it was replaced, and its databases are lost. Runs T9
 and P14 are the second such build, of ``make signoff
 SIGNOFF_FLAGS=--release`` at ``89b77bf``; T9's figures are its sign-off's
 (*Tile clock tree and routing*, section 8), and P14's are its global
