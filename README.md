@@ -42,8 +42,15 @@ builds pass sign-off separately: top P12g with tile T7, signed off at
 ECO were built with earlier flow files (`73f839a`, `2022fde`,
 `8c3d47f`), so it does not rebuild from one commit. The clean-clone
 run of `make signoff SIGNOFF_FLAGS=--release` at `89b77bf` builds tile
-T9 and top P14 (*Anticline-PTC run table*). Its first attempt, T8 and
-P13 at `5be90dd`, was stopped in P13's detailed route, eight hours in.
+T9 and top P14 (*Anticline-PTC run table*). Tile T9 gives `SIGNOFF
+PASS ptc_tile` under `--release` (28 checks, setup +5.8 ps, hold
++7.1 ps, figures within those recorded for T7), and its hand-off views
+and checks pass (*Tile clock tree and routing*, section 8). Top P14
+was in its detailed route when this README was written, after a global
+route without overflow (setup -48.6 ps before the ECO, *Top level clock
+tree and routing*, section 14); the run goes on from its last finished
+stage. Its first attempt, T8 and P13 at `5be90dd`, was stopped in
+P13's detailed route, eight hours in.
 
 ## Targets and results
 
