@@ -327,7 +327,9 @@ module ptc #(
 
   // Each tile takes window samples 4t to 4t+NTAPS+2. Top chain j runs
   // through chains 2(j%2) and 2(j%2)+1 of tile j/2.
-  ptc_tile u_tile_0 (
+  ptc_tile #(
+    .NTAPS (NTAPS)
+  ) u_tile_0 (
     .clk        (clk),
     .rst_n      (rst_tile_n),
     .tile_id    (3'd0),
@@ -348,7 +350,9 @@ module ptc #(
     .scan_out   (tile_scan_out[0])
   );
 
-  ptc_tile u_tile_1 (
+  ptc_tile #(
+    .NTAPS (NTAPS)
+  ) u_tile_1 (
     .clk        (clk),
     .rst_n      (rst_tile_n),
     .tile_id    (3'd1),
@@ -369,7 +373,9 @@ module ptc #(
     .scan_out   (tile_scan_out[1])
   );
 
-  ptc_tile u_tile_2 (
+  ptc_tile #(
+    .NTAPS (NTAPS)
+  ) u_tile_2 (
     .clk        (clk),
     .rst_n      (rst_tile_n),
     .tile_id    (3'd2),
@@ -390,7 +396,9 @@ module ptc #(
     .scan_out   (tile_scan_out[2])
   );
 
-  ptc_tile u_tile_3 (
+  ptc_tile #(
+    .NTAPS (NTAPS)
+  ) u_tile_3 (
     .clk        (clk),
     .rst_n      (rst_tile_n),
     .tile_id    (3'd3),
@@ -411,7 +419,9 @@ module ptc #(
     .scan_out   (tile_scan_out[3])
   );
 
-  ptc_tile u_tile_4 (
+  ptc_tile #(
+    .NTAPS (NTAPS)
+  ) u_tile_4 (
     .clk        (clk),
     .rst_n      (rst_tile_n),
     .tile_id    (3'd4),
@@ -432,7 +442,9 @@ module ptc #(
     .scan_out   (tile_scan_out[4])
   );
 
-  ptc_tile u_tile_5 (
+  ptc_tile #(
+    .NTAPS (NTAPS)
+  ) u_tile_5 (
     .clk        (clk),
     .rst_n      (rst_tile_n),
     .tile_id    (3'd5),
@@ -453,7 +465,9 @@ module ptc #(
     .scan_out   (tile_scan_out[5])
   );
 
-  ptc_tile u_tile_6 (
+  ptc_tile #(
+    .NTAPS (NTAPS)
+  ) u_tile_6 (
     .clk        (clk),
     .rst_n      (rst_tile_n),
     .tile_id    (3'd6),
@@ -474,7 +488,9 @@ module ptc #(
     .scan_out   (tile_scan_out[6])
   );
 
-  ptc_tile u_tile_7 (
+  ptc_tile #(
+    .NTAPS (NTAPS)
+  ) u_tile_7 (
     .clk        (clk),
     .rst_n      (rst_tile_n),
     .tile_id    (3'd7),

@@ -74,11 +74,14 @@ module ptc_delay_buffer (
   // The marker of a commit's apply travels beside the valid bit of its
   // vector, so it comes out with that vector for any D. Either reset
   // drops it, together with the rest of the apply in flight.
+  // A marker is cleared as it is read. A later commit that raises D
+  // reads older vectors again, and their markers must not act twice.
   always_ff @(posedge clk) begin
     if (!rst_n || !rst_axi_n) begin
       apply_line <= '0;
       rd_apply   <= 1'b0;
     end else begin
+      apply_line[read_pointer]  <= 1'b0;
       apply_line[write_pointer] <= wr_apply;
       rd_apply                  <= apply_line[read_pointer];
     end

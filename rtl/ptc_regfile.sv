@@ -64,6 +64,9 @@ module ptc_regfile (
   localparam logic [4:0] ROT_BLOCK      = 5'd2;
 
   logic        ready_enable;
+  logic        slave_enable;
+  logic        bvalid_q;
+  logic        rvalid_q;
   logic        aw_held;
   logic [9:0]  aw_word;
   logic        w_held;
@@ -119,9 +122,14 @@ module ptc_regfile (
     end
   end
 
-  assign s_axi_awready = ready_enable & ~aw_held & ~s_axi_bvalid & ~commit_hold;
-  assign s_axi_wready  = ready_enable & ~w_held & ~s_axi_bvalid & ~commit_hold;
-  assign s_axi_arready = ready_enable & ~s_axi_rvalid;
+  // The reset register itself gates every ready and valid, so they fall
+  // in the first cycle of an AXI reset and not one edge later.
+  assign slave_enable  = ready_enable & rst_n;
+  assign s_axi_awready = slave_enable & ~aw_held & ~bvalid_q & ~commit_hold;
+  assign s_axi_wready  = slave_enable & ~w_held & ~bvalid_q & ~commit_hold;
+  assign s_axi_arready = slave_enable & ~rvalid_q;
+  assign s_axi_bvalid  = bvalid_q & rst_n;
+  assign s_axi_rvalid  = rvalid_q & rst_n;
 
   assign aw_fire  = s_axi_awvalid & s_axi_awready;
   assign w_fire   = s_axi_wvalid & s_axi_wready;
@@ -201,16 +209,16 @@ module ptc_regfile (
   // response
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid_q     <= 1'b0;
       s_axi_bresp  <= OKAY;
     end else if (write_go && !write_commit) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid_q     <= 1'b1;
       s_axi_bresp  <= write_error ? SLVERR : OKAY;
     end else if (commit_done) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid_q     <= 1'b1;
       s_axi_bresp  <= OKAY;
     end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid_q     <= 1'b0;
     end
   end
 
@@ -423,13 +431,13 @@ module ptc_regfile (
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid_q     <= 1'b0;
       s_axi_rresp  <= OKAY;
     end else if (ar_fire) begin
-      s_axi_rvalid <= 1'b1;
+      rvalid_q     <= 1'b1;
       s_axi_rresp  <= read_error ? SLVERR : OKAY;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid_q     <= 1'b0;
     end
   end
 
