@@ -133,6 +133,7 @@ $(2)-report-final: $$($(2)_RESULTS)/6_final.odb flow/scripts/report_place.tcl
 
 $(2)-check: $$($(2)_RESULTS)/3_5_detail_place.odb
 	LEVEL=$(1) DATABASE=$$($(2)_RESULTS)/3_5_detail_place.odb CONFIG=flow/$(1)/config.mk \
+		TILE_DATABASE=$(CURDIR)/$$(tile_RESULTS)/$(VIEW_SOURCE) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The same check on the stitched global placement, for CI.
@@ -289,8 +290,9 @@ tile-check-final: $(tile_RESULTS)/6_final.odb
 	FINAL=1 LEVEL=ptc_tile DATABASE=$< CONFIG=flow/ptc_tile/config.mk \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-top-check-final: $(top_RESULTS)/6_final.odb
-	FINAL=1 LEVEL=ptc DATABASE=$< CONFIG=flow/ptc/config.mk \
+# The block's Vt mix counts the tile's final cells eight times.
+top-check-final: $(top_RESULTS)/6_final.odb $(tile_RESULTS)/6_final.odb
+	FINAL=1 LEVEL=ptc DATABASE=$< CONFIG=flow/ptc/config.mk TILE_DATABASE=$(word 2,$^) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The top's setup false path from scan_in[0:15] to the tiles' scan inputs
@@ -330,12 +332,21 @@ shift-timing:
 SIGNOFF_JOBS  := 8
 SIGNOFF_FLAGS :=
 
+# A level counts as signed off only on SIGNOFF PASS. OPEN exits 0 as
+# well, so the verdict is read from the run's report.
+signoff_verdict = python3 -c 'import json, sys; \
+	verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	print("make signoff: $(1) verdict SIGNOFF %s" % verdict); \
+	sys.exit(verdict != "PASS")' build/signoff/$(1)/report.json
+
 .PHONY: tile-signoff top-signoff signoff signoff-tile-checks
 tile-signoff: $(tile_RESULTS)/6_final.gds
 	signoff run signoff/ptc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ptc_tile
+	$(call signoff_verdict,ptc_tile)
 
 top-signoff: $(top_RESULTS)/6_final.gds $(tile_RESULTS)/6_final.gds
 	signoff run signoff/ptc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ptc
+	$(call signoff_verdict,ptc)
 
 # Every level and every check runs, and the target fails at the end if
 # any of them failed. The tile's runs start beside the top's flow once
@@ -374,6 +385,7 @@ signoff:
 	for target in $(SIGNOFF_LAST); do \
 		$(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
+	cat build/signoff_tile.txt build/signoff_top.txt | grep -v " exit 0$$" || true; \
 	echo "make signoff: $$failed target(s) failed"; \
 	[ $$failed -eq 0 ]
 

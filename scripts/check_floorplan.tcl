@@ -4,6 +4,7 @@
 
 # usage: LEVEL=ptc_tile DATABASE=placed.odb CONFIG=flow/ptc_tile/config.mk \
 #          openroad -no_init -exit scripts/check_floorplan.tcl
+#        the top also takes TILE_DATABASE=tile.odb for the block's Vt mix
 
 set targets {
   ptc_tile {
@@ -134,6 +135,68 @@ if {$goal eq ""} {
   fail [format "utilization %.1f %% is above the %s %% target, and later stages only add cells" $utilization $goal]
 } else {
   pass [format "utilization %.1f %% against the %s %% target on the final layout" $utilization $goal]
+}
+
+# ----------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------
+
+# Standard cells are counted as in the stage reports, without taps,
+# fillers, decaps and macros. The block's share adds every tile instance
+# at the tile's own count, so the top needs the tile's database.
+set slvt_limit_pct 25.0
+
+proc vt_counts {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
+
+proc check_slvt {what cells slvt} {
+  if {$cells == 0} {
+    fail "$what holds no standard cells"
+    return
+  }
+  set share [expr {100.0 * $slvt / $cells}]
+  set text [format "%s SLVT %d of %d cells (%.1f %%), limit %.0f %%" $what $slvt $cells $share $::slvt_limit_pct]
+  if {$share > $::slvt_limit_pct} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
+
+lassign [vt_counts $block] level_cells level_slvt
+check_slvt $level $level_cells $level_slvt
+
+if {[dict get $target tiles] ne ""} {
+  if {![info exists ::env(TILE_DATABASE)]} {
+    fail "TILE_DATABASE is not set, so the block's SLVT share cannot be counted"
+  } else {
+    set tile_db [odb::dbDatabase_create]
+    if {[catch {odb::read_db $tile_db $::env(TILE_DATABASE)} message] || [$tile_db getChip] eq "NULL"} {
+      fail "cannot read the tile database $::env(TILE_DATABASE)"
+    } else {
+      lassign [vt_counts [[$tile_db getChip] getBlock]] tile_cells tile_slvt
+      set tile_count 0
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "ptc_tile"} {
+          incr tile_count
+        }
+      }
+      check_slvt "block ($tile_count tiles and top)" \
+        [expr {$level_cells + $tile_count * $tile_cells}] \
+        [expr {$level_slvt + $tile_count * $tile_slvt}]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------
