@@ -44,7 +44,7 @@ P12g   a487369   top    GDS, sign-off           +0.0004   0         +0.0009   0 
 T8     5be90dd   tile   GDS, SIGNOFF PASS       +0.0093   0         +0.0059   0         0 router, 0 rules  6,604.8 um2
 P13    5be90dd   top    detailed route stopped  -0.040    -0.563    +0.0082   0         see rec.           see rec.
 T9     89b77bf   tile   GDS, SIGNOFF PASS       +0.0058   0         +0.0071   0         0 router, 0 rules  6,605.2 um2
-P14    89b77bf   top    global route            -0.049    -0.497    +0.0114   0         not run            see rec.
+P14    89b77bf   top    detailed route stopped  -0.049    -0.497    +0.0114   0         not run            see rec.
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -111,4 +111,5 @@ and P14 are the second such build, of ``make signoff
 SIGNOFF_FLAGS=--release`` at ``89b77bf``; T9's figures are its sign-off's
 (*Tile clock tree and routing*, section 8), and P14's are its global
 route stage's after repair (*Top level clock tree and routing*, section
-14), while its detailed route runs.
+14). P14 was stopped in its detailed route, and its databases are lost
+with its machine.
