@@ -130,7 +130,8 @@ edges) at the earliest. ``ARREADY`` is 0 while ``RVALID`` is 1.
 ``BVALID`` and ``RVALID`` rise at the handshake edge and are seen at the
 next ``aclk`` edge. Address bits 1 and 0 are ignored. A write to ``ROT``
 or ``CTRL`` is always sent to the tiles (``CTRL`` as entry 32), also with
-no strobe set.
+no strobe set. The value sent is the register's shadow value after the
+write, with its strobes applied.
 
 A write of 1 to ``COMMIT`` (bit 0 and ``WSTRB[0]`` set) at edge ``e``
 copies the shadow set to the committed set at ``e``, and its apply
@@ -151,8 +152,9 @@ rotation table, so no AXI input reaches a ``clk`` register through logic.
 
 A write to an unmapped or read-only address, or a write that would leave
 an even or zero ``DELAY``, changes nothing and returns ``SLVERR``. A read
-of an unmapped address returns 0 with ``SLVERR``. ``COMMIT`` reads as 0. A ``COMMIT`` write with bit 0 or ``WSTRB[0]``
-clear returns ``OKAY`` and applies nothing. A ``DELAY`` write whose
+of an unmapped address returns 0 with ``SLVERR``. ``COMMIT`` reads as 0
+with ``OKAY``. A ``COMMIT`` write with bit 0 or ``WSTRB[0]`` clear returns
+``OKAY`` and applies nothing. A ``DELAY`` write whose
 strobes leave an odd value returns ``OKAY``. A refused write is not sent
 to the tiles.
 
@@ -177,24 +179,39 @@ reset.
 The register file keeps its shadow and committed sets and holds its ready
 signals at 0 until the resend is done. It sees the core reset through
 ``rst_q2``, so its ready signals fall at the second ``aclk`` edge after
-``rst_n`` is first sampled low. A write that completes before then lands
-in the shadow set and is sent to the tiles by the resend as part of the
-pending set. A ``COMMIT`` that completes before then copies the shadow
-set to the committed set at its handshake, so the resend applies it and
-it is not lost. The response of a ``COMMIT`` whose apply the reset drops
-is given at the first ``aclk`` edge after the edge at which the core
-reset first acts (two edges after the first low sample of ``rst_n``).
+``rst_n`` is first sampled low. A write that completes at or before then
+lands in the shadow set and is sent to the tiles by the resend as part of
+the pending set. A ``COMMIT`` that completes at or before then copies the
+shadow set to the committed set at its handshake, so the resend applies
+it and it is not lost. An address or data taken at or before then without
+its other half is kept, and its write completes after the resend.
+
+The core reset first acts two edges after the first low sample of
+``rst_n``. The response of a ``COMMIT`` performed at edge ``e`` whose
+apply the reset drops, or that is performed after the core reset first
+acts, is given at the later of ``e+2`` and the first ``aclk`` edge after
+the edge at which the core reset first acts. ``STATUS[1]`` reads 0 for a
+read whose handshake is after that edge, until a ``COMMIT`` is taken
+after the resend.
 
 5.2 AXI reset
 -------------
 
 ``s_axi_aresetn`` is sampled at every ``aclk`` edge by one register. While
 it is 0 the register file returns both its shadow and committed sets to
-the reset values and every ready and valid output of the slave is 0. The
-first ``clk`` edge at which the internal AXI reset acts drops any apply
-in flight, and fields that the apply has already loaded keep their new
-values. The core keeps running with its running fields until the
-resend's apply, which loads the reset values.
+the reset values and every ready and valid output of the slave is 0.
+
+Let ``y`` be the ``aclk`` edge at which ``s_axi_aresetn`` is first
+sampled low. The internal AXI reset drops any apply in flight at ``clk``
+edge ``y+1``. The top's loads of that apply, at the edges of the
+specification's section on field timing, take place up to ``y+1`` and
+are dropped from ``y+2`` on. A marker that is on the tiles' ``cfg_apply``
+pins in cycle ``y`` or earlier still reaches them, so the tiles load
+their active copies at edges up to ``y+2``. A tile that loaded its
+active copy also loads its gradient copy four edges later. Fields that
+the apply has already loaded keep their new values. The core keeps
+running with its running fields until the resend's apply, which loads
+the reset values.
 
 5.3 Resend and first access
 ---------------------------

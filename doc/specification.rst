@@ -170,8 +170,8 @@ The loop filter works on ``pd * 4096``, with shifts ``KP`` and ``KI``
 
 * ``dp = sat(rhe(pd * 4096, KP), 24)``, ``di = sat(rhe(pd * 4096, KI), 24)``
 * when the tapped vector is valid and tracking is enabled:
-  ``I = sat(I + di, 24)`` and ``U = dp + I``; otherwise ``I`` holds and
-  ``U = I``
+  ``I = sat(I + di, 24)``, then ``U = dp + I`` with that new ``I``;
+  otherwise ``I`` holds and ``U = I``
 * ``A = A + 32 * STEP + U`` (mod 2^24)
 
 The fractional delay is the loop's phase error scaled by the programmed
@@ -392,7 +392,8 @@ committed set. The apply travels with the sample stream as follows:
   the valid bit of vector ``n`` at edge ``n+1``,
 * the marker leaves the line with vector ``n`` at edge ``n+1+D`` and is
   sent to every tile as ``cfg_apply`` in cycle ``m-2``, one edge ahead
-  of the window,
+  of the window, and its entry is cleared as it is read, so a vector
+  that a larger ``D`` reads again carries no marker,
 * the tiles register it at edge ``m-1``, load their active copies at
   ``m`` and their gradient copies at ``m+4``,
 * the top fields load at the edges of section 3.3, the last of them
@@ -469,8 +470,17 @@ Field         Value      Reason
 
 The figures below come from ``python3 model/loop_gains.py`` at commit
 ``3b94271`` (17.9 s), after the coefficient register of section 3.1 and
-the apply of section 5.1 entered the model. The script ends with
-``LOOP GAINS FAIL`` because of the two misses marked below.
+the apply of section 5.1 entered the model. The rejection and jitter
+rows run with ``D = 13``, 1 LSB rms of noise, and ``STEP``, ``KP``,
+``KI`` and ``TAU_GAIN`` set for the tone by the rules of section 6.1.
+The rejection rows use a 16 LSB tone under 24 LSB rms of data with LMS
+on, and pass below -25 dB with an NCO phase error below 0.15 rad rms.
+The jitter rows put 10 MHz sinusoidal jitter of 0.2 samples peak on the
+tone alone (16 LSB at 1 GHz, 120 LSB at 40 MHz) with LMS off. In the
++100 ppm rows the tone lies 100 ppm above the frequency of its ``STEP``.
+A residual row passes below 0.31 of the injected line, and the standing
+``tau`` below 0.02 samples. The script ends with ``LOOP GAINS FAIL``
+because of the two misses marked below.
 
 ============================================  ====================================  ======
 Figure                                        Value                                 Judged
