@@ -31,7 +31,7 @@ as EEEEEEEE_OO_MM_S_R_AAA_WWW_DDDDDDDD_XXXXXXXX:
   A  address  byte address
   W  wait     WRITE and READ: aclk cycles that BREADY or RREADY is held
               low after VALID; RESET: rst_n length in clk cycles;
-              LATENCY, LOOP, COEF and STEP: span in edges
+              LATENCY, LOOP, COEF and STEP: span in edges; CASE: NTAPS
   D  data     write data; RESET: [15:0] signed offset of the first
               s_axi_aresetn low sample from E; COMMIT: [0] running ENABLE
               before; LATENCY: D; THROUGHPUT: last edge plus one; LOOP,
@@ -41,7 +41,7 @@ as EEEEEEEE_OO_MM_S_R_AAA_WWW_DDDDDDDD_XXXXXXXX:
               cycles; COMMIT: [0] ENABLE after; SETTLED: least |re|+|im|;
               COEF: D; SECTION: section number
 
-  op 01 CASE (first entry, D = number of edges, X = 50544301)
+  op 01 CASE (first entry, W = NTAPS, D = number of edges, X = 50544301)
   op 02 SECTION, errors from edge E on count for section X
   op 10 WRITE, handshake edge E (the later channel)
   op 11 READ, AR handshake edge E
@@ -60,6 +60,9 @@ RESET, LATENCY, THROUGHPUT, LOOP, COEF and STEP entries wait for their own edges
 beside the others. An access issued after a reset waits for that reset to
 end. The other entries run in order, each after the one before has
 finished, and two with the same edge run side by side.
+
+The cases taps_4 and taps_5 are made for NTAPS = 4 and 5, which the
+sign-off runs do not build. scripts/taps_bench.sh runs them.
 """
 
 import argparse
@@ -331,9 +334,10 @@ class Signal:
 # ----------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, description):
+    def __init__(self, name, description, ntaps=3):
         self.name = name
         self.description = description
+        self.ntaps = ntaps
         self.stimulus = {}
         self.entries = []
         self.cursor = 0
@@ -474,7 +478,7 @@ class Case:
         watch(edge, top), when given, is called after every edge, and
         probe(edge, tile, pins, outputs) after every tile step."""
         self.length = length
-        top = model.PtcTop(ntaps=3)
+        top = model.PtcTop(ntaps=self.ntaps)
         top.tile_probe = probe
         registers = RegisterFile()
         applies = {}
@@ -575,7 +579,7 @@ class Case:
             dout_valid, dout = self.expected[edge]
             checked = int(edge >= FIRST_CHECKED)
             rows.append("%x_%0128x_%x_%0128x" % (0xA | valid, word, (checked << 1) | dout_valid, dout))
-        entries = [Entry(0, OP_CASE, data=self.length, expect=CASE_MAGIC)]
+        entries = [Entry(0, OP_CASE, wait=self.ntaps, data=self.length, expect=CASE_MAGIC)]
         entries += sorted(self.entries, key=lambda entry: entry.edge) + [Entry(0, OP_END)]
         stream = folder / ("top_%s.hex" % self.name)
         schedule = folder / ("top_%s_schedule.hex" % self.name)
@@ -827,7 +831,8 @@ def axi(rng):
 
 
 def retune(rng):
-    case = Case("retune", "30 MHz to 50 MHz by shadow writes and one commit, in traffic")
+    case = Case("retune", "30 MHz to 50 MHz by shadow writes and one commit, in traffic, "
+                          "then a commit raising D over a recent apply")
     signal = Signal(rng)
     power_up(case)
     case.program(tone_registers(30e6))
@@ -849,7 +854,10 @@ def retune(rng):
 
     case.stream(first, signal.vectors(first, switch - first, 30e6, 24))
     case.stream(switch, signal.vectors(switch, end - switch, 50e6, 24))
-    case.simulate(end + 24)
+    record_first, record_last, finish = delay_rise_section(case, signal, stop, end)
+    record = PinRecord(record_first, record_last)
+    case.simulate(case.cursor + 24, watch=record.watch, probe=record)
+    finish(record)
     require(not case.expected[end + 20][0], "retune: output still valid after ENABLE was cleared")
     return case
 
@@ -876,6 +884,10 @@ def reset_core(rng):
     return case
 
 
+# aclk cycles that BREADY and RREADY stay low, past the reset that cuts them
+RESPONSE_HOLD = 8
+
+
 def reset_axi_section(case, rng):
     signal = Signal(rng)
     power_up(case)
@@ -897,6 +909,15 @@ def reset_axi_section(case, rng):
         case.program({address: registers[address] for address in (CTRL, STEP, LOOP_GAIN, TAU_GAIN, LMS_STEP)})
         case.commit(after=True, enable_before=0)
         case.advance(case.cursor + 40)
+
+    # BVALID and RVALID both wait, with BREADY and RREADY low, when the reset
+    # is first sampled
+    edge = case.slot()
+    case.read(STEP, hold=RESPONSE_HOLD, edge=edge)
+    case.write(LOOP_GAIN, 0x0000_0D0C, hold=RESPONSE_HOLD, edge=edge, paired=True)
+    case.reset(edge + 4, axi_cycles=2)
+    case.access_after_reset(LOOP_GAIN)
+    case.readback(READBACK)
     end = case.cursor + 40
     case.stream(first, signal.vectors(first, end - first, 30e6, 24))
     case.advance(end + 24)
@@ -1166,6 +1187,7 @@ class PinRecord:
         self.nco = {}
         self.weight = {}
         self.integral = {}
+        self.tile_fields = {}
 
     def __call__(self, edge, tile, pins, outputs):
         if self.first - 1 <= edge <= self.last:
@@ -1177,6 +1199,9 @@ class PinRecord:
             self.nco[edge] = top.nco
             self.weight[edge] = top.weight
             self.integral[edge] = top.integral
+            # the tiles' active copies, as the window taken at this edge meets them
+            rotations = tuple(rotation for tile in top.tiles for rotation in tile.rotations)
+            self.tile_fields[edge] = model.Fields(enable=top.tiles[0].enable, rotations=rotations)
 
     def coefficients(self, vector):
         """Coefficients of a vector, from its tau (loaded at edge v+8)."""
@@ -1250,10 +1275,11 @@ def tone_words(rng, first, count, amplitude, phase_of, data_rms=2.0):
 # Review sections
 # ----------------------------------------------------------------------
 
-SECTION_ALIGN    = 1
-SECTION_RESEND   = 2
-SECTION_COEF     = 3
-SECTION_NCO_GAPS = 4
+SECTION_ALIGN      = 1
+SECTION_RESEND     = 2
+SECTION_COEF       = 3
+SECTION_NCO_GAPS   = 4
+SECTION_DELAY_RISE = 5
 
 # Commit alignment: D = 63, and a step of 2*pi/16 per sample changed to
 # 2*pi/8. Both steps move the NCO by whole turns per vector, so the phasor
@@ -1421,6 +1447,57 @@ def nco_gaps_section(case, rng, signal, traffic_end, delay, step):
         apply_rule(case, "NCO in gaps", rows, rows)
 
     return reference, last_window, finish
+
+
+# Commit raising D. With D = 1 and ENABLE committed, a second commit sets
+# D = 127 and ENABLE = 0 while the first apply's vector lies fewer than 127
+# vectors before the new n, so the delay buffer reads that vector and its
+# marker entry again. Every window of a vector before the new n keeps
+# ENABLE, and a CTRL = 1 written once the commit is answered is never
+# committed. Tracking and LMS stay off, so the tile pins do not depend on
+# when the tiles take the apply.
+RISE_DELAY = 127
+
+
+def delay_rise_section(case, signal, last_commit, traffic_start):
+    # The last commit's vector is left a whole line behind, so that the
+    # first apply's vector is the only marked one read again.
+    case.advance(last_commit + model.LINE_DEPTH)
+    case.section(SECTION_DELAY_RISE)
+    window_first = case.cursor
+    case.program({CTRL: 0x1, DELAY: 1})
+    first_commit = case.commit(enable_before=0)
+    case.write(DELAY, RISE_DELAY)
+    case.write(CTRL, 0x0)
+    switch = case.commit(after=True, enable_before=1)
+    case.write(CTRL, 0x1)
+    case.readback((CTRL, STATUS))
+    window_last = case.cursor + 40
+    case.stream(traffic_start, signal.vectors(traffic_start, window_last - traffic_start, 50e6, 24))
+    case.advance(window_last)
+
+    def finish(record):
+        loads = [edge for edge, _ in case.loaded]
+        vector_old = max(edge for edge in loads if edge <= last_commit + 8)
+        vector_first = min(edge for edge in loads if edge > first_commit)
+        vector_new = min(edge for edge in loads if edge > switch)
+        require(vector_new - vector_first < RISE_DELAY and vector_new - vector_old > model.LINE_DEPTH,
+                "rise: vectors %d, %d and %d do not put one marker in the vectors read again"
+                % (vector_old, vector_first, vector_new))
+
+        # the tiles take an apply at m = n + D + 3 for its own D
+        applied = [(edge + fields.delay + 3, fields) for edge, fields in case.loaded]
+        flat = lambda m: model.coefficients(0, 3)
+        old = rule_outputs(record, window_first, window_last, lambda m: record.tile_fields[m], flat)
+        rule = rule_outputs(record, window_first, window_last, lambda m: fields_at(applied, m), flat)
+        apply_rule(case, "commit raising D", old, rule)
+        # the window of vector n - 1 is taken at m - 1 and leaves at m + 4
+        last_valid = vector_new + RISE_DELAY + 3 + 4
+        require(case.expected[last_valid][0]
+                and not any(case.expected[edge][0] for edge in range(last_valid + 1, window_last + 6)),
+                "rise: the output of the last vector before n is not the last valid one")
+
+    return (window_first, window_last, finish)
 
 
 # Coefficient alignment at D = 13. Three passes after rst_n pulses: plain,
@@ -1638,11 +1715,61 @@ def extremes(rng):
     return case
 
 
+# Taps 3 and 4 at NTAPS = 4 and 5. With STEP at 0 and KP and KI at 31 the NCO
+# stays at phase 0, so samples 0 and 16 of a vector, both (0, Q), give
+# pd = 2048 * Q and set tau alone. Each vector takes one of four values of Q,
+# for tau = -341, -170, 170 and 341, where no coefficient at either NTAPS is
+# 0. The other samples carry random data.
+TAPS_QUADRATURE = (2, 1, -1, -2)
+TAPS_TAU_GAIN   = -341
+TAPS_VECTORS    = 320
+TAPS_DATA       = 60
+
+
+def taps(rng, ntaps):
+    case = Case("taps_%d" % ntaps, "NTAPS = %d, tau away from the nodes so that every tap carries weight"
+                % ntaps, ntaps=ntaps)
+    power_up(case)
+    case.program({CTRL: 0x3, STEP: 0, LOOP_GAIN: 0x1F1F, TAU_GAIN: TAPS_TAU_GAIN & 0xFFFF, DELAY: 13})
+    commit = case.commit(enable_before=0)
+    first = commit + COMMIT_TRAFFIC + 8
+
+    words = []
+    for quadrature in rng.choice(TAPS_QUADRATURE, TAPS_VECTORS):
+        samples = [tuple(int(part) for part in pair)
+                   for pair in rng.integers(-TAPS_DATA, TAPS_DATA + 1, (32, 2))]
+        samples[0] = samples[model.TAP_B] = (0, int(quadrature))
+        words.append(model.pack_samples(samples))
+    end = case.stream(first, words)
+    case.latency(first - 2, 64, 13)
+    case.read(INTEGRAL)
+    case.read(WEIGHT)
+
+    # tau of vector v is loaded at edge v+8
+    seen = {}
+    case.simulate(end + 24, watch=lambda edge, top: seen.__setitem__(edge, (top.tau, top.nco)))
+    check_latency(case, first, 13)
+    taus = {seen[edge][0] for edge in range(first + 8, end + 8)}
+    require(len(taus) == len(TAPS_QUADRATURE) and all(all(model.coefficients(tau, ntaps)) for tau in taus),
+            "%s: tau takes %r, where a coefficient is 0" % (case.name, sorted(taus)))
+    require(all(seen[edge][1] == 0 for edge in range(first, end + 8)),
+            "%s: the NCO leaves phase 0" % case.name)
+    return case
+
+
+def taps_4(rng):
+    return taps(rng, 4)
+
+
+def taps_5(rng):
+    return taps(rng, 5)
+
+
 CASES = {
     "workload": workload, "loop": loop, "gaps": gaps, "axi": axi, "retune": retune,
     "reset_core": reset_core, "reset_both": reset_both,
     "tones": tones, "jitter": jitter, "extremes": extremes, "ties": ties,
-    "review": review,
+    "review": review, "taps_4": taps_4, "taps_5": taps_5,
 }
 
 

@@ -621,6 +621,7 @@ class PtcTop:
         if cancel:
             self.apply_line = [0] * LINE_DEPTH
         else:
+            self.apply_line[read_index] = 0
             self.apply_line[self.wp] = self.apply_marker
 
         # A phase entry not written since the reset must read as 0. Otherwise the

@@ -29,13 +29,14 @@ check() {
 
 # ----------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants of both levels,
-# model check, the four-state reset simulation and the timing views'
-# arc merge
+# model check, the top bench at NTAPS 4 and 5, the four-state reset
+# simulation and the timing views' arc merge
 # ----------------------------------------------------------------------
 
 function_checks() {
   check model_check    python3 model/ptc_model.py check
   check four_state     scripts/four_state.sh
+  check taps_bench     scripts/taps_bench.sh
   check view_arcs      tclsh scripts/view_arcs_check.tcl
   check tile_function  signoff run signoff/ptc_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/tile_function"
   check top_function   signoff run signoff/ptc.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/top_function"
@@ -66,7 +67,7 @@ wait $function_job $flow_job
 # Summary
 # ----------------------------------------------------------------------
 
-expected="model_check four_state view_arcs tile_function top_function tile_place tile_check tile_scan tile_early top_synth top_early"
+expected="model_check four_state taps_bench view_arcs tile_function top_function tile_place tile_check tile_scan tile_early top_synth top_early"
 passed=0
 failed=0
 for name in $expected; do

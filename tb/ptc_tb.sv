@@ -4,7 +4,11 @@
 
 `timescale 1ns/1ps
 
-module ptc_tb;
+module ptc_tb #(
+  // dut's NTAPS. The bench leaves dut at its default, and the copy that
+  // scripts/taps_bench.sh builds passes this value on.
+  parameter int NTAPS = 3
+);
 
   // ====================================================================
   // Contract figures
@@ -29,7 +33,6 @@ module ptc_tb;
   localparam int RESEND_LAST     = 71;
   localparam int READY_FALL_ACLK = 2;
   localparam int RESET_DELAY     = 13;
-  localparam int NTAPS           = 3;
   localparam int COEF_PATH       = 16;
   localparam int ALIGNED_DELAY   = 13;
 
@@ -262,6 +265,10 @@ module ptc_tb;
       abort({"cannot read the schedule ", schedule_file});
     end
     row_count = int'(ops[0][63:32]);
+    if (int'(ops[0][75:64]) != NTAPS) begin
+      abort($sformatf("%s is made for NTAPS = %0d, the bench for %0d",
+                      schedule_file, int'(ops[0][75:64]), NTAPS));
+    end
     if (row_count < 16 || row_count > MAX_ROWS) begin
       abort($sformatf("row count %0d out of range in %s", row_count, schedule_file));
     end
@@ -300,6 +307,7 @@ module ptc_tb;
       2:       return "resend_after_core_reset";
       3:       return "coefficient_alignment";
       4:       return "nco_in_gaps";
+      5:       return "commit_raising_delay";
       default: return $sformatf("section_%0d", number);
     endcase
   endfunction
@@ -819,6 +827,8 @@ module ptc_tb;
   // is the committed value at s, which a commit can still set until the
   // ready signals fall. After rst_n they fall at the second aclk edge after
   // its first low sample, so a handshake can still complete at that edge.
+  // s_axi_aresetn is taken by one register, so every ready and valid is 0
+  // from the first aclk sample after its first low sample.
   task automatic apply_reset(input int index,
                              input int first_edge,
                              input bit core, input int core_cycles,
@@ -890,16 +900,17 @@ module ptc_tb;
         ready_at[index] = ready_edge;
       end
       if (is_aclk_edge(clk_edge)) begin
-        in_axi_reset = axi && clk_edge >= axi_first + 4 && clk_edge <= axi_release;
+        in_axi_reset = axi && clk_edge > axi_first && clk_edge <= axi_release;
         held         = (clk_edge > last_edge || (core && clk_edge > fall_edge))
                     && (ready_edge < 0 || clk_edge <= ready_edge);
         idle         = writes_open == 0 && reads_open == 0 && !s_axi_bvalid && !s_axi_rvalid;
         if ((in_axi_reset || held) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-          error($sformatf("AXI ready high in reset or resend (rst_n low %0d, ready falls %0d, released %0d, ready due %0d)",
-                          core ? first_edge : -1, core ? fall_edge : -1, last_edge, ready_edge));
+          error($sformatf("AXI ready high in reset or resend (rst_n low %0d, ready falls %0d, s_axi_aresetn low %0d, released %0d, ready due %0d)",
+                          core ? first_edge : -1, core ? fall_edge : -1, axi ? axi_first : -1,
+                          last_edge, ready_edge));
         end
         if (core && slave_settled && idle && clk_edge <= fall_edge
-            && !(axi && clk_edge >= axi_first + 4)
+            && !(axi && clk_edge > axi_first)
             && !(s_axi_awready && s_axi_wready && s_axi_arready)) begin
           error($sformatf("AXI ready low at edge %0d, before it falls at %0d", clk_edge, fall_edge));
         end
@@ -1288,8 +1299,8 @@ module ptc_tb;
   // Response monitor
   // ====================================================================
 
-  // Judged from two aclk edges after the first AXI reset sample, since the
-  // slave starts from an unknown state.
+  // Judged from the first aclk sample after s_axi_aresetn is first seen
+  // low, since the slave starts from an unknown state.
   task automatic run_response_monitor();
     int first_reset;
 
@@ -1299,7 +1310,7 @@ module ptc_tb;
       if (first_reset < 0 && !s_axi_aresetn && is_aclk_edge(clk_edge)) begin
         first_reset = clk_edge;
       end
-      if (first_reset >= 0 && clk_edge >= first_reset + 4 && is_aclk_edge(clk_edge)) begin
+      if (first_reset >= 0 && clk_edge > first_reset && is_aclk_edge(clk_edge)) begin
         if (s_axi_bvalid && writes_open == 0) begin
           error("BVALID with no write outstanding");
         end
