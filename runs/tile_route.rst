@@ -523,3 +523,59 @@ utilization, no register above 24 loads and every stage positive at SS
 check finds four chains of 879, 879, 879 and 880 flip-flops, and the
 scan shift simulation, the four-state simulation and the scan input
 proof pass.
+
+9. Run T10: the tile of the build with the mended RTL
+=====================================================
+
+Run T10 is the tile of ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone, after the top's RTL mends of ``6c8a970``. None of them
+touches the tile's sources, so its stages ran at ``b63f94a`` while the
+mends were written, and the run went on at ``802e3a1`` and
+``e0a7936``, whose tile sources, constraints and flow files are the
+same. The stages ran on eight threads, on a faster machine than T9's:
+
+======================  ==========  ==========  ===========================
+Stage                   Start       Minutes     Figure
+======================  ==========  ==========  ===========================
+Synthesis               10:40       4
+Floorplan to placement  10:44       9
+Clock tree              10:53       3
+Global route            10:56       7
+Detailed route          11:03       27          0 markers after the
+                                                seventh iteration
+ECO                     11:30       2           7 Vt swaps
+Fill, report and GDS    11:32       3
+======================  ==========  ==========  ===========================
+
+The detailed route left 11,883, 1,694, 1,249, 30, 2, 2 and 0 markers.
+Before its ECO T10 read setup +4.1 ps at SS, below the 5 ps margin, so
+the ECO swapped 7 cells to SLVT (setup +7.2 ps after, hold +5.8 ps at FF
+without a new buffer), as T8 did with 8.
+
+The tile's sign-off run, hand-off views and checks then ran beside the
+top's flow and all passed. ``tile-signoff`` now fails unless the
+verdict is ``SIGNOFF PASS``, and the floorplan check holds the SLVT
+share:
+
+::
+
+  make signoff: ptc_tile verdict SIGNOFF PASS
+  ok    ptc_tile SLVT 4960 of 52471 cells (9.5 %), limit 25 %
+  ok    4 scan chains hold all 3517 scan flip-flops
+
+``signoff run signoff/ptc_tile.toml --release`` (eight jobs, about
+9 minutes) passed, with ``record`` against tile T7's figures:
+
+::
+
+  PASS  drc          3 of 3 items passed, 422 s
+        note: the deck ran on 36 of the die's 130 windows; --seed draws others
+  PASS  record       15 of 15 items passed, 0 s
+  figures: bench_tile_latency_cycles=6 synth_cells=46805 die_area_um2=11869 core_area_um2=11396
+           cell_area_um2=6605.2 wire_length_um=2.6077e+05 power_mw=25.407 period_ns=0.941
+           setup_slack_ns=0.007916 hold_slack_ns=0.005781 timed_endpoints=14326 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS ptc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The final report gives 52,471 cells, 9.5% SLVT and 58.4% utilization,
+with every stage positive at SS (m+1 +8 ps, m+2 +25 ps, pin registers
++7 ps). The chains hold 879, 879, 879 and 880 flip-flops.

@@ -35,30 +35,33 @@ each level at the time: tile T7, which gives `SIGNOFF PASS ptc_tile`
 
 **The design is not signed off.** The requirements ask for one `make
 signoff` from a clean checkout to give `SIGNOFF PASS` at every level
-with the project's checks passing, and no such run has ended. The best
-builds pass sign-off separately: top P12g with tile T7, signed off at
-`4ab78aa` (`SIGNOFF PASS ptc`, 29 checks, and 30 under `--release` at
-`6287107`; `SIGNOFF PASS ptc_tile`, 28 checks). P12g's stages before its
-ECO were built with earlier flow files (`73f839a`, `2022fde`,
-`8c3d47f`), so it does not rebuild from one commit. The clean-clone
-run of `make signoff SIGNOFF_FLAGS=--release` at `89b77bf` builds tile
-T9 and top P14 (*Anticline-PTC run table*). Tile T9 gives `SIGNOFF
-PASS ptc_tile` under `--release` (28 checks, setup +5.8 ps, hold
-+7.1 ps, figures within those recorded for T7), and its hand-off views
-and checks pass (*Tile clock tree and routing*, section 8). Top P14
-was in its detailed route when this README was written, after a global
-route without overflow (setup -48.6 ps before the ECO, *Top level clock
-tree and routing*, section 14); the run goes on from its last finished
-stage. Its first attempt, T8 and P13 at `5be90dd`, was stopped in
-P13's detailed route, eight hours in.
+with the project's checks passing, and no such run has ended. Commit
+`6c8a970` mended three faults of the top's RTL (tiles built with three
+taps at any NTAPS, an apply marker acting twice when a commit raises D,
+AXI readies and valids up for one cycle into `s_axi_aresetn`), which
+changes the top's netlist but not the tile's. The best builds pass
+sign-off separately, on the RTL before those mends: top P12g with tile
+T7, signed off at `4ab78aa` (`SIGNOFF PASS ptc`, 29 checks, and 30
+under `--release` at `6287107`; `SIGNOFF PASS ptc_tile`, 28 checks).
+P12g's stages before its ECO were built with earlier flow files
+(`73f839a`, `2022fde`, `8c3d47f`), so it does not rebuild from one
+commit. The release build with the mends is `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone, tile T10 and top P15
+(*Anticline-PTC run table*). T10's stages ran at `b63f94a` and the
+rest of the run at `e0a7936`, whose tile sources, constraints and flow
+files are the same. When this README was written T10 had routed with
+0 markers and P15 was in synthesis; the run goes on from its last
+finished stage. The two builds before it (T8 and P13 at `5be90dd`, T9
+and P14 at `89b77bf`) were stopped in the top's detailed route and
+lost with their machines.
 
 ## Targets and results
 
 The table below sets the targets of the requirements against the
 measured results. Tile figures come from run T7 (flow of `aa0c54e`,
 sign-off repeated with the same figures up to `4ab78aa`), top figures
-from run P12g with T7 (sign-off at `4ab78aa`), and bench figures from
-the testbenches at `3b94271`.
+from run P12g with T7 (sign-off at `4ab78aa`, RTL before the mends of
+`6c8a970`), and bench figures from the testbenches at `e0a7936`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -87,8 +90,8 @@ the testbenches at `3b94271`.
 
 Closed:
 
-- Both levels pass sign-off on their best builds (above), with the
-  project's checks passing on them: flat timing across the hierarchy
+- Both levels pass sign-off on their best builds (above, RTL before
+  `6c8a970`), with the project's checks passing on them: flat timing across the hierarchy
   in all four sessions (*Flat timing across the hierarchy*, section 7), shift timing, the scan
   shift simulation through all 17 chains, the floorplan and scan check,
   the four-state simulation and the scan input proof.
@@ -102,8 +105,8 @@ Closed:
 
 Open:
 
-- The clean-clone `make signoff` (above). Until it ends, the design is
-  not signed off.
+- The clean-clone `make signoff` of the mended RTL (above). Until it
+  ends, the design is not signed off.
 - Margins at sign-off are thin: setup +0.4 ps at SS and hold +0.9 ps at
   FF on P12g. The register tree is deep (mean 638.1 ps at SS against
   about 520 ps that the tiles' own arrival would allow), and the derate
@@ -123,6 +126,11 @@ Open:
   register exposes it. The tile bench kills it.
 - The AXI ready signals fall two `aclk` edges after `rst_n` is first
   sampled low (interface section 5.1).
+- The tiles take only the core reset. An AXI reset first sampled low at
+  edge `y` drops the top's loads of an apply in flight from `y+2` on,
+  but a marker already on the tiles' `cfg_apply` pins still loads their
+  active copies up to `y+2`, so `STATUS[0]` and the tiles' enable can
+  differ until the resend's apply (interface section 5.2).
 - No row of `signoff/pending` is a fault of the `signoff` command.
 
 ## Tools
@@ -142,6 +150,9 @@ bash scripts/ci.sh
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the model's self-check, the four-state reset simulation, the
+top bench at NTAPS 4 and 5 (`scripts/taps_bench.sh`, which builds a copy
+of the bench whose `dut` takes the bench's NTAPS, since the sign-off
+bench runs the default of 3 and may not override it), the
 self-check of the timing views' arc merge (`scripts/view_arcs_check.tcl`,
 run by `tclsh`), the
 tile's flow through placement with `signoff run --early`, the floorplan
@@ -162,7 +173,11 @@ Once the tile's GDS exists, the tile's sign-off run, its hand-off views
 and its checks start beside the top's flow; after the top's GDS the
 top's follow. Each target runs three at a time into
 `build/signoff_<target>.log`, and flat and shift timing come last,
-since they read both sign-off runs. `SIGNOFF_FLAGS=--release` passes
+since they read both sign-off runs. A level's sign-off target fails
+unless its verdict is `SIGNOFF PASS` (`SIGNOFF OPEN` exits 0), and the
+final summary names each target that failed. The floorplan check on the
+final databases also holds the SLVT share to 25% at each level and over
+the block (eight tiles and the top). `SIGNOFF_FLAGS=--release` passes
 the release bars to both sign-off runs. The flow from an empty `build/`
 takes longer than ten hours (run T8 and the top after it,
 *Tile clock tree and routing*, section 7).
