@@ -158,8 +158,8 @@ run by `tclsh`), the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`; a run of `.ci/run` on a clean clone of `8e544cf`
-with an empty HOME passed all 11 in 30 minutes at low priority beside
+`N passed, N failed`; a run of `.ci/run` on a clean clone of `e0a7936`
+with an empty HOME passed all 12 in 17 minutes at low priority beside
 the top's flow.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
