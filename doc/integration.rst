@@ -209,8 +209,9 @@ Reset                Clock     Minimum length   Effect when asserted alone
 ``rst_n`` is taken through two registers, and the tiles follow two edges
 later. The register file keeps its contents through ``rst_n`` alone, but
 its ready signals fall at the second ``aclk`` edge after ``rst_n`` is
-first sampled low, so a write that completes before then lands in the
-shadow set. Through ``s_axi_aresetn`` alone the datapath keeps running
+first sampled low, so a write that completes at or before then lands in
+the shadow set. Every AXI ready and valid is 0 from the first ``aclk``
+edge at which the AXI reset register holds 0. Through ``s_axi_aresetn`` alone the datapath keeps running
 with its running fields until the resend after the reset loads the
 reset values.
 
