@@ -14,9 +14,9 @@ level `ptc` holds the input stage, a delay buffer of four
 `fakeram7_64x256` SRAMs, the tracker, the coefficient generator, the LMS
 update and an AXI4-Lite register file.
 
-![Placed top](runs/top_p14_placed.png)
+![Placed top](runs/top_p15_placed.png)
 
-The placed top of run P14, the release build (654.480 by 327.240 um),
+The placed top of run P15, the release build (654.480 by 327.240 um),
 each unit in its own colour: the SRAM column (brown) on the west edge,
 the eight tiles (grey boxes) in two rows about the spine, the keep-out
 (pink) in the northeast corner and the output registers (orange) against
