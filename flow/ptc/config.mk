@@ -215,10 +215,11 @@ export ECO_PORT_MARGIN_PS    = 10
 export ECO_PORT_TARGET_PS    = 20
 export ECO_CLOCK_SETUP_MARGIN_PS = 5
 # A clock step may leave hold this far below zero for the hold repair
-# that follows; the reset synchronizer's first register needed 104 ps
-# more at SS, and its scan input's hold stopped it at 561 ps in a first
-# try with no such allowance.
-export ECO_CLOCK_HOLD_DEBT_PS = 20
+# that follows. The tracker's v+2 table registers need four to five
+# 15 ps steps on the routed top, and their address registers on the same
+# clock nets then read hold about -50 ps at SS on short paths from the
+# NCO, which hold buffers take up (runs/top_route.rst 15.1).
+export ECO_CLOCK_HOLD_DEBT_PS = 50
 export ECO_CLOCK_MAX_BUFFERS = 10
 export ECO_CLOCK_PASSES      = 3
 

@@ -18,8 +18,8 @@
 # own slack where that is already less; the hold repair that follows
 # takes up what is left below HOLD_MARGIN_PS), setup from a delayed
 # register below
-# ECO_CLOCK_SETUP_MARGIN_PS, or a port register past the mean plus the
-# window less ECO_PORT_MARGIN_PS at either corner.
+# ECO_CLOCK_SETUP_MARGIN_PS, or a port register that it delays past the
+# mean plus the window less ECO_PORT_MARGIN_PS at either corner.
 #
 # Why (runs/top_route.rst 12.1): the tree stage times every clock wire
 # as M5, and the router put the input stage's gate branch, 440 um from
@@ -244,6 +244,12 @@ proc eco_clock::delay_group {net pins done_command port_pins} {
     set affected $pins
   }
   set before [bounds $affected]
+  set ports_before [dict create]
+  foreach iterm $port_pins {
+    foreach corner $::env(CORNERS) {
+      dict set ports_before $iterm $corner [arrival $iterm $corner]
+    }
+  }
   set split_buffer {}
   set aheads {}
   set reason "target reached"
@@ -258,11 +264,14 @@ proc eco_clock::delay_group {net pins done_command port_pins} {
     } else {
       lappend aheads [ahead $anchor $aheads]
     }
+    # A port register that was already late before this group stops it
+    # only if the step delays it further.
     set stop [within $before [bounds $affected]]
     if {$stop eq {}} {
       foreach iterm $port_pins {
         foreach corner $::env(CORNERS) {
-          if {[arrival $iterm $corner] > [port_high $corner]} {
+          set now [arrival $iterm $corner]
+          if {$now > [port_high $corner] && $now > [dict get $ports_before $iterm $corner] + 0.1} {
             set stop "a port register past the window at $corner"
           }
         }
