@@ -42,6 +42,10 @@ all: tile
 # Stage rules for one level
 # ----------------------------------------------------------------------
 
+# The ECO sources the clock repair only where the level's config.mk sets
+# ECO_CLOCK_REPAIR, so only that level's ECO depends on it.
+ECO_CLOCK_SCRIPT_ptc := flow/scripts/eco_clock.tcl
+
 define level_rules
 $(2)_RESULTS := $(call results,$(1))
 
@@ -95,7 +99,7 @@ $$($(2)_RESULTS)/5_2_route.odb: $$($(2)_RESULTS)/5_1_grt.odb flow/scripts/detail
 	$$(call run_stage,$(1),detail_route,5_2_route) NUM_CORES=$$(ROUTE_CORES_$(1))
 
 $$($(2)_RESULTS)/5_3_eco.odb: $$($(2)_RESULTS)/5_2_route.odb flow/scripts/eco_swaps.tcl flow/scripts/eco.tcl \
-		flow/scripts/eco_clock.tcl flow/scripts/load_extracted.tcl
+		$$(ECO_CLOCK_SCRIPT_$(1)) flow/scripts/load_extracted.tcl
 	$$(call run_stage,$(1),eco_swaps,5_3_eco_swaps)
 	$$(call run_stage,$(1),eco,5_3_eco) NUM_CORES=$$(ECO_CORES_$(1))
 
