@@ -41,19 +41,24 @@ taps at any NTAPS, an apply marker acting twice when a commit raises D,
 AXI readies and valids up for one cycle into `s_axi_aresetn`), which
 changes the top's netlist but not the tile's. The best builds pass
 sign-off separately, on the RTL before those mends: top P12g with tile
-T7, signed off at `4ab78aa` (`SIGNOFF PASS ptc`, 29 checks, and 30
-under `--release` at `6287107`; `SIGNOFF PASS ptc_tile`, 28 checks).
-P12g's stages before its ECO were built with earlier flow files
-(`73f839a`, `2022fde`, `8c3d47f`), so it does not rebuild from one
-commit. The release build with the mends is `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone, tile T10 and top P15
-(*Anticline-PTC run table*). T10's stages ran at `b63f94a` and the
-rest of the run at `e0a7936`, whose tile sources, constraints and flow
-files are the same. When this README was written T10 had routed with
-0 markers and P15 was in synthesis; the run goes on from its last
+T7, signed off at `4ab78aa` (`SIGNOFF PASS ptc`, 29 checks, and 30 under
+`--release` at `6287107`; `SIGNOFF PASS ptc_tile`, 28 checks). P12g's
+stages before its ECO were built with earlier flow files (`73f839a`,
+`2022fde`, `8c3d47f`), so it does not rebuild from one commit. The
+release build with the mends is `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone, tile T10 and top P15 (*Anticline-PTC run table*).
+T10's stages ran at `b63f94a`, whose tile sources, constraints and flow
+files are those of the later commits, and P15's at `e0a7936` up to its
+detailed route and at `e3e0752` from its ECO on. T10 gives `SIGNOFF PASS
+ptc_tile` under `--release` (setup +7.9 ps, hold +5.8 ps), and its
+hand-off views and checks pass. P15 routed without overflow, and its
+ECO's clock repair, mended at `ae764a9` (*Top level clock tree and
+routing*, section 15.1), took the flow's setup at SS from -61.4 ps to
++3.1 ps before its hold repair and new route. When this README was
+written the ECO's route was running; the run goes on from its last
 finished stage. The two builds before it (T8 and P13 at `5be90dd`, T9
-and P14 at `89b77bf`) were stopped in the top's detailed route and
-lost with their machines.
+and P14 at `89b77bf`) were stopped in the top's detailed route and lost
+with their machines.
 
 ## Targets and results
 
