@@ -135,7 +135,14 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
-  global_route -start_incremental
+  # With every net routed again (ECO_ROUTE_ALL) the global route is made
+  # anew. On P15's top, 197 clock and 788 hold buffers made the
+  # incremental global route stop on GRT-0232, where a full one had no
+  # overflow.
+  set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+  if {!$route_all} {
+    global_route -start_incremental
+  }
   if {$repair_clock} {
     source [file dirname [info script]]/eco_clock.tcl
     eco_clock::repair
@@ -218,7 +225,7 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
   # its third iteration on a pin without an access point (DRT-1231), on
   # nets that the ECO had not touched. P12's full route, which takes
   # pin access for every cell at its start, met no such pin.
-  if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  if {$route_all} {
     foreach net [$block getNets] {
       if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         dict set reroute [$net getName] $net
@@ -233,7 +240,11 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
     }
   }
   puts "ECO: $added cells added, $resized resized, $moved placed again, [dict size $reroute] nets rerouted"
-  global_route -end_incremental
+  if {$route_all} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+  } else {
+    global_route -end_incremental
+  }
 
   set end_iteration {}
   if {[info exists ::env(ROUTE_END_ITERATION)]} {
