@@ -51,15 +51,15 @@ T10's stages ran at `b63f94a`, whose tile sources, constraints and flow
 files are those of the later commits, and P15's at `e0a7936` up to its
 detailed route and at `e3e0752` from its ECO on. T10 gives `SIGNOFF PASS
 ptc_tile` under `--release` (setup +7.9 ps, hold +5.8 ps), and its
-hand-off views and checks pass. P15 routed without overflow. Its ECO's
-clock repair, mended at `ae764a9` and `ebe75ea` (*Top level clock tree
-and routing*, sections 15.1 and 15.2), took the flow's setup at SS from
--61.4 ps to +3.1 ps before its hold repair and new route. When this
-README was written that ECO was running; the run goes on from its last
-finished stage, and the top's sign-off, hand-off, checks and flat timing
-follow it. The two builds before it (T8 and P13 at `5be90dd`, T9 and P14
-at `89b77bf`) were stopped in the top's detailed route and lost with
-their machines.
+hand-off views and checks pass. P15 routed without overflow. Its ECO,
+mended at `ae764a9` (clock repair) and `ebe75ea` (global route, *Top
+level clock tree and routing*, sections 15.1 and 15.2), took the flow's
+setup at SS from -61.4 ps to +3.1 ps before its hold repair and new
+route. When this README was written that ECO was running; the run goes
+on from its last finished stage, and the top's sign-off, hand-off,
+checks and flat timing follow it. The two builds before it (T8 and P13
+at `5be90dd`, T9 and P14 at `89b77bf`) were stopped in the top's
+detailed route and lost with their machines.
 
 ## Targets and results
 
