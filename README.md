@@ -164,8 +164,8 @@ run by `tclsh`), the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`; a run of `.ci/run` on a clean clone of `e0a7936`
-with an empty HOME passed all 12 in 17 minutes at low priority beside
+`N passed, N failed`; a run of `.ci/run` on a clean clone of `ebe75ea`
+with an empty HOME passed all 12 in 19 minutes at low priority beside
 the top's flow.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
