@@ -49,7 +49,7 @@ release build with the mends is `make signoff SIGNOFF_FLAGS=--release`
 from a clean clone, tile T10 and top P15 (*Anticline-PTC run table*).
 T10's stages ran at `b63f94a`, whose tile sources, constraints and flow
 files are those of the later commits, and P15's at `e0a7936` up to its
-detailed route and at `e3e0752` from its ECO on. T10 gives `SIGNOFF PASS
+detailed route and at `ebe75ea` from its ECO on. T10 gives `SIGNOFF PASS
 ptc_tile` under `--release` (setup +7.9 ps, hold +5.8 ps), and its
 hand-off views and checks pass. P15 routed without overflow. Its ECO,
 mended at `ae764a9` (clock repair) and `ebe75ea` (global route, *Top
