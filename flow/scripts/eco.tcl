@@ -273,15 +273,23 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
 
   set needs_route 1
 
-  # The new global route is timed on its own parasitics, as the first
+  # A full global route is timed on its own parasitics, as the first
   # global route stage is, so that a route that would miss can be seen
   # before the detailed route (eco_route.tcl) starts. Nothing is
-  # repaired here.
-  estimate_parasitics -global_routing
-  puts "On the ECO's global route"
-  report_corner_slack
-  if {$repair_clock} {
-    eco_clock::report_ports
+  # repaired here. An incremental global route gives parasitics only to
+  # the nets it routed again; the kept nets have detailed wires and no
+  # estimate, so the timer would read them without wires (on P16's top
+  # a register mean of 422.5 ps at SS). No figure is printed then: the
+  # route's timing is read on the extraction after the detailed route.
+  if {$route_all} {
+    estimate_parasitics -global_routing
+    puts "On the ECO's global route"
+    report_corner_slack
+    if {$repair_clock} {
+      eco_clock::report_ports
+    }
+  } else {
+    puts "ECO: incremental global route of [dict size $reroute] nets; no timing estimate here (the kept nets have no global-route parasitics), timing is read after the detailed route"
   }
 }
 
