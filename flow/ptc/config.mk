@@ -203,25 +203,28 @@ export ECO_REROUTE           = 1
 # the 5% port window, and the tracker's table registers 217 ps before the
 # NCO registers that feed them (runs/top_route.rst 12.1, 12.4).
 export ECO_CLOCK_REPAIR      = 1
-# Only the nets that the ECO changed, and those of the route's markers,
-# are routed again (eco.tcl); every other net keeps the first route's
-# wires, on whose extraction the ECO's hold and port repairs were made.
-# Run P16's full route of the ECO (every net again from a new global
-# route) read 24 input-stage registers below zero hold at FF on its own
-# global route, and a fresh global route reads hold at FF 10.3 ps better
-# than extraction on average (runs/top_route.rst 16.3, 16.4). Run P12f's
-# incremental route stopped twice on pins without an access point;
-# eco_route.tcl now unroutes such a net and routes again. P15's
-# incremental global route stopped on GRT-0232; P16's passed.
-export ECO_ROUTE_ALL         = 0
+# After the ECO every wire is destroyed and every net routed again on
+# its guides (eco.tcl, as in run P12g, which signed off): the global
+# route is incremental, so only the nets that the ECO changed get new
+# guides, and every other net keeps the first route's, layers included.
+# Run P16's full new global route of the ECO read 24 input-stage
+# registers below zero hold at FF, and a fresh global route reads hold
+# at FF 10.3 ps better than extraction on average (runs/top_route.rst
+# 16.3, 16.4). P16's incremental detailed route, which kept the other
+# nets' wires, stopped at the start of its third iteration on pins
+# without an access point in each of its first two attempts (section
+# 16.5), as P12f's had. P15's incremental global route stopped on
+# GRT-0232; P16's passed.
+export ECO_ROUTE_ALL         = 1
+export ECO_NEW_GLOBAL_ROUTE  = 0
 # The ECO's route may run past the first route's last iteration: P15's
 # stood at 8 markers in its fifth and sixth iterations (1 minute and
 # 16 seconds each), and those markers failed sign-off's routing and LVS.
 export ECO_ROUTE_END_ITERATION = 10
-# The ECO repairs hold on the first route's wires and then routes the
-# nets it changed again. Run P12g, repaired at 5 ps and routed anew,
-# signed off at +0.9 ps, so that route took some 4 ps; the ECO's margin
-# leaves room for that.
+# The ECO repairs hold on the first route's wires and then routes every
+# net again. Run P12g, repaired at 5 ps and routed anew, signed off at
+# +0.9 ps, so that route took some 4 ps; the ECO's margin leaves room
+# for that.
 export ECO_HOLD_MARGIN_PS    = 8
 export ECO_PORT_WINDOW_PCT   = 5
 # Kept inside the window's edges, for the difference between the flow's

@@ -126,12 +126,16 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
-  # With every net routed again (ECO_ROUTE_ALL) the global route is made
-  # anew. On P15's top, 197 clock and 788 hold buffers made the
-  # incremental global route stop on GRT-0232, where a full one had no
-  # overflow.
+  # A level may destroy every wire and route every net again from its
+  # guides (ECO_ROUTE_ALL), and with that may make the global route
+  # anew (ECO_NEW_GLOBAL_ROUTE); otherwise the global route is
+  # incremental: only the changed nets get new guides, and every other
+  # net keeps the first global route's. On P15's top, 197 clock and 788
+  # hold buffers made the incremental global route stop on GRT-0232,
+  # where a full one had no overflow; on P16's it passed.
   set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
-  if {!$route_all} {
+  set new_global [expr {$route_all && [info exists ::env(ECO_NEW_GLOBAL_ROUTE)] && $::env(ECO_NEW_GLOBAL_ROUTE)}]
+  if {!$new_global} {
     global_route -start_incremental
   }
   if {$repair_clock} {
@@ -235,11 +239,14 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
     puts "ECO: no marker report from the detailed route ($markers)"
   }
   # A level may route every net again from the guides
-  # (ECO_ROUTE_ALL). On the top the incremental route sweeps the whole
-  # die in each iteration anyway, and in run P12f it stopped twice in
-  # its third iteration on a pin without an access point (DRT-1231), on
-  # nets that the ECO had not touched. P12's full route, which takes
-  # pin access for every cell at its start, met no such pin.
+  # (ECO_ROUTE_ALL). On the top the incremental detailed route sweeps
+  # the whole die in each iteration anyway, and it stops on pins without
+  # an access point (DRT-1231) on nets that the ECO had not touched:
+  # twice in run P12f's third iteration, and in P16's at the start of
+  # the third iteration in each of its first two attempts, each time on
+  # other pins. P12g's ECO route and P16's first route, which routed
+  # every net, met no such pin.
+  set changed [dict size $reroute]
   if {$route_all} {
     foreach net [$block getNets] {
       if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -255,13 +262,15 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
     }
   }
   puts "ECO: $added cells added, $resized resized, $moved placed again, [dict size $reroute] nets rerouted"
-  # The new route assigns layers as the global route stage does: with
+  # An incremental global route keeps the first route's layers for the
+  # nets it does not route again. A new one assigns layers as the
+  # global route stage does: with
   # GRT_RESISTANCE_AWARE the nets of the worst paths go on the upper
   # layers. P15's ECO route, made without it, slowed the long nets from
   # the tiles' out_valid to the output stage's clock gate by 110 ps at
   # SS: that path went from +22.5 ps on the first route's extraction to
   # -67.2 ps at sign-off.
-  if {$route_all} {
+  if {$new_global} {
     set route_options {}
     if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
       lappend route_options -resistance_aware
@@ -277,11 +286,11 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
   # global route stage is, so that a route that would miss can be seen
   # before the detailed route (eco_route.tcl) starts. Nothing is
   # repaired here. An incremental global route gives parasitics only to
-  # the nets it routed again; the kept nets have detailed wires and no
-  # estimate, so the timer would read them without wires (on P16's top
-  # a register mean of 422.5 ps at SS). No figure is printed then: the
-  # route's timing is read on the extraction after the detailed route.
-  if {$route_all} {
+  # the nets it routed again; the kept nets have no estimate, so the
+  # timer would read them without wires (on P16's top a register mean
+  # of 422.5 ps at SS). No figure is printed then: the route's timing is
+  # read on the extraction after the detailed route.
+  if {$new_global} {
     estimate_parasitics -global_routing
     puts "On the ECO's global route"
     report_corner_slack
@@ -289,7 +298,7 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
       eco_clock::report_ports
     }
   } else {
-    puts "ECO: incremental global route of [dict size $reroute] nets; no timing estimate here (the kept nets have no global-route parasitics), timing is read after the detailed route"
+    puts "ECO: incremental global route: new guides for the $changed changed nets, the first route's for the others; no timing estimate here (the other nets have no global-route parasitics), timing is read after the detailed route"
   }
 }
 
