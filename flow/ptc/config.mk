@@ -212,7 +212,7 @@ export ECO_CLOCK_REPAIR      = 1
 # at FF 10.3 ps better than extraction on average (runs/top_route.rst
 # 16.3, 16.4). P16's incremental detailed route, which kept the other
 # nets' wires, stopped at the start of its third iteration on pins
-# without an access point in each of its first two attempts (section
+# without an access point in each of its three attempts (section
 # 16.5), as P12f's had. P15's incremental global route stopped on
 # GRT-0232; P16's passed.
 export ECO_ROUTE_ALL         = 1

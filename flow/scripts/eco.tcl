@@ -243,7 +243,7 @@ if {!$reroute_allowed && ($repair_design || $repair_hold)} {
   # the whole die in each iteration anyway, and it stops on pins without
   # an access point (DRT-1231) on nets that the ECO had not touched:
   # twice in run P12f's third iteration, and in P16's at the start of
-  # the third iteration in each of its first two attempts, each time on
+  # the third iteration in each of its three attempts, each time on
   # other pins. P12g's ECO route and P16's first route, which routed
   # every net, met no such pin.
   set changed [dict size $reroute]

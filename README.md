@@ -84,8 +84,14 @@ route, a global route's estimate reads hold at FF 10 ps better than extraction o
 average (up to 42 ps), and on the ECO's route it already reads 24
 input-stage registers below zero at FF; the final stage has no hold
 repair. The ECO's full detailed route was therefore stopped in its first
-iteration, and P16 has no sign-off figure yet
-(*Top level clock tree and routing*, sections 16 to 16.4). The flow
+iteration. The ECO run again at `758d617`, routing only the changed
+nets and keeping the other wires, stopped in each of three attempts at
+the start of the detailed route's third iteration on a pin without an
+access point (DRT-1231), on scan pins of untouched registers, and the
+make ended there. From `8981f91` the ECO destroys every wire and routes
+every net on the guides of the incremental global route, as P12g's ECO
+did; that route has not run. P16 has no sign-off figure yet
+(*Top level clock tree and routing*, sections 16 to 16.5). The flow
 from an empty `build/` is longer than a session on this machine, so P16
 goes on where its build folder is kept. The builds before P15 (T8 and P13 at `5be90dd`, T9 and P14 at
 `89b77bf`) were stopped in the top's detailed route and lost with
@@ -199,10 +205,12 @@ run by `tclsh`), the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`; a run of `.ci/run` on a clean clone of `1127d38`
+`N passed, N failed`; a run of `.ci/run` on a clean clone of `758d617`
 with an empty HOME passed all 12 at low priority beside the top's flow,
-on the machine of runs T11 and P16; the commits after it change only
-the run records and this README.
+on the machine of runs T11 and P16. `8981f91` changes only the top's
+ECO script and settings, which no CI check runs; a run on it was not
+finished when these records were written. The later commits change
+only comments, the run records and this README.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
