@@ -208,8 +208,8 @@ with `signoff run --early` on its netlist. It ends with a line
 `N passed, N failed`; a run of `.ci/run` on a clean clone of `758d617`
 with an empty HOME passed all 12 at low priority beside the top's flow,
 on the machine of runs T11 and P16. `8981f91` changes only the top's
-ECO script and settings, which no CI check runs; a run on it was not
-finished when these records were written. The later commits change
+ECO script and settings, which no CI check runs; a run on a clean
+clone of it with an empty HOME passed all 12. The later commits change
 only comments, the run records and this README.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
