@@ -51,6 +51,15 @@ all: tile
 # ECO_CLOCK_REPAIR, so only that level's ECO depends on it.
 ECO_CLOCK_SCRIPT_ptc := flow/scripts/eco_clock.tcl
 
+# The top's final stage ends with a session that mends its last hold
+# and slew misses by Vt swap (eco_final_repair.tcl); the tile's final
+# stage has had none to mend (T11 signed off without it). A hold swap
+# leaves a cell with at least FINAL_REPAIR_SETUP_GUARD_PS of setup
+# slack, and the repair aims at FINAL_REPAIR_HOLD_TARGET_PS of hold.
+FINAL_REPAIR_SCRIPT_ptc     := flow/scripts/eco_final_repair.tcl
+FINAL_REPAIR_SETUP_GUARD_PS := 30
+FINAL_REPAIR_HOLD_TARGET_PS := 2
+
 define level_rules
 $(2)_RESULTS := $(call results,$(1))
 
@@ -116,10 +125,16 @@ $$($(2)_RESULTS)/5_3_eco.odb: $$($(2)_RESULTS)/5_3_eco_grt.odb flow/scripts/eco_
 
 # The last Vt swaps, timed on the ECO's own route (eco_final.tcl)
 $$($(2)_RESULTS)/5_4_final.odb: $$($(2)_RESULTS)/5_3_eco.odb flow/scripts/eco_swaps.tcl \
-		flow/scripts/eco_final.tcl flow/scripts/load_extracted.tcl $$(ECO_CLOCK_SCRIPT_$(1))
+		flow/scripts/eco_final.tcl flow/scripts/load_extracted.tcl $$(ECO_CLOCK_SCRIPT_$(1)) \
+		$$(FINAL_REPAIR_SCRIPT_$(1))
 	$$(call run_stage,$(1),eco_swaps,5_4_final_swaps) ECO_SWAP_SOURCE=5_3_eco.odb \
 		ECO_SWAP_STEM=5_4_final ECO_SWAP_HOLD_GUARD_PS=$$(FINAL_HOLD_GUARD_PS)
 	$$(call run_stage,$(1),eco_final,5_4_final)
+	$$(if $$(FINAL_REPAIR_SCRIPT_$(1)),$$(call orfs,$(1)) run \
+		RUN_SCRIPT=$(CURDIR)/$$(FINAL_REPAIR_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_4_final_repair \
+		STAGE_OUTPUT=5_4_final ECO_SWAP_HOLD_GUARD_PS=$$(FINAL_HOLD_GUARD_PS) \
+		ECO_REPAIR_SETUP_GUARD_PS=$$(FINAL_REPAIR_SETUP_GUARD_PS) \
+		ECO_REPAIR_HOLD_TARGET_PS=$$(FINAL_REPAIR_HOLD_TARGET_PS) || { rm -f $$@; exit 1; })
 
 $$($(2)_RESULTS)/6_1_fill.odb: $$($(2)_RESULTS)/5_4_final.odb flow/scripts/fill.tcl
 	$$(call run_stage,$(1),fill,6_1_fill)
