@@ -49,7 +49,7 @@ T10    e0a7936   tile   GDS, SIGNOFF PASS       +0.0079   0         +0.0058   0 
 P15    ebe75ea   top    GDS, SIGNOFF FAIL       -0.067    -1.797    -0.034    0         8 router, 0 rules  65,236 cells
 P15b   44ab81a   top    ECO, lost               not run   not run   not run   not run   not run            see rec.
 T11    50b58e7   tile   GDS, SIGNOFF PASS       +0.0073   0         +0.0058   0         0 router, 0 rules  6,605.2 um2
-P16    758d617   top    ECO route failed        -0.079    -1.962    +0.0105   0         not run            see rec.
+P16    567baab   top    GDS, 2 checks fail      +0.0047   0         -0.0035   0         0 router           see rec.
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -142,6 +142,10 @@ route into a stage of its own; that route was stopped in its first
 iteration, since the ECO's global route foretold hold misses at FF. Its
 ECO at ``758d617``, which routed only the changed nets, stopped three
 times in the detailed route's third iteration on pins without an
-access point (DRT-1231), and the make ended there. Its figures are its
-global route stage's after repair (*Top level clock tree and routing*,
-sections 16 to 16.5).
+access point (DRT-1231), and the make ended there. Its ECO at
+``567baab`` (flow files of ``8981f91``) routed every net again on the
+incremental global route's guides and ended with 0 markers; its final
+stage, fill and GDS followed. Its figures are its sign-off's under
+``--release`` (func, SS and FF), which failed hold at one endpoint and
+slew at one pin, with ``drc`` and ``rtl`` not yet ended when this was
+written (*Top level clock tree and routing*, sections 16 to 16.6).

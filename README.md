@@ -90,8 +90,20 @@ the start of the detailed route's third iteration on a pin without an
 access point (DRT-1231), on scan pins of untouched registers, and the
 make ended there. From `8981f91` the ECO destroys every wire and routes
 every net on the guides of the incremental global route, as P12g's ECO
-did; that route has not run. P16 has no sign-off figure yet
-(*Top level clock tree and routing*, sections 16 to 16.5). The flow
+did. Run at `567baab` (flow files of `8981f91`), that route ended with
+0 markers after 2 h 47 min, and the final stage's swaps brought setup
+at SS to +4.7 ps. P16's sign-off under `--release` then failed two
+checks, each on one item: hold at FF by 3.5 ps at
+`u_lms.input_grad[358]` (from tile 7's `grad[36]` through one LVT
+buffer) and slew at SS at one pin (329.9 ps against 320). Every other
+check that had ended passed, port skew included; `drc` and `rtl` had
+not ended when this was written. `994e920` adds a repair session to the
+top's final stage that mends such misses by Vt swap: on a copy of P16's
+final database it mended the slew miss, and found no swap for the hold
+miss, since the top loads only LVT and SLVT. That mend (a delay cell
+with a new route, or another Vt) is open, and the flow files of
+`994e920` have not run to GDS (*Top level clock tree and routing*,
+sections 16 to 16.6). The flow
 from an empty `build/` is longer than a session on this machine, so P16
 goes on where its build folder is kept. The builds before P15 (T8 and P13 at `5be90dd`, T9 and P14 at
 `89b77bf`) were stopped in the top's detailed route and lost with
@@ -149,6 +161,12 @@ Open:
 
 - The clean-clone `make signoff` of the mended RTL (above). Until it
   ends, the design is not signed off.
+- P16's hold miss at FF (-3.5 ps at `u_lms.input_grad[358]`) has no
+  mend in the flow: the final stage's repair session works by Vt swap
+  only, and the path's one cell, an LVT buffer, has no slower twin among
+  the top's LVT and SLVT cells. A delay cell needs another detailed route
+  of the top, which takes about three hours (*Top level clock tree and
+  routing*, section 16.6).
 - Margins at sign-off are thin: setup +0.4 ps at SS and hold +0.9 ps at
   FF on P12g. The register tree is deep (mean 638.1 ps at SS against
   about 520 ps that the tiles' own arrival would allow), and the derate
