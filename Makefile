@@ -55,10 +55,13 @@ ECO_CLOCK_SCRIPT_ptc := flow/scripts/eco_clock.tcl
 # and slew misses by Vt swap (eco_final_repair.tcl); the tile's final
 # stage has had none to mend (T11 signed off without it). A hold swap
 # leaves a cell with at least FINAL_REPAIR_SETUP_GUARD_PS of setup
-# slack, and the repair aims at FINAL_REPAIR_HOLD_TARGET_PS of hold.
+# slack, and the repair aims at FINAL_REPAIR_HOLD_TARGET_PS of hold; a
+# hold miss that no data-path swap mends gets an earlier capture clock
+# from up to FINAL_REPAIR_CLOCK_LEVELS of its clock buffers.
 FINAL_REPAIR_SCRIPT_ptc     := flow/scripts/eco_final_repair.tcl
 FINAL_REPAIR_SETUP_GUARD_PS := 30
 FINAL_REPAIR_HOLD_TARGET_PS := 2
+FINAL_REPAIR_CLOCK_LEVELS   := 3
 
 define level_rules
 $(2)_RESULTS := $(call results,$(1))
@@ -134,7 +137,8 @@ $$($(2)_RESULTS)/5_4_final.odb: $$($(2)_RESULTS)/5_3_eco.odb flow/scripts/eco_sw
 		RUN_SCRIPT=$(CURDIR)/$$(FINAL_REPAIR_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_4_final_repair \
 		STAGE_OUTPUT=5_4_final ECO_SWAP_HOLD_GUARD_PS=$$(FINAL_HOLD_GUARD_PS) \
 		ECO_REPAIR_SETUP_GUARD_PS=$$(FINAL_REPAIR_SETUP_GUARD_PS) \
-		ECO_REPAIR_HOLD_TARGET_PS=$$(FINAL_REPAIR_HOLD_TARGET_PS) || { rm -f $$@; exit 1; })
+		ECO_REPAIR_HOLD_TARGET_PS=$$(FINAL_REPAIR_HOLD_TARGET_PS) \
+		ECO_REPAIR_CLOCK_LEVELS=$$(FINAL_REPAIR_CLOCK_LEVELS) || { rm -f $$@; exit 1; })
 
 $$($(2)_RESULTS)/6_1_fill.odb: $$($(2)_RESULTS)/5_4_final.odb flow/scripts/fill.tcl
 	$$(call run_stage,$(1),fill,6_1_fill)

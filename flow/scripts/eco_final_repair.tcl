@@ -16,6 +16,9 @@
 #         to RVT where the level loads RVT, which the top does not)
 #         where all its pins keep a setup slack of at least
 #         ECO_REPAIR_SETUP_GUARD_PS;
+#   clock where no cell of the path can be slowed, the capturing
+#         register's clock buffers, leaf first, one Vt faster, each kept
+#         only if no endpoint misses that did not before;
 #   slew  the driver of a pin over its slew limit is made faster (RVT to
 #         LVT, LVT to SLVT) where all its pins keep a hold slack of at
 #         least ECO_SWAP_HOLD_GUARD_PS.
@@ -223,6 +226,104 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 puts "ECO repair: $hold_swapped cells swapped for hold"
+
+# ----------------------------------------------------------------------
+# Hold, where no data-path cell can be slowed: an earlier capture clock
+# ----------------------------------------------------------------------
+
+# The capturing register's clock buffers, from its leaf up to
+# ECO_REPAIR_CLOCK_LEVELS levels, go one Vt faster (LVT to SLVT) one at
+# a time while its hold slack is below ECO_REPAIR_HOLD_TARGET_PS. Such
+# a swap moves the clock of every register under the buffer, so it is
+# kept only if the endpoint's hold slack and the worst hold slack over
+# all endpoints (port paths included) rose, no more endpoints miss setup
+# than before, and the worst setup slack stayed at or above zero or did
+# not fall; otherwise it is taken back and the endpoint is left there.
+set clock_levels [env_number ECO_REPAIR_CLOCK_LEVELS]
+
+# Setup misses at any corner, worst hold slack and worst setup slack
+proc timing_state {} {
+  set setup [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000]]
+  set worst_hold  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+  set worst_setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+  return [list $setup $worst_hold $worst_setup]
+}
+
+# The buffer or inverter that drives a register's clock pin (CLK) or a
+# clock buffer's input (A), or {} where the driver is none of these
+proc clock_driver {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    set iterm [$inst findITerm A]
+  }
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return {}
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return {}
+  }
+  set cell [$driver getInst]
+  if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+    return {}
+  }
+  return $cell
+}
+
+set clock_swapped 0
+set clock_left {}
+set hold_left {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000] {
+  lappend hold_left [get_full_name [get_property $path endpoint]]
+}
+foreach endpoint $hold_left {
+  if {![regexp {/} $endpoint]} {
+    lappend clock_left $endpoint
+    continue
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} $endpoint]]
+  set register [sta::sta_to_db_inst [$pin instance]]
+  set slack [get_property $pin slack_min]
+  lassign [timing_state] setup_misses worst_hold worst_setup
+  set cell $register
+  for {set level 1} {$level <= $clock_levels && $slack < $hold_target} {incr level} {
+    set cell [clock_driver $cell]
+    if {$cell eq {}} break
+    set master [$cell getMaster]
+    set faster [twin $master L SL]
+    if {$faster eq {}} continue
+    $cell swapMaster $faster
+    set new_slack [get_property $pin slack_min]
+    lassign [timing_state] new_setup new_worst_hold new_worst_setup
+    set state [format "endpoint %.2f -> %.2f ps, worst hold %.2f -> %.2f ps, worst setup %.2f -> %.2f ps, setup misses %d -> %d" \
+      $slack $new_slack $worst_hold $new_worst_hold $worst_setup $new_worst_setup $setup_misses $new_setup]
+    if {$new_slack > $slack && $new_worst_hold > $worst_hold && $new_setup <= $setup_misses \
+        && ($new_worst_setup >= 0 || $new_worst_setup >= $worst_setup)} {
+      puts "ECO repair: hold at $endpoint, clock buffer [$cell getName] [$master getName] -> [$faster getName]: $state"
+      lappend swaps [$cell getName] [$faster getName]
+      incr clock_swapped
+      set slack $new_slack
+      set setup_misses $new_setup
+      set worst_hold $new_worst_hold
+      set worst_setup $new_worst_setup
+    } else {
+      puts "ECO repair: hold at $endpoint, clock buffer [$cell getName] to [$faster getName] taken back: $state"
+      $cell swapMaster $master
+      break
+    }
+  }
+  if {$slack < 0} {
+    lappend clock_left $endpoint
+  }
+}
+puts "ECO repair: $clock_swapped clock buffers swapped for hold"
+foreach endpoint $clock_left {
+  puts "ECO repair: hold left: $endpoint"
+}
 
 report_state "After the repair"
 set left_hold [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000]]
