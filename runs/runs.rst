@@ -49,7 +49,7 @@ T10    e0a7936   tile   GDS, SIGNOFF PASS       +0.0079   0         +0.0058   0 
 P15    ebe75ea   top    GDS, SIGNOFF FAIL       -0.067    -1.797    -0.034    0         8 router, 0 rules  65,236 cells
 P15b   44ab81a   top    ECO, lost               not run   not run   not run   not run   not run            see rec.
 T11    50b58e7   tile   GDS, SIGNOFF PASS       +0.0073   0         +0.0058   0         0 router, 0 rules  6,605.2 um2
-P16    567baab   top    GDS, 2 checks fail      +0.0047   0         -0.0035   0         0 router           see rec.
+P16    567baab   top    GDS, SIGNOFF FAIL       +0.0047   0         -0.0035   0         0 router, 0 rules  see rec.
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -146,6 +146,6 @@ access point (DRT-1231), and the make ended there. Its ECO at
 ``567baab`` (flow files of ``8981f91``) routed every net again on the
 incremental global route's guides and ended with 0 markers; its final
 stage, fill and GDS followed. Its figures are its sign-off's under
-``--release`` (func, SS and FF), which failed hold at one endpoint and
-slew at one pin, with ``drc`` and ``rtl`` not yet ended when this was
-written (*Top level clock tree and routing*, sections 16 to 16.6).
+``--release`` (func, SS and FF): ``SIGNOFF FAIL``, on hold at one
+endpoint and slew at one pin, every other check passing (*Top level
+clock tree and routing*, sections 16 to 16.6).

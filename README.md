@@ -92,18 +92,19 @@ make ended there. From `8981f91` the ECO destroys every wire and routes
 every net on the guides of the incremental global route, as P12g's ECO
 did. Run at `567baab` (flow files of `8981f91`), that route ended with
 0 markers after 2 h 47 min, and the final stage's swaps brought setup
-at SS to +4.7 ps. P16's sign-off under `--release` then failed two
-checks, each on one item: hold at FF by 3.5 ps at
+at SS to +4.7 ps. P16's sign-off under `--release` ended `SIGNOFF
+FAIL ptc` on two checks, each on one item: hold at FF by 3.5 ps at
 `u_lms.input_grad[358]` (from tile 7's `grad[36]` through one LVT
 buffer) and slew at SS at one pin (329.9 ps against 320). Every other
-check that had ended passed, port skew included; `drc` and `rtl` had
-not ended when this was written. `994e920` adds a repair session to the
-top's final stage that mends such misses by Vt swap: on a copy of P16's
-final database it mended the slew miss, and found no swap for the hold
-miss, since the top loads only LVT and SLVT. That mend (a delay cell
-with a new route, or another Vt) is open, and the flow files of
-`994e920` have not run to GDS (*Top level clock tree and routing*,
-sections 16 to 16.6). The flow
+check passed, `drc`, `lvs` and port skew included. `994e920` and
+`077ee8b` add a repair session to the top's final stage that mends
+such misses by Vt swap alone: a faster driver for slew, a slower cell
+on the path for hold, and, where the path has none, an earlier capture
+clock (clock buffers from the leaf up to SLVT, each kept only if the
+worst hold rose and setup gained no miss). On a copy of P16's final
+database it left no hold or slew miss, with the worst hold at
++0.03 ps on a port path (*Top level clock tree and routing*, sections
+16 to 16.6). The flow
 from an empty `build/` is longer than a session on this machine, so P16
 goes on where its build folder is kept. The builds before P15 (T8 and P13 at `5be90dd`, T9 and P14 at
 `89b77bf`) were stopped in the top's detailed route and lost with
@@ -161,12 +162,12 @@ Open:
 
 - The clean-clone `make signoff` of the mended RTL (above). Until it
   ends, the design is not signed off.
-- P16's hold miss at FF (-3.5 ps at `u_lms.input_grad[358]`) has no
-  mend in the flow: the final stage's repair session works by Vt swap
-  only, and the path's one cell, an LVT buffer, has no slower twin among
-  the top's LVT and SLVT cells. A delay cell needs another detailed route
-  of the top, which takes about three hours (*Top level clock tree and
-  routing*, section 16.6).
+- P16's final stage with the repair session of `077ee8b` (run P16b)
+  has not yet ended its sign-off. Its hold mend makes the clock earlier
+  for every register under two clock buffers (one drives 15 leaf
+  buffers), and leaves the worst hold at +0.03 ps on a port path whose
+  budget counts from a register that the SDC picks near the mean
+  arrival (*Top level clock tree and routing*, section 16.6).
 - Margins at sign-off are thin: setup +0.4 ps at SS and hold +0.9 ps at
   FF on P12g. The register tree is deep (mean 638.1 ps at SS against
   about 520 ps that the tiles' own arrival would allow), and the derate
@@ -227,8 +228,11 @@ with `signoff run --early` on its netlist. It ends with a line
 with an empty HOME passed all 12 at low priority beside the top's flow,
 on the machine of runs T11 and P16. `8981f91` changes only the top's
 ECO script and settings, which no CI check runs; a run on a clean
-clone of it with an empty HOME passed all 12. The later commits change
-only comments, the run records and this README.
+clone of it with an empty HOME passed all 12. `077ee8b` adds the top's
+final repair session to the Makefile and the flow scripts; a run on a
+clean clone of it with an empty HOME passed all 12 (21:46, beside the
+top's sign-off). The later commits change only the run records and
+this README.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
