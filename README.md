@@ -163,7 +163,10 @@ Open:
 - The clean-clone `make signoff` of the mended RTL (above). Until it
   ends, the design is not signed off.
 - P16's final stage with the repair session of `077ee8b` (run P16b)
-  has not yet ended its sign-off. Its hold mend makes the clock earlier
+  has not yet ended its sign-off: every check up to `lvs` passed,
+  slack and electrical included (setup +4.7 ps at SS, hold +0.7 ps at
+  FF), with `drc` and `rtl` still running and flat and shift timing not
+  yet run on it. Its hold mend makes the clock earlier
   for every register under two clock buffers (one drives 15 leaf
   buffers), and leaves the worst hold at +0.03 ps on a port path whose
   budget counts from a register that the SDC picks near the mean
