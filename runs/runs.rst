@@ -50,7 +50,7 @@ P15    ebe75ea   top    GDS, SIGNOFF FAIL       -0.067    -1.797    -0.034    0 
 P15b   44ab81a   top    ECO, lost               not run   not run   not run   not run   not run            see rec.
 T11    50b58e7   tile   GDS, SIGNOFF PASS       +0.0073   0         +0.0058   0         0 router, 0 rules  6,605.2 um2
 P16    567baab   top    GDS, SIGNOFF FAIL       +0.0047   0         -0.0035   0         0 router, 0 rules  see rec.
-P16b   077ee8b   top    GDS, drc running        +0.0047   0         +0.0007   0         0 router           see rec.
+P16b   077ee8b   top    GDS, sign-off lost      +0.0047   0         +0.0007   0         0 router           see rec.
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -152,5 +152,6 @@ endpoint and slew at one pin, every other check passing (*Top level
 clock tree and routing*, sections 16 to 16.6). Run P16b is P16's build brought to ``077ee8b``, whose
 final stage ends with the repair session: its final stage, fill and
 GDS ran again, and its figures are those of its sign-off under
-``--release``, whose ``drc`` and ``rtl`` had not ended when this row
-was written (section 16.7).
+``--release``. That sign-off passed every check up to ``lvs`` and was
+lost with its machine while ``drc`` and ``rtl`` ran, so P16b has no
+verdict (section 16.7).

@@ -26,89 +26,37 @@ the SRAMs, and the coefficient generator (blue), phasor (green) and LMS
 update (purple) in the spine. Drawn by `scripts/floorplan_picture.tcl`
 and `scripts/floorplan_picture.py` from the placed database.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit `64036d9`, made from the best routed build of
-each level at the time: tile T7, which gives `SIGNOFF PASS ptc_tile`
-(also under `--release`), and top P9, routed but not signed off
-(*Top level clock tree and routing*, section 9).
+**The design is not signed off.** Commit `6c8a970` mends three faults
+of the top's RTL: an apply marker that acts a second time when a later
+commit raises D, AXI readies and valids that stay up for one `aclk`
+cycle into `s_axi_aresetn`, and tiles built with three taps at any
+NTAPS (no netlist change at NTAPS 3). No layout that carries these
+mends has passed sign-off, so every signed-off layout still has the
+first two faults.
 
-**The design is not signed off.** The requirements ask for one `make
-signoff` from a clean checkout to give `SIGNOFF PASS` at every level
-with the project's checks passing, and no such run has ended. Commit
-`6c8a970` mended three faults of the top's RTL (tiles built with three
-taps at any NTAPS, an apply marker acting twice when a commit raises D,
-AXI readies and valids up for one cycle into `s_axi_aresetn`), which
-changes the top's netlist but not the tile's. The best builds pass
-sign-off separately, on the RTL before those mends: top P12g with tile
-T7, signed off at `4ab78aa` (`SIGNOFF PASS ptc`, 29 checks, and 30 under
-`--release` at `6287107`; `SIGNOFF PASS ptc_tile`, 28 checks). P12g's
-stages before its ECO were built with earlier flow files (`73f839a`,
-`2022fde`, `8c3d47f`), so it does not rebuild from one commit.
+The table below lists the layouts that ended, newest first. A level's
+verdict is that of `signoff run` under `--release` unless marked.
 
-The release build with the mends is `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone (*Anticline-PTC run table*). Its first run, tile T10
-and top P15, ended `SIGNOFF PASS ptc_tile` and `SIGNOFF FAIL ptc`, both
-under `--release`. T10's stages ran at `b63f94a`, whose tile sources,
-constraints and flow files are those of the later commits, and P15's at
-`e0a7936` up to its detailed route and at `ebe75ea` for its ECO. P15
-missed setup by 67.2 ps at SS (92 endpoints), hold by 34.2 ps at FF
-(365 endpoints) and port skew at FF (0.055 ns), and left eight router
-markers with one short; every other check passed, `drc` included. Its
-ECO repaired setup, the clock and hold on the first route's wires and
-then routed every net again, and its new global route chose every
-net's layers without the first route's resistance-aware assignment:
-the path that fails lost 110 ps of wire delay on the same cells (*Top
-level clock tree and routing*, section 15.3). `44ab81a` gives that
-route the first route's setting and lets the ECO's detailed route run
-to iteration 10; `50b58e7` adds a final stage that times the ECO's
-route on its own extraction and swaps cells to SLVT on the paths within
-5 ps of failing, leaving out cells with little hold slack, and has the
-top's ECO repair hold with an 8 ps margin. P15's ECO run again at
-`44ab81a` (P15b) was lost with its machine before it ended.
+| Top, tile | RTL | Stages ran at | Verdict |
+|---|---|---|---|
+| P16b, T11 | with the mends | T11: synthesis `1e2899d`, later stages `50b58e7`. P16: `50b58e7` to `8ab840b` up to its detailed route, ECO `567baab`; P16b: final stage, fill and GDS `077ee8b` | tile `SIGNOFF PASS ptc_tile`; top none, since its machine was replaced while `drc` and `rtl` ran (every earlier check passed, setup +4.7 ps at SS, hold +0.7 ps at FF). Flat and shift timing have no result |
+| P16, T11 | with the mends | as above, final stage, fill and GDS `567baab` | top `SIGNOFF FAIL ptc`: hold -3.5 ps at FF on one endpoint and slew 329.9 ps against 320 ps at SS on one pin, every other check passing |
+| P12g, T7 | before the mends | T7 `aa0c54e`; P12g up to its ECO with the flow files of `73f839a`, `2022fde` and `8c3d47f`, ECO at `a487369` | `SIGNOFF PASS ptc_tile` (28 checks); `SIGNOFF PASS ptc` (29 checks at `4ab78aa`, 30 under `--release` at `6287107`) |
 
-The run now in progress is tile T11 and top P16, from a clean clone of
-`1e2899d` brought to `1127d38` on a new machine that held no earlier
-build. T11 gives `SIGNOFF PASS ptc_tile` under `--release` (setup
-+7.3 ps, hold +5.8 ps), and its hand-off views and checks pass
-(*Tile clock tree and routing*, section 10). P16 read setup -78.7 ps
-at SS at its global route; its detailed route ended with 0 markers, and
-its extraction read -70.7 ps at SS and hold -7.0 ps at FF. Its ECO
-(`1127d38`: the ECO's detailed route is now a stage of its own, and a
-cell that the legalizer cannot place within its default reach is placed
-again with a wider one) repaired setup to +1.4 ps on that route's wires
-and made its new global route; on that route's own parasitics it reads
--45.2 ps at SS, against -79.4 ps for the same route of the design
-without the ECO, whose extraction reads -70.7 ps. Timed endpoint by endpoint on the first
-route, a global route's estimate reads hold at FF 10 ps better than extraction on
-average (up to 42 ps), and on the ECO's route it already reads 24
-input-stage registers below zero at FF; the final stage has no hold
-repair. The ECO's full detailed route was therefore stopped in its first
-iteration. The ECO run again at `758d617`, routing only the changed
-nets and keeping the other wires, stopped in each of three attempts at
-the start of the detailed route's third iteration on a pin without an
-access point (DRT-1231), on scan pins of untouched registers, and the
-make ended there. From `8981f91` the ECO destroys every wire and routes
-every net on the guides of the incremental global route, as P12g's ECO
-did. Run at `567baab` (flow files of `8981f91`), that route ended with
-0 markers after 2 h 47 min, and the final stage's swaps brought setup
-at SS to +4.7 ps. P16's sign-off under `--release` ended `SIGNOFF
-FAIL ptc` on two checks, each on one item: hold at FF by 3.5 ps at
-`u_lms.input_grad[358]` (from tile 7's `grad[36]` through one LVT
-buffer) and slew at SS at one pin (329.9 ps against 320). Every other
-check passed, `drc`, `lvs` and port skew included. `994e920` and
-`077ee8b` add a repair session to the top's final stage that mends
-such misses by Vt swap alone: a faster driver for slew, a slower cell
-on the path for hold, and, where the path has none, an earlier capture
-clock (clock buffers from the leaf up to SLVT, each kept only if the
-worst hold rose and setup gained no miss). On a copy of P16's final
-database it left no hold or slew miss, with the worst hold at
-+0.03 ps on a port path (*Top level clock tree and routing*, sections
-16 to 16.6). The flow
-from an empty `build/` is longer than a session on this machine, so P16
-goes on where its build folder is kept. The builds before P15 (T8 and P13 at `5be90dd`, T9 and P14 at
-`89b77bf`) were stopped in the top's detailed route and lost with
-their machines.
+Release 1.0 is commit `64036d9`, made from tile T7 and top P9 (routed,
+not signed off). Of the builds above only P12g with T7 is signed off,
+and it does not rebuild from one commit.
+
+A release build, `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of `fe11a55` (tile T12, top P17), is running. The flow from an
+empty `build/` takes about eleven hours on this machine, longer than
+its working session, so a build ends only where its folder is kept
+between sessions (*Anticline-PTC run table*).
+
+Every ECO script in `flow/scripts/` is a stage of the current flow.
+No script or patch of an earlier ECO has been removed from the tree.
 
 ## Targets and results
 
@@ -125,7 +73,7 @@ from run P12g with T7 (sign-off at `4ab78aa`, RTL before the mends of
 | Tracker loop latency | at most 11 cycles | 7 | top bench `test=loop` |
 | Block latency | D + constant, same in every tile | D + 8 in all eight tiles | top bench |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS ptc_tile, 28 checks, also with `--release` | T7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS ptc, 29 checks, 30 with `--release`; `drc` on 436 windows | P12g |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS ptc, 29 checks, 30 with `--release`; `drc` on 436 windows. RTL before the mends, none with them | P12g |
 | Tile setup, SS / hold, FF | met | +7.8 ps / +5.3 ps | T7 |
 | Top setup, SS / hold, FF | met | +0.4 ps (LMS update) / +0.9 ps (AXI4-Lite input) | P12g |
 | Per-stage setup at SS, tile and tracker | every stage positive | tile worst +7.8 ps (m+1); tracker v+2 +8.5, v+7 +5.0, v+8 +11.0, LMS update +0.4 ps | T7, P12g (specification 8.2, 8.3) |
@@ -160,17 +108,16 @@ Closed:
 
 Open:
 
-- The clean-clone `make signoff` of the mended RTL (above). Until it
-  ends, the design is not signed off.
-- P16's final stage with the repair session of `077ee8b` (run P16b)
-  has not yet ended its sign-off: every check up to `lvs` passed,
-  slack and electrical included (setup +4.7 ps at SS, hold +0.7 ps at
-  FF), with `drc` and `rtl` still running and flat and shift timing not
-  yet run on it. Its hold mend makes the clock earlier
-  for every register under two clock buffers (one drives 15 leaf
-  buffers), and leaves the worst hold at +0.03 ps on a port path whose
-  budget counts from a register that the SDC picks near the mean
-  arrival (*Top level clock tree and routing*, section 16.6).
+- No layout with the mends of `6c8a970` is signed off (Status), so
+  the apply-marker and AXI-reset faults stay in every signed-off
+  layout. P16b, the last layout with the mends, has no verdict, and no
+  flat or shift timing.
+- The top's final repair session mends a hold miss that no data-path
+  swap reaches by making the capture clock earlier, and that moves the
+  clock of every register under the swapped buffers. On P16b it
+  swapped two such buffers (one drives 15 leaf buffers), and the worst
+  hold was +0.7 ps at FF in sign-off (*Top level clock tree and
+  routing*, sections 16.6 and 16.7).
 - Margins at sign-off are thin: setup +0.4 ps at SS and hold +0.9 ps at
   FF on P12g. The register tree is deep (mean 638.1 ps at SS against
   about 520 ps that the tiles' own arrival would allow), and the derate
@@ -227,15 +174,9 @@ run by `tclsh`), the
 tile's flow through placement with `signoff run --early`, the floorplan
 and scan check and the scan shift simulation, and the top's synthesis
 with `signoff run --early` on its netlist. It ends with a line
-`N passed, N failed`; a run of `.ci/run` on a clean clone of `758d617`
-with an empty HOME passed all 12 at low priority beside the top's flow,
-on the machine of runs T11 and P16. `8981f91` changes only the top's
-ECO script and settings, which no CI check runs; a run on a clean
-clone of it with an empty HOME passed all 12. `077ee8b` adds the top's
-final repair session to the Makefile and the flow scripts; a run on a
-clean clone of it with an empty HOME passed all 12 (21:46, beside the
-top's sign-off). The later commits change only the run records and
-this README.
+`N passed, N failed`. A run of `.ci/run` on a clean clone of
+`077ee8b` with an empty HOME passed all 12. The later commits change
+only the run records and this README.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes
 the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
@@ -254,11 +195,11 @@ final summary names each target that failed. The floorplan check on the
 final databases also holds the SLVT share to 25% at each level and over
 the block (eight tiles and the top). `SIGNOFF_FLAGS=--release` passes
 the release bars to both sign-off runs. The flow from an empty `build/`
-takes longer than ten hours (run T8 and the top after it,
-*Tile clock tree and routing*, section 7; on the machine of T11 the tile
-took 1 h 45 min and the top 2 h 20 min from its synthesis to the end of
-its global route, then 2 h 30 min in its detailed route and 15 to 30
-minutes in the ECO's first stage).
+takes about eleven hours. On the machine of T11 and P16 the tile took
+1 h 45 min, and the top 2 h 20 min from its synthesis to the end of
+its global route, 2 h 30 min in its detailed route, about 30 minutes
+in its ECO, 2 h 47 min in the ECO's route and 1 h 45 min in its
+sign-off (*Top level clock tree and routing*, section 16).
 
 ## Layout
 
