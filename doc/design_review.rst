@@ -151,8 +151,11 @@ passed), and the tile's own run on T7 at the same commit ended
 ``SIGNOFF PASS ptc_tile`` (28 passed). A run with ``--release`` on P12g
 at ``6287107`` ended ``SIGNOFF PASS ptc`` (30 passed). Every test named
 below therefore passed at ``4ab78aa`` on the RTL and on P12g's final
-netlist, bit-exact against the model. ``make signoff`` from a clean
-clone has no result yet, so the design is not signed off.
+netlist, bit-exact against the model. P12g is built from the RTL
+before commit ``6c8a970``. No ``make signoff`` from a clean clone has
+given ``SIGNOFF PASS ptc`` on the RTL with that commit's mends (run P16
+ended ``SIGNOFF FAIL ptc`` on one hold endpoint and one slew pin), so
+the design is not signed off.
 
 ======  ================================================================
 ID      Runs and results

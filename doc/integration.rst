@@ -28,6 +28,16 @@ and the block is signed off only once one ``make signoff`` from a clean
 checkout passes at both levels. Section 9 lists the run behind each
 figure.
 
+P12g is built from the RTL before commit ``6c8a970``, so its netlist
+and views carry two faults that the RTL now mends. An apply marker that
+has been read stays in the delay buffer's marker line and acts again
+when a later commit raises D, so uncommitted CTRL or ROT writes can
+reach the tiles (*Anticline-PTC interface*, section 4.1). The AXI slave
+keeps its readies and a waiting BVALID or RVALID up for one ``aclk``
+cycle after ``s_axi_aresetn`` is first sampled low (*Anticline-PTC
+interface*, section 5.2). No layout with the mends has passed sign-off
+yet.
+
 2. Hand-off views
 =================
 
