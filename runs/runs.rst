@@ -51,6 +51,8 @@ P15b   44ab81a   top    ECO, lost               not run   not run   not run   no
 T11    50b58e7   tile   GDS, SIGNOFF PASS       +0.0073   0         +0.0058   0         0 router, 0 rules  6,605.2 um2
 P16    567baab   top    GDS, SIGNOFF FAIL       +0.0047   0         -0.0035   0         0 router, 0 rules  see rec.
 P16b   077ee8b   top    GDS, sign-off lost      +0.0047   0         +0.0007   0         0 router           see rec.
+T12    fe11a55   tile   GDS, SIGNOFF PASS       +0.0081   0         +0.0069   0         0 router, 0 rules  6,604.6 um2
+P17    fe11a55   top    global route, lost      not run   not run   not run   not run   not run            see rec.
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -154,4 +156,12 @@ final stage ends with the repair session: its final stage, fill and
 GDS ran again, and its figures are those of its sign-off under
 ``--release``. That sign-off passed every check up to ``lvs`` and was
 lost with its machine while ``drc`` and ``rtl`` ran, so P16b has no
-verdict (section 16.7).
+verdict (section 16.7). Runs T12 and P17 are the build of ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of ``fe11a55`` with an
+empty ``build/`` on the machine that replaced it, every stage at that
+commit. T12's figures are its sign-off's (*Tile clock tree and
+routing*, section 11). P17 was lost with that machine while its top
+flow ran; the last stage seen to start was its global route (*Top
+level clock tree and routing*, section 17). Runs T13 and P18 are the
+same build from a clean clone of ``46123d1``, whose flow files are
+those of ``fe11a55``, on the machine that replaced P17's (section 18).

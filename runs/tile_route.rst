@@ -650,3 +650,71 @@ first round and 4 left out for hold, and setup at SS went from +7.3 to
 that session stopped in the timer (an assertion in a path's property)
 once a hold query had followed the round's path search; the session
 now lists the round's cells before it reads any hold.
+
+11. Run T12: the tile of the release build on a faster machine
+==============================================================
+
+Run T12 is the tile of ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of ``fe11a55`` with an empty ``build/``, started at 07:46 on
+a new machine whose ``/var/cache`` held no earlier build. The tile's
+sources, constraints and flow files are those of T11. The stages ran on
+eight threads, about 2.2 times as fast as on T11's machine:
+
+======================  ==========  ==========  ===========================
+Stage                   Start       Minutes     Figure
+======================  ==========  ==========  ===========================
+Synthesis               07:46       3
+Floorplan to placement  07:49       8
+Clock tree              07:57       3
+Global route            07:59       6
+Detailed route          08:06       24          0 markers after the
+                                                seventh iteration
+ECO                     08:30       2           7 cells to SLVT
+Final Vt swaps          08:32       1           no Vt swap
+Fill, report and GDS    08:33       2
+======================  ==========  ==========  ===========================
+
+The detailed route left 11,679, 1,739, 1,378, 42, 5, 5 and 0 markers
+(T11: 12,313, 1,743, 1,405, 27, 2, 2 and 0), so T12 does not repeat T11
+either. Before its ECO the tile read setup +4.6 ps at SS on one path
+(``phasor_q[7]`` clone 5) and hold +6.9 ps at FF. The ECO swapped the
+path's seven cells to SLVT, which took setup to +8.1 ps without a new
+route, and the final stage swapped none.
+
+The tile's sign-off run, hand-off views and checks then ran beside the
+top's flow and all passed (``tile-report-final``, ``tile-check-final``,
+``tile-scan-shift``, ``scan-input-proof``, ``four-state``,
+``tile-handoff`` and ``tile-signoff``, each ``exit 0``, by 08:43).
+``signoff run signoff/ptc_tile.toml --release`` (eight jobs, 8 minutes)
+passed:
+
+::
+
+  PASS  slack        30 of 30 items passed, 79 s
+  PASS  drc          3 of 3 items passed, 364 s
+        note: the deck ran on 36 of the die's 130 windows; --seed draws others
+  PASS  rtl          6 of 6 items passed, 463 s
+  PASS  record       15 of 15 items passed, 0 s
+  figures: bench_tile_latency_cycles=6 synth_cells=46805 die_area_um2=11869 core_area_um2=11396
+           cell_area_um2=6604.6 wire_length_um=2.6078e+05 power_mw=25.421 period_ns=0.941
+           setup_slack_ns=0.008053 hold_slack_ns=0.006913 timed_endpoints=14326 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS ptc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The final report gives 52,465 cells, 5,075 of them SLVT (9.7%), and
+58.4% utilization, with no register above 24 loads and every stage
+positive at SS:
+
+=======================  =========  ==========
+Stage                    Endpoints  Worst (ns)
+=======================  =========  ==========
+m+1 partial products     2,022      0.008
+m+2 products             658        0.020
+m+3 difference           338        0.052
+m+4 output               672        0.238
+m+5 gradient digits      550        0.013
+m+6 gradient             478        0.079
+configuration            846        0.436
+m pin registers          1,474      0.011
+clock gate enables       9          0.018
+output ports             116        0.032
+=======================  =========  ==========
