@@ -53,6 +53,7 @@ P16    567baab   top    GDS, SIGNOFF FAIL       +0.0047   0         -0.0035   0 
 P16b   077ee8b   top    GDS, sign-off lost      +0.0047   0         +0.0007   0         0 router           see rec.
 T12    fe11a55   tile   GDS, SIGNOFF PASS       +0.0081   0         +0.0069   0         0 router, 0 rules  6,604.6 um2
 P17    fe11a55   top    global route, lost      not run   not run   not run   not run   not run            see rec.
+T13    46123d1   tile   GDS, SIGNOFF PASS       +0.0097   0         +0.0040   0         0 router, 0 rules  6,605.5 um2
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -165,3 +166,5 @@ flow ran; the last stage seen to start was its global route (*Top
 level clock tree and routing*, section 17). Runs T13 and P18 are the
 same build from a clean clone of ``46123d1``, whose flow files are
 those of ``fe11a55``, on the machine that replaced P17's (section 18).
+T13's figures are its sign-off's (*Tile clock tree and routing*,
+section 12).

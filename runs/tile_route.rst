@@ -718,3 +718,71 @@ m pin registers          1,474      0.011
 clock gate enables       9          0.018
 output ports             116        0.032
 =======================  =========  ==========
+
+12. Run T13: the tile of the release build again
+================================================
+
+Run T13 is the tile of ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of ``46123d1`` with an empty ``build/``, started at 14:22
+on the machine that replaced T12's, of the same kind. Its sources,
+constraints and flow files are those of T12 (``fe11a55``). The stages
+ran on eight threads:
+
+======================  ==========  ==========  ===========================
+Stage                   Start       Minutes     Figure
+======================  ==========  ==========  ===========================
+Synthesis               14:22       3
+Floorplan to placement  14:25       6
+Clock tree              14:31       3
+Global route            14:34       7
+Detailed route          14:41       23          0 markers after the
+                                                eighth iteration
+ECO                     15:04       3           no Vt swap, no cell added
+Final Vt swaps          15:07       1           no Vt swap
+Fill, report and GDS    15:08       2
+======================  ==========  ==========  ===========================
+
+The detailed route left 11,924, 1,677, 1,332, 40, 9, 6, 6 and 0
+markers (T12: 11,679, 1,739, 1,378, 42, 5, 5 and 0), so T13 does not
+repeat T12 on a machine of the same kind at the same thread count.
+Before its ECO the tile read setup +9.7 ps at SS
+(``grad_digits_q[0][33]``) and hold +4.0 ps at FF (the scan input of
+``tone_digits_q[2][90]``); no path was below the ECO's 5.0 ps swap
+threshold, and neither the ECO nor the final stage changed a cell.
+
+The tile's checks ran beside the top's flow and all ended ``exit 0``
+(``tile-report-final``, ``tile-check-final``, ``tile-scan-shift``,
+``scan-input-proof``, ``four-state``, ``tile-handoff`` and
+``tile-signoff``). ``signoff run signoff/ptc_tile.toml --release``
+(eight jobs, about 10 minutes) passed:
+
+::
+
+  PASS  slack        30 of 30 items passed, 97 s
+  PASS  drc          3 of 3 items passed, 457 s
+        note: the deck ran on 36 of the die's 130 windows; --seed draws others
+  PASS  rtl          6 of 6 items passed, 561 s
+  PASS  record       15 of 15 items passed, 0 s
+  figures: bench_tile_latency_cycles=6 synth_cells=46805 die_area_um2=11869 core_area_um2=11396
+           cell_area_um2=6605.5 wire_length_um=2.6075e+05 power_mw=25.435 period_ns=0.941
+           setup_slack_ns=0.009746 hold_slack_ns=0.003968 timed_endpoints=14326 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS ptc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The final report gives 52,475 cells, 5,155 of them SLVT (9.8%), 58.4%
+utilization and no register above 24 loads (``rst_q``, 42 loads, is the
+reset and exempt). Every stage is positive at SS:
+
+=======================  =========  ==========
+Stage                    Endpoints  Worst (ns)
+=======================  =========  ==========
+m+1 partial products     2,022      0.013
+m+2 products             658        0.014
+m+3 difference           338        0.054
+m+4 output               672        0.235
+m+5 gradient digits      550        0.010
+m+6 gradient             478        0.080
+configuration            846        0.434
+m pin registers          1,474      0.010
+clock gate enables       9          0.022
+output ports             116        0.025
+=======================  =========  ==========
