@@ -51,10 +51,14 @@ and it does not rebuild from one commit.
 
 A release build, `make signoff SIGNOFF_FLAGS=--release` from a clean
 clone of `46123d1` (tile T13, top P18; flow files, sources and
-constraints as at `fe11a55`), is running. The build before it from
-`fe11a55` (tile T12, top P17) was lost with its machine during the
-top's global route, after T12 had passed `SIGNOFF PASS ptc_tile` under
-`--release` (*Anticline-PTC run table*).
+constraints as at `fe11a55`), is running: tile T13 gives `SIGNOFF
+PASS ptc_tile` under `--release`, and top P18 is in its detailed route.
+The build from an empty `build/` takes longer than one working session
+on this machine, so it ends only where its folder is kept between
+sessions. The build before it from `fe11a55` (tile T12, top P17) was
+lost with its machine during the top's global route, after T12 had
+passed `SIGNOFF PASS ptc_tile` under `--release` (*Anticline-PTC run
+table*).
 
 Every ECO script in `flow/scripts/` is a stage of the current flow.
 No script or patch of an earlier ECO has been removed from the tree.
