@@ -786,3 +786,10 @@ m pin registers          1,474      0.010
 clock gate enables       9          0.022
 output ports             116        0.025
 =======================  =========  ==========
+
+.. image:: tile_t13_routed.png
+   :width: 60%
+
+The picture is T13's GDS (``6_final.gds``) drawn by
+``scripts/gds_picture.py``: the routed tile with its pins along the
+north edge.
