@@ -54,6 +54,7 @@ P16b   077ee8b   top    GDS, sign-off lost      +0.0047   0         +0.0007   0 
 T12    fe11a55   tile   GDS, SIGNOFF PASS       +0.0081   0         +0.0069   0         0 router, 0 rules  6,604.6 um2
 P17    fe11a55   top    global route, lost      not run   not run   not run   not run   not run            see rec.
 T13    46123d1   tile   GDS, SIGNOFF PASS       +0.0097   0         +0.0040   0         0 router, 0 rules  6,605.5 um2
+P18    46123d1   top    GDS, sign-off running   +0.0012   0         +0.0006   0         0 router           65,324 cells
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
