@@ -52,8 +52,10 @@ and it does not rebuild from one commit.
 A release build, `make signoff SIGNOFF_FLAGS=--release` from a clean
 clone of `46123d1` (tile T13, top P18; flow files, sources and
 constraints as at `fe11a55`), is running: tile T13 gives `SIGNOFF
-PASS ptc_tile` under `--release`, and top P18 is in its ECO's detailed
-route. The build before it from `fe11a55` (tile T12, top P17) was
+PASS ptc_tile` under `--release`, and top P18's sign-off under
+`--release` has passed every check but `drc`, which is running, with
+the project's top checks passing on it (*Top level clock tree and
+routing*, section 18). The build before it from `fe11a55` (tile T12, top P17) was
 lost with its machine during the top's global route, after T12 had
 passed `SIGNOFF PASS ptc_tile` under `--release` (*Anticline-PTC run
 table*).
