@@ -152,10 +152,13 @@ passed), and the tile's own run on T7 at the same commit ended
 at ``6287107`` ended ``SIGNOFF PASS ptc`` (30 passed). Every test named
 below therefore passed at ``4ab78aa`` on the RTL and on P12g's final
 netlist, bit-exact against the model. P12g is built from the RTL
-before commit ``6c8a970``. No ``make signoff`` from a clean clone has
-given ``SIGNOFF PASS ptc`` on the RTL with that commit's mends (run P16
-ended ``SIGNOFF FAIL ptc`` on one hold endpoint and one slew pin), so
-the design is not signed off.
+before commit ``6c8a970``. The release build, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of ``46123d1`` (RTL with
+that commit's mends), ended ``SIGNOFF PASS ptc_tile`` on tile T13 (27
+passed) and ``SIGNOFF PASS ptc`` on top P18 (29 passed), so every test
+named below passed again on that RTL and on P18's final netlist. The
+covers below that cite P12g's or T7's layout figures were not measured
+again on P18 unless they say so.
 
 ======  ================================================================
 ID      Runs and results

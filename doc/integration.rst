@@ -19,24 +19,22 @@ thermal sensor. The outline was fixed at RTL freeze. The function and
 the ports are given in *Anticline-PTC interface*, and the layout in
 *Anticline-PTC floorplan and clocking*.
 
-The notes give the figures of the best build of each level: tile T7
-and top P12g, which contains eight copies of T7. Both pass sign-off
-(*Tile clock tree and routing*, section 6, and *Top level clock tree
-and routing*, section 12.8). P12g's stages before its ECO were built
-with earlier flow files, so the pair does not rebuild from one commit,
-and the block is signed off only once one ``make signoff`` from a clean
-checkout passes at both levels. Section 9 lists the run behind each
-figure.
+The block is signed off on the release build of ``make signoff
+SIGNOFF_FLAGS=--release`` from one clean checkout: tile T13 and top
+P18, which contains eight copies of T13, each ``SIGNOFF PASS`` under
+``--release`` (*Tile clock tree and routing*, section 12, and *Top
+level clock tree and routing*, section 18). P18 is built from the RTL
+with the mends of commit ``6c8a970``: an apply marker is cleared as it
+is read, so it cannot act again when a later commit raises D
+(*Anticline-PTC interface*, section 4.1), and the AXI slave's readies
+and valids are 0 from the edge at which its reset register first holds
+0 (*Anticline-PTC interface*, section 5.2). The views to hand over are
+those of T13 and P18.
 
-P12g is built from the RTL before commit ``6c8a970``, so its netlist
-and views carry two faults that the RTL now mends. An apply marker that
-has been read stays in the delay buffer's marker line and acts again
-when a later commit raises D, so uncommitted CTRL or ROT writes can
-reach the tiles (*Anticline-PTC interface*, section 4.1). The AXI slave
-keeps its readies and a waiting BVALID or RVALID up for one ``aclk``
-cycle after ``s_axi_aresetn`` is first sampled low (*Anticline-PTC
-interface*, section 5.2). No layout with the mends has passed sign-off
-yet.
+Unless a figure names T13 or P18, the figures of these notes are those
+of the earlier signed-off pair, tile T7 and top P12g, built from the
+RTL before those mends; they were not all
+measured again on P18. Section 9 lists the run behind each figure.
 
 2. Hand-off views
 =================
@@ -109,10 +107,11 @@ end of a west or east edge and from the west end of a north or south
 edge. The offset is that of the pin's centre, in um. Supply pins are
 not listed.
 
-``make handoff`` has written the views of tile T7 and of top P12g. The
-top's LEF and Liberty were read back in a fresh OpenROAD session
-(1,171 signal pins, 569 clock-to-output arcs, the longest 968.2 ps at
-SS and 547.4 ps at FF).
+``make handoff`` has written the views of tile T13 and of top P18 (the
+top's Liberty at SS and FF with 569 clock-to-output arcs each, and
+1,171 signal pins in its pin list). On P12g's views the top's LEF and
+Liberty were read back in a fresh OpenROAD session (the longest
+clock-to-output arc 968.2 ps at SS and 547.4 ps at FF).
 
 3. Clocks
 =========

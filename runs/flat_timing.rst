@@ -1,5 +1,5 @@
 .. ======================================================================
-.. flat_timing.rst : flat timing across the hierarchy, runs P4, P11 and P12
+.. flat_timing.rst : flat timing across the hierarchy, runs P4 to P18
 .. ======================================================================
 
 ==================================
@@ -296,3 +296,29 @@ LMS inputs) and +36 ps at SS; the worst setup is +44 ps at SS
 functional sessions' references alone fixed (the shift sessions then
 still with ``scan_en`` held), the same four sessions had passed with the
 same functional figures.
+
+8. Run P18, the release build
+=============================
+
+``make flat-timing`` ran as part of ``make signoff
+SIGNOFF_FLAGS=--release`` on top P18 with tile T13 (the release build
+from a clean clone of ``46123d1``, RTL with the mends of ``6c8a970``),
+after both levels' sign-off, four jobs, 387 to 672 s a session:
+
+::
+
+  mode   corner check    flat ns    top ns   tile ns  flat-min  endpoint
+  func   SS     setup      0.001     0.001     0.010     0.000  u_tracker.u_table_b.cosine[7]$_DFF_P_/D
+  func   SS     hold       0.011     0.011     0.017     0.000  u_input_stage.in_data[69]$_DFF_P_/SI
+  func   FF     hold       0.001     0.001     0.004     0.000  u_input_stage.in_data[262]$_DFF_P_/D
+  shift  SS     setup      1.341     1.654     4.069    -0.313  u_tile_0/u_gate_input.u_icg/SE
+  shift  SS     hold       0.011     0.011     0.017     0.000  u_input_stage.in_data[69]$_DFF_P_/SI
+  shift  FF     hold       0.001     0.001     0.004     0.000  u_input_stage.in_data[262]$_DFF_P_/D
+  FLAT TIMING PASS
+
+All four sessions pass, and flat timing agrees with the top's sign-off
+at every functional worst endpoint. Across the tile boundary the worst
+setup is +33 ps at SS (``u_tile_0/out_data[56]`` to the output stage)
+and the worst hold +39 ps at SS (tile ``grad`` outputs to the LMS
+inputs) and +5 ps at FF in both modes (``u_tile_5/grad[8]`` to
+``u_lms.input_grad[238]``).

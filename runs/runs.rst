@@ -54,7 +54,7 @@ P16b   077ee8b   top    GDS, sign-off lost      +0.0047   0         +0.0007   0 
 T12    fe11a55   tile   GDS, SIGNOFF PASS       +0.0081   0         +0.0069   0         0 router, 0 rules  6,604.6 um2
 P17    fe11a55   top    global route, lost      not run   not run   not run   not run   not run            see rec.
 T13    46123d1   tile   GDS, SIGNOFF PASS       +0.0097   0         +0.0040   0         0 router, 0 rules  6,605.5 um2
-P18    46123d1   top    GDS, sign-off running   +0.0012   0         +0.0006   0         0 router           65,324 cells
+P18    46123d1   top    GDS, SIGNOFF PASS       +0.0012   0         +0.0012   0         0 router, 0 rules  65,324 cells
 =====  ========  =====  ======================  ========  ========  ========  ========  =================  ============
 
 2. Records
@@ -168,4 +168,5 @@ level clock tree and routing*, section 17). Runs T13 and P18 are the
 same build from a clean clone of ``46123d1``, whose flow files are
 those of ``fe11a55``, on the machine that replaced P17's (section 18).
 T13's figures are its sign-off's (*Tile clock tree and routing*,
-section 12).
+section 12), and P18's are its sign-off's under ``--release``
+(*Top level clock tree and routing*, section 18).

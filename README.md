@@ -14,51 +14,53 @@ level `ptc` holds the input stage, a delay buffer of four
 `fakeram7_64x256` SRAMs, the tracker, the coefficient generator, the LMS
 update and an AXI4-Lite register file.
 
-![Placed top](runs/top_p15_placed.png)
+![Top P18 by unit](runs/top_p18_placed.png)
 
-The placed top of run P15, the release build (654.480 by 327.240 um),
-each unit in its own colour: the SRAM column (brown) on the west edge,
+The final top of run P18, the signed-off release build (654.480 by
+327.240 um), each unit in its own colour: the SRAM column (brown) on the west edge,
 the eight tiles (grey boxes) in two rows about the spine, the keep-out
 (pink) in the northeast corner and the output registers (orange) against
 the east edge beside the `dout` pins. The register file (light green)
 stands under the AXI pins, the tracker (red) and input stage beside
 the SRAMs, and the coefficient generator (blue), phasor (green) and LMS
-update (purple) in the spine. Drawn by `scripts/floorplan_picture.tcl`
-and `scripts/floorplan_picture.py` from the placed database.
+update (purple) in the spine; black lines are the clock trunk. Drawn
+by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`
+from P18's final database.
 
 ## Status
 
-**The design is not signed off.** Commit `6c8a970` mends three faults
-of the top's RTL: an apply marker that acts a second time when a later
-commit raises D, AXI readies and valids that stay up for one `aclk`
-cycle into `s_axi_aresetn`, and tiles built with three taps at any
-NTAPS (no netlist change at NTAPS 3). No layout that carries these
-mends has passed sign-off, so every signed-off layout still has the
-first two faults.
+**Both levels are signed off on a layout that carries the RTL mends of
+`6c8a970`:** tile T13 and top P18 give `SIGNOFF PASS ptc_tile` and
+`SIGNOFF PASS ptc` under `--release`. Commit `6c8a970` mends three
+faults of the top's RTL: an apply marker that acts a second time when
+a later commit raises D, AXI readies and valids that stay up for one
+`aclk` cycle into `s_axi_aresetn`, and tiles built with three taps at
+any NTAPS (no netlist change at NTAPS 3).
+
+T13 and P18 are one build, `make signoff SIGNOFF_FLAGS=--release` from
+a clean clone of `46123d1` with an empty `build/`: every stage of both
+levels, the sign-off runs and the project's checks ran at that commit,
+whose sources, constraints and flow files are those of `fe11a55` (the
+commits between change only records and documents). The figures of the
+tables below come from that build.
 
 The table below lists the layouts that ended, newest first. A level's
 verdict is that of `signoff run` under `--release` unless marked.
 
 | Top, tile | RTL | Stages ran at | Verdict |
 |---|---|---|---|
+| P18, T13 | with the mends | every stage of both levels `46123d1` (flow of `fe11a55`) | `SIGNOFF PASS ptc_tile` (27 checks); `SIGNOFF PASS ptc` (29 checks, `drc` on 436 windows): setup +1.2 ps at SS, hold +1.2 ps at FF. Every target of `make signoff` passes, flat timing (four sessions) and shift timing included |
 | P16b, T11 | with the mends | T11: synthesis `1e2899d`, later stages `50b58e7`. P16: `50b58e7` to `8ab840b` up to its detailed route, ECO `567baab`; P16b: final stage, fill and GDS `077ee8b` | tile `SIGNOFF PASS ptc_tile`; top none, since its machine was replaced while `drc` and `rtl` ran (every earlier check passed, setup +4.7 ps at SS, hold +0.7 ps at FF). Flat and shift timing have no result |
 | P16, T11 | with the mends | as above, final stage, fill and GDS `567baab` | top `SIGNOFF FAIL ptc`: hold -3.5 ps at FF on one endpoint and slew 329.9 ps against 320 ps at SS on one pin, every other check passing |
 | P12g, T7 | before the mends | T7 `aa0c54e`; P12g up to its ECO with the flow files of `73f839a`, `2022fde` and `8c3d47f`, ECO at `a487369` | `SIGNOFF PASS ptc_tile` (28 checks); `SIGNOFF PASS ptc` (29 checks at `4ab78aa`, 30 under `--release` at `6287107`) |
 
 Release 1.0 is commit `64036d9`, made from tile T7 and top P9 (routed,
-not signed off). Of the builds above only P12g with T7 is signed off,
-and it does not rebuild from one commit.
-
-A release build, `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of `46123d1` (tile T13, top P18; flow files, sources and
-constraints as at `fe11a55`), is running: tile T13 gives `SIGNOFF
-PASS ptc_tile` under `--release`, and top P18's sign-off under
-`--release` has passed every check but `drc`, which is running, with
-the project's top checks passing on it (*Top level clock tree and
-routing*, section 18). The build before it from `fe11a55` (tile T12, top P17) was
-lost with its machine during the top's global route, after T12 had
-passed `SIGNOFF PASS ptc_tile` under `--release` (*Anticline-PTC run
-table*).
+not signed off). P18 with T13 is the signed-off layout that rebuilds
+from one commit; its hand-off views are those of `make handoff` in that
+build. A rebuild does not repeat it to the figure: T13 and T12, built
+from the same files on two machines of the same kind at the same
+thread count, differ from the first iteration of the detailed route
+(*Anticline-PTC run table*).
 
 Every ECO script in `flow/scripts/` is a stage of the current flow.
 No script or patch of an earlier ECO has been removed from the tree.
@@ -66,10 +68,11 @@ No script or patch of an earlier ECO has been removed from the tree.
 ## Targets and results
 
 The table below sets the targets of the requirements against the
-measured results. Tile figures come from run T7 (flow of `aa0c54e`,
-sign-off repeated with the same figures up to `4ab78aa`), top figures
-from run P12g with T7 (sign-off at `4ab78aa`, RTL before the mends of
-`6c8a970`), and bench figures from the testbenches at `e0a7936`.
+measured results. Tile figures come from run T13 and top figures from
+run P18 (the release build, every stage at `46123d1`, RTL with the
+mends of `6c8a970`), from their sign-off under `--release` and final
+reports; bench figures from the testbenches at `e0a7936`, which
+sign-off's `bench` runs again in that build.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -77,57 +80,59 @@ from run P12g with T7 (sign-off at `4ab78aa`, RTL before the mends of
 | Tile latency, pin to pin | at most 7 cycles | 6 (gradient), 4 (output data) | tile bench |
 | Tracker loop latency | at most 11 cycles | 7 | top bench `test=loop` |
 | Block latency | D + constant, same in every tile | D + 8 in all eight tiles | top bench |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS ptc_tile, 28 checks, also with `--release` | T7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS ptc, 29 checks, 30 with `--release`; `drc` on 436 windows. RTL before the mends, none with them | P12g |
-| Tile setup, SS / hold, FF | met | +7.8 ps / +5.3 ps | T7 |
-| Top setup, SS / hold, FF | met | +0.4 ps (LMS update) / +0.9 ps (AXI4-Lite input) | P12g |
-| Per-stage setup at SS, tile and tracker | every stage positive | tile worst +7.8 ps (m+1); tracker v+2 +8.5, v+7 +5.0, v+8 +11.0, LMS update +0.4 ps | T7, P12g (specification 8.2, 8.3) |
-| Port skew, `clk` | within 0.047 ns | 0.033 ns at SS | P12g |
-| Routing and DRC, LVS | clean | 0 router markers; DRC and LVS pass at both levels | T7, P12g |
-| Registers above 24 loads | none (reset and scan enable aside) | none at either level | T7, P12g final report |
-| SLVT share | at most 25% | tile 9.4%, top 3.9%, block 8.7% | T7, P12g |
-| Tile utilization | 58% | 58.4% | T7 |
-| Static IR drop | 3% per rail, 1.5% per level | tile 0.354% (VDD), 0.358% (VSS); top 0.96% (VDD), 0.90% (VSS) | T7, P12g |
-| Power, TT, workload | (reported) | tile 25.4 mW, block 277.6 mW | T7, P12g |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS ptc_tile under `--release`, 27 checks | T13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS ptc under `--release`, 29 checks; `drc` on 436 windows | P18 |
+| Tile setup, SS / hold, FF | met | +9.7 ps / +4.0 ps | T13 |
+| Top setup, SS / hold, FF | met | +1.2 ps (tracker v+2 tables) / +1.2 ps (`din[262]` input) | P18 |
+| Per-stage setup at SS, tile and tracker | every stage positive | tile worst +10 ps (m+5, m pin registers); tracker v+2 +1, v+7 +7, v+8 +17, LMS update +6 ps | T13, P18 final reports |
+| Port skew, `clk` | within 0.047 ns | 0.036 ns at SS, 0.026 ns at TT, 0.022 ns at FF | P18 |
+| Routing and DRC, LVS | clean | 0 router markers; DRC and LVS pass at both levels | T13, P18 |
+| Registers above 24 loads | none (reset and scan enable aside) | none at either level | T13, P18 final reports |
+| SLVT share | at most 25% | tile 9.8%, top 4.5%, block 9.1% | T13, P18 |
+| Tile utilization | 58% | 58.4% | T13 |
+| Static IR drop | 3% per rail, 1.5% per level | tile 0.353% (VDD), 0.356% (VSS); top 0.903% (VDD), 0.905% (VSS) | T13, P18 |
+| Power, TT, workload | (reported) | tile 25.4 mW, block 277.7 mW | T13, P18 |
 | Die and keep-out | 2:1, northeast tenth | 654.480 x 327.240 um, keep-out 10.002% | frozen outline |
-| Cells | tiles about 30,000, top about 18,000 | tile 52,478 final, top own logic 64,739 final | T7, P12g |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| Mutants | 85% and 70% | tile 100% and 100%; top 30 of 30 and 19 of 20 | sign-off `mutants` |
+| Cells | tiles about 30,000, top about 18,000 | tile 52,475 final, top own logic 65,324 final | T13, P18 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | T13, P18 sign-off `coverage` |
+| Mutants | 85% and 70% | tile 100% (30 of 30) and 100% (20 of 20); top 30 of 30 and 19 of 20 | T13, P18 sign-off `mutants` |
 
 ## Closed and open
 
 Closed:
 
-- Both levels pass sign-off on their best builds (above, RTL before
-  `6c8a970`), with the project's checks passing on them: flat timing across the hierarchy
-  in all four sessions (*Flat timing across the hierarchy*, section 7), shift timing, the scan
-  shift simulation through all 17 chains, the floorplan and scan check,
-  the four-state simulation and the scan input proof.
+- Both levels pass sign-off under `--release` on the release build
+  (T13, P18, RTL with the mends of `6c8a970`), and every target of
+  `make signoff` passes on it: the tile's and the top's final reports,
+  floorplan and scan checks, scan shift simulations (17 chains at the
+  top) and hand-off views, the four-state simulation, the scan input
+  proof, flat timing across the hierarchy in all four sessions (*Flat
+  timing across the hierarchy*, section 8) and shift timing at SS and
+  FF on both levels (`make signoff: 0 target(s) failed`).
 - `make handoff` writes every view of both levels (GDS, LEF, Liberty at
   SS and FF from one-corner sessions, both netlists, SPEF, one
-  stand-alone SDC a mode, pin orders). The top's LEF and Liberty read
-  back in a fresh session on P12g (1,171 signal pins, 569
-  clock-to-output arcs).
+  stand-alone SDC a mode, pin orders); on P18 the top's Liberty views
+  give 569 clock-to-output arcs and its pin list 1,171 signal pins.
 - The critical stages of the tile and the tracker under OCV are tabled
-  in the specification, section 8.
+  in the specification, section 8 (runs T7 and P12g; not tabled again
+  on T13 and P18, whose final reports give every stage positive).
 
 Open:
 
-- No layout with the mends of `6c8a970` is signed off (Status), so
-  the apply-marker and AXI-reset faults stay in every signed-off
-  layout. P16b, the last layout with the mends, has no verdict, and no
-  flat or shift timing.
 - The top's final repair session mends a hold miss that no data-path
   swap reaches by making the capture clock earlier, and that moves the
-  clock of every register under the swapped buffers. On P16b it
-  swapped two such buffers (one drives 15 leaf buffers), and the worst
-  hold was +0.7 ps at FF in sign-off (*Top level clock tree and
-  routing*, sections 16.6 and 16.7).
-- Margins at sign-off are thin: setup +0.4 ps at SS and hold +0.9 ps at
-  FF on P12g. The register tree is deep (mean 638.1 ps at SS against
-  about 520 ps that the tiles' own arrival would allow), and the derate
-  takes 48 to 50 ps of each long tracker and LMS stage on the clock
-  side (specification 8.3).
+  clock of every register under the swapped buffers. On P18 it swapped
+  three such buffers over the capture register of `din[262]`, and the
+  worst hold was +1.2 ps at FF in sign-off, on that path (*Top level
+  clock tree and routing*, section 18).
+- Margins at sign-off are thin: setup +1.2 ps at SS and hold +1.2 ps at
+  FF on P18. The register tree is deep (on P18 the port registers'
+  mean clock arrival is 615.3 ps at SS, against about 520 ps that the
+  tiles' own arrival would allow), and the derate takes 48 to 50 ps of
+  each long tracker and LMS stage on the clock side (specification
+  8.3).
+- A rebuild does not repeat a layout to the figure (T12 and T13), so
+  the margins of a later build are known only from its own sign-off.
 - The flow's stages before the route read the SDC on a tree without
   wires, so their port-path figures are offset from sign-off's
   (*Top level clock tree and routing*, section 12.9).
